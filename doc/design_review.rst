@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked from the requirements and the plan alone. A second review of the
+plan followed, with the R cases below. Each row gives the failing case, its
+severity, the fix now in the specification, and the bench run or flow run
+that covers it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - O1
+     - One flagged sample vetoes four off frames, so the halves accumulate
+       unequal counts and the Y gain of every channel drops by 7.8% in one
+       period.
+     - serious
+     - Each half ends after ``ACCUM_FRAMES`` frames actually accumulated, and
+       the first accumulated frame of a period writes.
+     - base: ``calib`` compares the per-half counts and sums with the model;
+       the ECO revision's bench with flagged samples in both halves
+   * - O2
+     - An FFT delay ring over all 256 rows delays by 255 samples and every
+       bin is wrong.
+     - minor
+     - Each ring wraps at its delay length.
+     - ``fft`` (impulse and a tone in every bin)
+   * - O3
+     - A phase of 170 degrees reads as 99.9 degrees, and without gain
+       compensation a converged channel saturates in two periods.
+     - minor
+     - Sxy is folded into the right half-plane during normalize; the CORDIC
+       gain is compensated in the scaling of Syy and of the rotation's
+       start vector.
+     - ``calib`` (phases near +/-170 degrees, a converged channel) and the
+       solver's unit test, cycle by cycle against the model
+   * - L1
+     - After ``rst_n`` alone the ``clk`` copies of the configuration return
+       to defaults while the registers read back as programmed.
+     - serious
+     - The ``clk`` side captures every configuration word again when either
+       domain leaves reset.
+     - ``reset_clk``, ``reset_reg``
+   * - L2
+     - A half length changed mid-period gives unequal halves, and a blank
+       count as long as the half gives a period with no accumulated frame.
+     - serious
+     - ``BLANK_FRAMES`` (16 to 255) and ``ACCUM_FRAMES`` (1 to 65,535) are
+       separate and range-checked, loaded at period start; ``MU_SHIFT`` and
+       ``SOLVER_MIN`` are loaded at solve start.
+     - ``config``
+   * - L3
+     - An input gap right after the last accumulated frame stalls the
+       correlator's drain, and the solver reads channels without their last
+       products.
+     - serious
+     - From the FFT output onward every stage carries valid bits and
+       advances on every clock; the drain and the solver run on every clock.
+     - ``gaps`` (2,000-cycle gap after a period's last frame)
+   * - L4
+     - A sum read issued during accumulation has no memory port for almost a
+       whole period and blocks every other access.
+     - serious
+     - Sum access is served only while the sequencer is stopped and the
+       solver is idle; otherwise it returns 0 with ``ACCESS_REFUSED``.
+     - ``sums`` (refused read, full dump while held)
+   * - L5
+     - The ECO's new flops cannot join clock leaves that already carry eight
+       sinks, and the reserved status bit is removed by synthesis.
+     - serious
+     - Leaves at the input stage, the accumulate enable and the status
+       register carry at most six sinks, with density held for about 50 new
+       cells each; the ECO adds the status bit's logic.
+     - floorplan and scan check script; the ECO run's frozen check
+   * - L6
+     - The bit that says the ``clk`` domain is in reset could never be read
+       as 1.
+     - minor
+     - ``CLK_IN_RESET`` is synchronized into ``reg_clk`` and read without
+       the handshake.
+     - ``reset_clk``
+   * - L7
+     - J22 at 1.999 times c = 1.031 leaves the coefficient range and flips
+       sign.
+     - minor
+     - The update saturates and is counted; the model does the same.
+     - ``calib`` and the solver's unit test
+   * - B1
+     - ``diode_on`` and ``out_*`` would miss by 0.6 and 0.3 ns if the budgets
+       counted from the clock port.
+     - none
+     - Not a fault: the budgets count from the mean clock arrival at the
+       registers. Port registers must sit near the mean arrival.
+     - sign-off timing (port skew and slack)
+   * - B2
+     - Three pairs and the solver in one 784 um column need 1,201 um against
+       a 1,177 um core.
+     - serious
+     - Pairs spread over the north and south edges, at most two in a row; the
+       solver in the north middle; channels sized from trial counts.
+     - trial placement run with its congestion map and picture
+   * - B3
+     - At half input rate the swap needs 2,079 cycles, and if the input
+       stops the drain never ends.
+     - serious
+     - The drain and the solver run on every clock and end within 1,816
+       cycles; the swap waits for the next frame boundary, which at full rate
+       comes within 2,048 cycles.
+     - ``workload`` (``FIGURE swap_latency_cycles``) and ``gaps``
+   * - B4
+     - SRAM address and data need 0.3 to 0.42 ns of hold at the fast corner
+       against about 0.2 ns of clock-to-output.
+     - minor
+     - Macro clock pins are scheduled 0.2 to 0.3 ns early.
+     - fast-corner hold report and hold-buffer count after the tree
+   * - B5
+     - SRAM read slack is about 1.0 ns, not 1.3 ns.
+     - minor
+     - Capture flops at the macro pins and the early macro clock of B4.
+     - slow-corner read-path report after placement and after the tree
+   * - B6
+     - The three-column floorplan did not fit the plan's own outline.
+     - minor
+     - The arrangement of B2.
+     - trial placement run
+   * - R1
+     - A register swap during a period mixes two banks in one period's sums,
+       so the sky power does not cancel and the solver applies a false
+       ratio. A change of the requantization shift between halves does the
+       same.
+     - serious
+     - A register swap that takes effect after the period's first
+       accumulated frame drops the period without a solve. ``REQ_SHIFT`` is
+       loaded at period start.
+     - ``config``
+   * - R2
+     - With 10 fractional bits, an update below half an LSB rounds to
+       nothing, so a gain error under 1.6% at ``MU_SHIFT`` = 5 is never
+       corrected.
+     - serious
+     - Coefficients are stored with 14 fractional bits in the 16-bit fields
+       of each row; the Jones multipliers use the upper 12 bits and the
+       solver updates all 16.
+     - ``calib`` and the solver's unit test
+   * - R3
+     - A coefficient write waiting across ``rst_n`` is acknowledged and then
+       overwritten by the identity load.
+     - serious
+     - The ``clk`` side of the crossing and ``CLK_IN_RESET`` stay in reset
+       until the identity load has ended, so the write lands after it.
+     - ``reset_clk`` (write to channel 40 during ``rst_n``)
+   * - R4
+     - A sum read while the solver still reads the correlator memories gives
+       one of them the other's word.
+     - serious
+     - Sum access is refused unless the sequencer is stopped and the solver
+       is idle.
+     - ``sums`` (read during a solve after ``CORR_EN`` is cleared)
+   * - R5
+     - After a misplaced frame strobe the plan does not say whether the
+       counters run on or restart, and either reading delivers wrong frames.
+     - serious
+     - The block realigns to the new strobe as after ``rst_n``: zero FIR
+       history, no output until a complete new frame, a new diode period;
+       the Jones banks are kept.
+     - ``frame``

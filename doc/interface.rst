@@ -1,0 +1,485 @@
+Rangpur-PFB interface
+=====================
+
+This document gives what is seen at the block's ports and registers, fully
+enough to verify the block from. The arithmetic behind the sample and
+calibration outputs is in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - southwest corner
+     - sample clock, 140 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     - southwest corner
+     - ``clk`` domain reset, active low
+   * - ``in_valid``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - sample valid
+   * - ``in_data``
+     - in
+     - 16
+     - ``clk``
+     - west
+     - I in [15:8], Q in [7:0], signed
+   * - ``in_frame``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - first sample (X, position 0) of a frame
+   * - ``in_flag``
+     - in
+     - 1
+     - ``clk``
+     - west
+     - sample rejected upstream; not read in this revision
+   * - ``out_valid``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - output word valid
+   * - ``out_data``
+     - out
+     - 32
+     - ``clk``
+     - east
+     - I in [31:16], Q in [15:0], signed
+   * - ``out_chan``
+     - out
+     - 6
+     - ``clk``
+     - east
+     - channel of the pair
+   * - ``out_frame``
+     - out
+     - 1
+     - ``clk``
+     - east
+     - X word of a frame's first pair
+   * - ``diode_on``
+     - out
+     - 1
+     - ``clk``
+     - north
+     - noise diode switch, to a pad
+   * - ``reg_clk``
+     - in
+     - 1
+     -
+     - north
+     - register clock, 25 MHz
+   * - ``reg_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - ``reg_clk`` domain reset, active low
+   * - ``csr_req``
+     - in
+     - 1
+     - ``reg_clk``
+     - north
+     - access request
+   * - ``csr_we``
+     - in
+     - 1
+     - ``reg_clk``
+     - north
+     - 1 for a write
+   * - ``csr_addr``
+     - in
+     - 8
+     - ``reg_clk``
+     - north
+     - word address
+   * - ``csr_wdata``
+     - in
+     - 32
+     - ``reg_clk``
+     - north
+     - write data
+   * - ``csr_ack``
+     - out
+     - 1
+     - ``reg_clk``
+     - north
+     - access acknowledge
+   * - ``csr_rdata``
+     - out
+     - 32
+     - ``reg_clk``
+     - north
+     - read data, valid with ``csr_ack``
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - south
+     - 1 in the shift mode; bypasses the reset synchronizers
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - south
+     - scan shift enable; test enable of the clock gates
+   * - ``scan_in``
+     - in
+     - 8
+     - ``clk``, ``reg_clk`` for bit 7
+     - south
+     - chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - ``clk``, ``reg_clk`` for bit 7
+     - south
+     - chain outputs, 0 until the chains are stitched
+
+In the functional mode ``scan_mode`` and ``scan_en`` are held at 0.
+
+Timing at the ports
+-------------------
+
+Port budgets count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget
+   * - ``in_*``
+     - input delay 2.9 ns on ``clk``
+   * - ``out_*``
+     - output delay 3.6 ns on ``clk``
+   * - ``diode_on``
+     - output delay 3.9 ns on ``clk``
+   * - ``csr_*``
+     - 18 ns each way on ``reg_clk``
+   * - ``scan_*``
+     - 8 ns each way in the shift mode
+
+Sample stream
+-------------
+
+A sample is taken on each rising edge of ``clk`` with ``in_valid`` high,
+once the ``clk`` domain is ready (from edge 68 after ``rst_n`` rises). X and
+Y samples alternate, 128 to a frame, and ``in_frame`` marks the X sample of
+position 0. Gaps of any length are allowed between samples, including
+between the X and Y samples of one time index. What a misplaced or missing
+strobe does is in the specification.
+
+Output pairs leave X' then Y' on consecutive clocks, whatever gaps the input
+had. A frame is 64 pairs in bit-reversed channel order (0, 32, 16, 48, ...),
+and ``out_frame`` marks the X word of channel 0. Pairs of one frame can be
+separated by idle clocks when the input has gaps. At the full input rate
+one pair leaves every two clocks. Outputs start with the first complete
+frame after a reset or a restart, and ``OUT_EN`` switches them on or off at
+frame boundaries.
+
+``diode_on`` changes at a frame boundary at the correlator input, which is
+a fixed number of clocks after the corresponding pair leaves at ``out_*``.
+
+Register port
+-------------
+
+Each access is a four-phase handshake on ``reg_clk``:
+
+1. The host raises ``csr_req`` with ``csr_we``, ``csr_addr`` and
+   ``csr_wdata`` stable.
+2. The block raises ``csr_ack``. For a read, ``csr_rdata`` is valid while
+   ``csr_ack`` is high.
+3. The host drops ``csr_req``.
+4. The block drops ``csr_ack``. The host may raise the next request once it
+   sees ``csr_ack`` low.
+
+``csr_rdata`` is 0 whenever ``csr_ack`` is low, and for writes.
+
+An access to a register of the ``reg_clk`` domain is acknowledged within 3
+cycles of ``reg_clk``. An access marked ``clk`` in the map crosses to the
+``clk`` domain and is acknowledged within 16 cycles of ``reg_clk`` while the
+``clk`` domain is ready. While the ``clk`` domain is in reset such an access
+waits, and it is completed once on the reset state when the domain is ready.
+No request is taken while ``reg_rst_n`` is low. A request raised in the first
+cycle after ``reg_rst_n`` rises is held by the host and served as soon as
+the synchronizer has released the domain.
+
+Register map
+------------
+
+Addresses are word addresses. Reads of unmapped addresses return 0, and
+writes to them and to read-only registers are acknowledged and ignored.
+Reserved bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Contents
+   * - 0x00
+     - ``ID``
+     - RO
+     - ``reg_clk``
+     - 0x52504642
+     - block identity
+   * - 0x01
+     - ``VERSION``
+     - RO
+     - ``reg_clk``
+     - 0x00010000
+     - revision
+   * - 0x02
+     - ``CONTROL``
+     - RW
+     - ``reg_clk``
+     - 0
+     - [0] ``OUT_EN``, [1] ``CORR_EN``, [2] ``SOLVER_EN``, [3] ``HOLD``
+   * - 0x03
+     - ``STATUS``
+     - RO, W1C
+     - ``clk``
+     - 0
+     - sticky bits [5:0] and live bits [19:16], below
+   * - 0x04
+     - ``RESET_STATUS``
+     - RO
+     - ``reg_clk``
+     - 1
+     - [0] ``CLK_IN_RESET``
+   * - 0x05
+     - ``BLANK_FRAMES``
+     - RW
+     - ``reg_clk``
+     - 16
+     - [7:0] blanked frames a half, 16 to 255
+   * - 0x06
+     - ``ACCUM_FRAMES``
+     - RW
+     - ``reg_clk``
+     - 64
+     - [15:0] accumulated frames a half, 1 to 65,535
+   * - 0x07
+     - ``REQ_SHIFT``
+     - RW
+     - ``reg_clk``
+     - 6
+     - [3:0] requantization shift
+   * - 0x08
+     - ``MU_SHIFT``
+     - RW
+     - ``reg_clk``
+     - 3
+     - [3:0] update step, mu = 2^-MU_SHIFT, 1 to 15
+   * - 0x09
+     - ``SOLVER_MIN``
+     - RW
+     - ``reg_clk``
+     - 1
+     - [30:0] smallest Sxx and Syy that a channel is solved with
+   * - 0x0A
+     - ``PERIOD_COUNT``
+     - RO
+     - ``clk``
+     - 0
+     - [15:0] closed diode periods, wrapping
+   * - 0x0B
+     - ``SOLVE_COUNTS``
+     - RO
+     - ``clk``
+     - 0
+     - [6:0] skipped and [22:16] saturated channels of the last solve
+   * - 0x0C
+     - ``SOLVE_LATENCY``
+     - RO
+     - ``clk``
+     - 0
+     - [11:0] cycles from the last pair of the last solved period to its
+       swap, held at 4,095
+   * - 0x10
+     - ``COEF_ADDR``
+     - RW
+     - ``reg_clk``
+     - 0
+     - [5:0] channel, [6] column, [7] row, [8] bank
+   * - 0x11
+     - ``COEF_DATA``
+     - RW
+     - ``clk``
+     - 0
+     - [31:16] real and [15:0] imaginary part of the addressed coefficient
+   * - 0x12
+     - ``SUM_ADDR``
+     - RW
+     - ``reg_clk``
+     - 0
+     - [5:0] channel, [7:6] sum: 0 Sxx, 1 Syy, 2 Sxy.re, 3 Sxy.im
+   * - 0x13
+     - ``SUM_DATA``
+     - RO
+     - ``clk``
+     - 0
+     - the addressed sum
+   * - 0x14
+     - ``SWAP``
+     - WO
+     - ``clk``
+     -
+     - a write with [0] set requests a bank swap
+
+A write to ``BLANK_FRAMES``, ``ACCUM_FRAMES`` or ``MU_SHIFT`` with a value
+outside its range is not applied and sets ``RANGE_ERROR``. Bits of a write
+outside a register's fields are ignored. The ``clk`` domain holds a copy of
+every configuration word, captured within 16 cycles of ``reg_clk`` after the
+write is acknowledged.
+
+STATUS
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Kind
+     - Set by
+   * - 0
+     - ``FRAME_ERROR``
+     - sticky
+     - a misplaced or missing ``in_frame``
+   * - 1
+     - ``DEADLINE_MISS``
+     - sticky
+     - a swap more than 2,048 cycles after its period's last pair
+   * - 2
+     - ``RANGE_ERROR``
+     - sticky
+     - a configuration write out of range
+   * - 3
+     - ``ACCESS_REFUSED``
+     - sticky
+     - a refused coefficient, sum or swap access
+   * - 4
+     - ``COEF_SATURATED``
+     - sticky
+     - a solve that clamped a coefficient
+   * - 5
+     - reserved
+     - sticky
+     - reads 0 in this revision
+   * - 16
+     - ``SOLVER_BUSY``
+     - live
+     - a solve is running
+   * - 17
+     - ``ACTIVE_BANK``
+     - live
+     - the bank that the Jones stage reads
+   * - 18
+     - ``HELD``
+     - live
+     - the sequencer has stopped for ``HOLD``
+   * - 19
+     - ``SWAP_PENDING``
+     - live
+     - a swap waits for a frame boundary
+
+Writing 1 to a sticky bit clears it. A sticky event in the same cycle as the
+clear wins, so the bit stays set.
+
+Coefficient access
+~~~~~~~~~~~~~~~~~~
+
+``COEF_ADDR`` selects one coefficient: row 0 is the X row (J11, J12) and row 1
+the Y row (J21, J22), column 0 the first and column 1 the second of the row,
+and bank 0 the shadow bank and 1 the active bank. The bank is named by role,
+so the same address reaches the other macro after a swap.
+
+* A read of ``COEF_DATA`` returns the coefficient.
+* A write of ``COEF_DATA`` writes the coefficient into the shadow bank and
+  leaves the rest of the row unchanged. A write with the bank bit set is
+  refused.
+* While the solver is busy every coefficient access is refused.
+
+A refused access is acknowledged, has no effect, returns 0 and sets
+``ACCESS_REFUSED``.
+
+Sum access
+~~~~~~~~~~
+
+A read of ``SUM_DATA`` returns the addressed 32-bit sum while the sequencer
+is stopped (``CORR_EN`` clear or ``HELD`` set) and the solver is idle. At any
+other time it is refused in the same way.
+
+Swap
+~~~~
+
+A write of ``SWAP`` with bit 0 set asks for a swap at the next frame
+boundary at the Jones input. While the solver is busy it is refused. A
+second request while one is pending has no further effect. If the swap takes
+effect after the current period's first accumulated frame, that period is
+dropped without a solve and a new one starts at the next frame boundary.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - register write to the shadow bank during a solve
+     - refused, ``ACCESS_REFUSED``
+   * - register read of either bank during a solve
+     - refused, ``ACCESS_REFUSED``
+   * - swap request during a solve
+     - refused, ``ACCESS_REFUSED``
+   * - swap request while the solver's swap is pending
+     - one swap
+   * - swap request during accumulation
+     - the period is dropped when the swap takes effect
+   * - sum read during accumulation, or during a solve after ``CORR_EN`` was
+       cleared
+     - refused, returns 0, ``ACCESS_REFUSED``
+   * - write of ``BLANK_FRAMES``, ``ACCUM_FRAMES`` or ``REQ_SHIFT`` during a
+       period
+     - applies from the next period
+   * - write of ``MU_SHIFT`` or ``SOLVER_MIN`` during a solve
+     - applies from the next solve
+   * - write of ``CONTROL.OUT_EN``
+     - applies from the next frame at the output
+   * - clearing ``CORR_EN`` during a period
+     - the period is dropped at the next frame boundary
+   * - setting ``HOLD`` during a period
+     - the period, its solve and its swap complete, then the sequencer stops
+   * - sticky event and its W1C clear in one cycle
+     - the bit stays set
+   * - register read of the active bank while the Jones stage reads it
+     - the order is free; both are served within the access time
+   * - ``rst_n`` during a register access that needs ``clk``
+     - completed once on the reset state when ``clk`` is ready
+   * - ``reg_rst_n`` during any register access
+     - not acknowledged; performed at most once

@@ -1,0 +1,523 @@
+Rangpur-PFB specification
+=========================
+
+Rangpur-PFB channelizes one dual-polarized element of a phased-array feed.
+Samples of the X and Y polarizations arrive interleaved, one per clock, pass
+a four-tap polyphase FIR and a 64-point FFT, and every channel pair is
+corrected by a 2x2 complex Jones matrix before it leaves for the beamformer.
+A correlator integrates the corrected signal while a noise diode is switched
+on and off, and a solver turns the integrated sums into a fractional update
+of the Jones coefficients once per diode period. The receiver chip carries
+eight of these blocks.
+
+The block is flat, in IHP SG13G2, with ten SRAM macros, and runs at 140 MHz at
+the slow corner (1.08 V, 125 C). Ports and registers are given in the
+interface specification. This document gives the function, the arithmetic
+exactly enough to build a bit-exact model from, the calibration loop and its
+cycle budget, resets, the floorplan and the clocking.
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Rate
+     - Contents
+   * - ``clk``
+     - 140 MHz (7.1428 ns)
+     - sample pipeline, correlator, solver, every SRAM
+   * - ``reg_clk``
+     - 25 MHz (40 ns), asynchronous to ``clk``
+     - register port and register file
+
+Both clocks must run while their resets are asserted and afterwards.
+
+The block has two modes. In ``func`` both clocks run at their rates. In
+``shift`` both clocks run at 25 MHz from their own ports, ``scan_mode`` and
+``scan_en`` are 1, and eight scan chains shift. Capture is not a signed-off
+mode.
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain.
+Both are active low, asserted asynchronously and released through a
+two-flop reset synchronizer in their own domain. While ``scan_mode`` is 1
+the synchronizers are bypassed and the port drives the reset directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+   * - ``rst_n``
+     - 4 cycles of ``clk``
+     - the whole ``clk`` domain: input, FIR, FFT, Jones bank select,
+       correlator sequencer, solver, status, counters and the ``clk`` side
+       of both crossings
+   * - ``reg_rst_n``
+     - 4 cycles of ``reg_clk``
+     - the register file, the ``reg_clk`` side of both crossings and the
+       register port
+
+After ``rst_n`` rises, the ``clk`` domain loads identity matrices into both
+Jones banks, one channel a cycle for 64 cycles. The ``clk`` domain counts as
+in reset until that load has ended. Counting the first rising edge of ``clk``
+after ``rst_n`` rises as edge 1, a sample presented at edge 68 or later is
+accepted, and every earlier one is dropped. The ``clk`` side of the register
+crossing stays in its reset state until the same edge, and so does the live
+bit ``CLK_IN_RESET``, so no acknowledged coefficient write can be overwritten
+by the identity load.
+
+Each reset can be asserted alone.
+
+* ``rst_n`` alone: the register file keeps its contents. When the ``clk``
+  domain is ready again it captures every configuration word anew, so the
+  programmed enables and parameters apply without a register write. An
+  access that needs the ``clk`` domain and is waiting or in flight is
+  completed once, on the reset state, after the ``clk`` domain is ready.
+* ``reg_rst_n`` alone: the register file returns to its reset values and the
+  ``clk`` domain captures them, exactly as after a write. The sample pipeline
+  keeps running. An access that was in flight when ``reg_rst_n`` fell was not
+  acknowledged, and it has been performed at most once.
+
+Sample path
+-----------
+
+All arithmetic is in two's complement. ``>>>`` is an arithmetic shift right
+that rounds toward minus infinity. ``sat16(v)`` clamps v to
+[-32768, 32767]. Rounding "half up" adds half an LSB before the shift.
+
+Input
+~~~~~
+
+A sample is accepted on each clock on which ``in_valid`` is 1 and the
+``clk`` domain is ready. ``in_data`` holds I in [15:8] and Q in [7:0], both
+signed 8-bit. Samples alternate X, Y, X, Y, and a frame is 128 samples, 64 of
+each polarization. Position p (0 to 127) counts the samples of a frame,
+polarization is p[0] (0 for X), and the time index within the frame is
+n = p >> 1.
+
+``in_frame`` is read only with ``in_valid``. It must be 1 on position 0 and
+0 elsewhere.
+
+* After a reset, samples are dropped until the first sample with
+  ``in_frame`` set, which starts frame 0. This is not an error.
+* A strobe on a position other than 0 sets ``FRAME_ERROR``. That sample
+  becomes position 0 of a new frame and the pipeline restarts.
+* A missing strobe on position 0 sets ``FRAME_ERROR``. The sample and all
+  that follow are dropped until the next strobe, at which the pipeline
+  restarts.
+
+A restart realigns the block to the new strobe as after ``rst_n``, but keeps
+the Jones banks, the bank select, the register contents, the status and the
+counters. The FIR treats its history as zero, no output is delivered until
+the first complete frame after the restart leaves the FFT, and the diode
+sequencer starts a new period. A frame that was partly delivered at
+``out_*`` when the restart came is not completed. A solve in progress
+completes.
+
+``in_flag`` is not read in this revision.
+
+Polyphase FIR
+~~~~~~~~~~~~~
+
+The window has 256 coefficients H[k], 12-bit signed::
+
+    w[k] = sinc((k + 0.5 - 128) / 64) * sin^2(pi * (k + 0.5) / 256)
+    H[k] = round_half_away_from_zero(2047 * w[k] / max(w))
+
+with sinc(x) = sin(pi x) / (pi x). The window is symmetric, and
+H[127] = H[128] = 2047.
+
+For frame m, polarization P and time index n, with x_m[n] the 8-bit I or Q
+component of that sample and the four most recent frames of the same
+position::
+
+    acc  = sum over t = 0..3 of  H[64 * (3 - t) + n] * x_(m-t)[n]
+    y    = (acc + 8) >>> 4
+
+I and Q are filtered alike. A frame older than the last restart or reset
+counts as zero, so the first three frames after either use fewer taps. The
+FIR output is 16 bits a component and cannot overflow.
+
+The three delayed samples of each position are kept in FIR_D1 (the previous
+frame, 16 bits) and FIR_D23 (the two before it, 32 bits). Each accepted sample
+reads its position's delayed samples and writes the shifted set back.
+
+FFT
+~~~
+
+Each polarization's frame of 64 complex FIR outputs is transformed by a
+64-point radix-2 squared decimation-in-frequency FFT. The two polarizations
+share the hardware sample by sample, so every delay in the pipeline is twice
+the textbook length (64, 32, 16, 8, 4, 2). The FFT advances only on accepted
+samples.
+
+The transform is defined on an array a[0..63] of complex values with 16-bit
+components, a[n] = y[n], in three radix-2 squared stages of size
+L = 64, 16 and 4. Each stage works on every block of L consecutive entries
+(offset o) with h = L/2 and q = L/4:
+
+1. Butterfly I: for j in 0..h-1, with u = a[o+j] and v = a[o+j+h], set
+   a[o+j] = half(u + v) and a[o+j+h] = half(u - v).
+2. Butterfly II: for each half b in {0, 1} and j in 0..q-1, with
+   u = a[o+b*h+j] and v = a[o+b*h+j+q], replace v by -j*v when b = 1
+   (that is (v.im, -v.re)), then set a[o+b*h+j] = half(u + v) and
+   a[o+b*h+j+q] = half(u - v).
+3. Twiddle, for L = 64 and L = 16 only: the entry at r = o + b*h + g*q + j
+   (b, g in {0, 1}, j in 0..q-1) is multiplied by W_L^(j * (b + 2g)).
+
+``half`` works on each component at full precision, half(s) =
+sat16((s + 1) >>> 1). The twiddle W_L^m = exp(-2 pi i m / L) is stored as
+``wr = round_half_away_from_zero(16384 * cos(2 pi m / L))`` and
+``wi = round_half_away_from_zero(-16384 * sin(2 pi m / L))``. A twiddle
+multiplication of (xr, xi) gives::
+
+    re = sat16((xr * wr - xi * wi + 8192) >>> 14)
+    im = sat16((xr * wi + xi * wr + 8192) >>> 14)
+
+After the last stage, entry r holds channel k = bitreverse6(r). The FFT
+delivers the entries in order r = 0..63, X then Y for each r, so channels
+leave in bit-reversed order. The scaling by one half in every butterfly
+divides the transform by 64 and keeps every stage within 16 bits.
+
+The stage 1 delay (64 samples) is in FFT_D64 and the stage 2 delay (32
+samples) in FFT_D32, each a ring that wraps at its delay length. The shorter
+delays are registers.
+
+Jones stage
+~~~~~~~~~~~
+
+Each channel k has a 2x2 complex matrix J. A coefficient is stored as 16-bit
+real and imaginary parts with 14 fractional bits (range -2 to just under 2).
+The multipliers use the upper 12 bits, c = J >>> 4, with 10 fractional bits.
+For the pair (X, Y) of channel k::
+
+    X' = J11 X + J12 Y
+    Y' = J21 X + J22 Y
+
+Each output component is the exact integer sum of the products of the
+truncated coefficients and the 16-bit FFT outputs, then
+``sat16((sum + 512) >>> 10)``.
+
+Bank b holds J11 and J12 in JONES_Xb and J21 and J22 in JONES_Yb, one 64-bit
+row for each channel, laid out as (J11.re, J11.im, J12.re, J12.im) from bit
+63 down for the X macro and (J21.re, J21.im, J22.re, J22.im) for the Y macro.
+One bank is active and is read by the Jones stage. The other, the shadow
+bank, is written by the solver and the register port. A swap exchanges them
+at a frame boundary at the Jones input, so every channel of a frame uses one
+bank. Identity is J11 = J22 = 16384 and J12 = J21 = 0. After ``rst_n`` both
+banks hold identity and bank 0 is active.
+
+Output
+~~~~~~
+
+Each pair leaves on two consecutive clocks, X' then Y', with ``out_valid``
+high on both, I in ``out_data[31:16]`` and Q in ``out_data[15:0]``.
+``out_chan`` carries the pair's channel on both words and ``out_frame``
+marks the X word of channel 0, the first pair of a frame. While
+``out_valid`` is low, ``out_data``, ``out_chan`` and ``out_frame`` are 0.
+
+``OUT_EN`` gates the output at frame boundaries: a change takes effect at the
+next pair that starts a frame, so the beamformer sees whole frames only.
+
+At the full input rate the block delivers one pair every two clocks.
+
+Calibration loop
+----------------
+
+Requantization and products
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every component of X' and Y' is requantized with the shift s = REQ_SHIFT::
+
+    q = clamp((v + 2^(s-1)) >>> s, -7, 7)    for s >= 1
+    q = clamp(v, -7, 7)                       for s = 0
+
+The products of a channel pair are::
+
+    XX   = qXr^2 + qXi^2
+    YY   = qYr^2 + qYi^2
+    XYre = qXr * qYr + qXi * qYi
+    XYim = qXi * qYr - qXr * qYi
+
+that is XX*, YY* and XY*. Each lies within -98 to 98.
+
+Sums
+~~~~
+
+Each channel has four 32-bit signed sums. COR_C0 holds Sxx at row 2k and
+Syy at row 2k+1, and COR_C1 holds Sxy.re at 2k and Sxy.im at 2k+1. A frame
+that the sequencer accumulates adds its products while the diode is on and
+subtracts them while it is off. The first frame that a period accumulates
+writes its products instead of adding them. With at most 65,535 frames a
+half and products of at most 98, no sum can overflow.
+
+Diode sequencer
+~~~~~~~~~~~~~~~
+
+The sequencer works on frames at the correlator input. A period has two
+halves, on and then off. Each half is ``BLANK_FRAMES`` blanked frames
+followed by ``ACCUM_FRAMES`` accumulated frames. ``diode_on`` is 1 for the
+whole on half and 0 otherwise. The sequencer loads ``BLANK_FRAMES``,
+``ACCUM_FRAMES`` and ``REQ_SHIFT`` at the start of a period, so a register
+write never splits one.
+
+* A period starts at a frame boundary when ``CORR_EN`` is 1 and the
+  sequencer is neither stopped by ``HOLD`` nor waiting for a solve that
+  ``HOLD`` asked to finish.
+* A period closes with its last accumulated off frame. The next period then
+  starts at the following frame boundary.
+* When ``CORR_EN`` is cleared, the sequencer stops at the next frame
+  boundary, ``diode_on`` falls and the period is dropped without a solve.
+* When ``HOLD`` is set, the sequencer completes the current period, waits
+  for its solve and swap, and then stops with ``HELD`` set. Clearing
+  ``HOLD`` starts a new period at the next frame boundary.
+* A swap requested through the register port that takes effect after the
+  current period's first accumulated frame drops that period without a
+  solve, and a new period starts at the next frame boundary.
+* A restart drops the current period without a solve.
+
+Blanking covers the FIR's memory of four frames, the pipeline and the
+diode's settling, so ``BLANK_FRAMES`` is at least 16.
+
+Solver
+~~~~~~
+
+When a period closes, the solver starts 8 cycles after the period's last
+pair enters the correlator, once the read-modify-write pipeline has drained.
+If ``SOLVER_EN`` is 0 no solve runs and no swap follows. The solver loads
+``MU_SHIFT`` and ``SOLVER_MIN`` at its start. Because the blanking of the
+next period (at least 16 frames, 2,048 cycles) is longer than a solve, the
+solver has the correlator memories to itself.
+
+For channel k the solver reads Sxx, Syy and Sxy. With the diode seen as
+X' = a d and Y' = b d, the ratio a/b = Sxy / Syy = g e^(j phi), and the
+solver multiplies the Y row of the active bank by::
+
+    c = (1 + mu (g - 1)) e^(j mu phi),    mu = 2^-MU_SHIFT
+
+The channel is skipped, and both rows are copied unchanged, when Sxx or Syy
+is zero or negative or below ``SOLVER_MIN``.
+
+The arithmetic is fixed as follows. Values x, y and z are 20-bit two's
+complement registers, and z wraps modulo 2^20.
+
+1. Normalize. Let bitlen(v) be the bit length of v for v >= 0 and of -v-1
+   for v < 0 (zero for 0 and -1). With A the largest bitlen of Sxy.re,
+   Sxy.im and Syy and s = A - 16, shift all three by s, right arithmetically
+   for s >= 0 and left for s < 0, giving Sr, Si and Syn in [-2^16, 2^16).
+   If Sr < 0, set (x, y) = (-Sr, -Si) and z = -2^19 (an angle of pi),
+   otherwise (x, y) = (Sr, Si) and z = 0. Also form
+   SyyK = (Syn * 26981) >>> 14, which is Syn times the CORDIC gain
+   K = 1.6467602 with 14 fractional bits.
+2. Circular vectoring, i = 0..15: d = +1 if y < 0, else -1;
+   x, y, z = x - d (y >>> i), y + d (x >>> i), z - d ATAN[i]. Then
+   phi = z and M = x (|Sxy| times K, in the normalized scale). Angles count
+   2^20 units a turn, and ATAN[i] = round(atan(2^-i) * 2^20 / (2 pi)):
+   131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81,
+   41, 20, 10, 5.
+3. Linear vectoring, i = 0..15, from x = SyyK, y = M, z = 0:
+   d = +1 if y < 0, else -1; y = y + d (x >>> i); z = z - d 2^(16-i).
+   Then g = z with 16 fractional bits, limited by the iteration to just
+   under 2.
+4. Prepare the rotation: m = 2^16 + ((g - 2^16) >>> MU_SHIFT),
+   x = (m * 39797) >>> 16 (m divided by K), y = 0,
+   z = phi >>> MU_SHIFT.
+5. Circular rotation, i = 0..15: d = -1 if z < 0, else +1;
+   x, y, z = x - d (y >>> i), y + d (x >>> i), z - d ATAN[i].
+   Then c = (x, y) with 16 fractional bits.
+6. Update: for each of J21 and J22 of the active bank's Y row,
+   re = sat16((J.re c.re - J.im c.im + 2^15) >>> 16) and
+   im = sat16((J.re c.im + J.im c.re + 2^15) >>> 16). A channel with any of
+   its four components clamped counts as saturated. The new Y row and the
+   unchanged X row are written to the shadow bank.
+
+In step 2 and step 5 every shifted operand is taken from the values before
+the micro-rotation.
+
+Each clock performs two micro-rotations, i and i+1, and the direction of
+i+1 is the sign of the result of i. This recurrence is the block's hardest
+path, and the model is exact to it cycle by cycle. The schedule of a solve
+that starts at cycle S is fixed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycles of channel k, from S + 28k
+     - Work
+   * - 0 to 1
+     - normalize
+   * - 2 to 9
+     - circular vectoring, micro-rotations 2c and 2c+1 in cycle 2+c
+   * - 10 to 17
+     - linear vectoring
+   * - 18 to 19
+     - rotation set-up
+   * - 20 to 27
+     - circular rotation
+   * - 28 to 43
+     - read of the active rows, update and shadow write (overlaps channel
+       k+1)
+
+The sums of channel k are read ahead, during the previous channel's cycles
+or, for channel 0, the 8 drain cycles. The shadow write of channel k is made
+in cycle S + 28k + 43, and the solve ends at S + 1808, when the solver asks
+for a swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step after the period's last pair enters the correlator
+     - Cycles
+   * - drain of the read-modify-write pipeline
+     - 8
+   * - 64 channels at 28 cycles
+     - 1,792
+   * - last channel's update and shadow write
+     - 16
+   * - wait for the next frame boundary at the Jones input, full rate
+     - at most 127
+   * - worst case
+     - 1,943 of 2,048
+
+The drain and the solver run on every clock, whatever the input does, so
+the solve ends 1,816 cycles after the last pair. The swap waits for the next
+frame boundary at the Jones input, which at the full input rate comes
+within 2,048 cycles of the last pair. With gaps in the input a frame
+boundary can come later, and the swap waits for it. ``SOLVE_LATENCY``
+records the cycles from the last pair to the swap, and ``DEADLINE_MISS`` is
+set when it exceeds 2,048.
+
+Skipped and saturated channels of the last solve are counted in
+``SOLVE_COUNTS``.
+
+Register crossings
+------------------
+
+The register file lives in the ``reg_clk`` domain. Configuration words reach
+``clk`` as held data: the ``clk`` side captures all of them together under a
+synchronized request, after every configuration write and after either
+domain leaves reset. A captured word is never a mixture of an old and a new
+value.
+
+Accesses that need the ``clk`` domain (status, its write-one-to-clear,
+counters, coefficients, sums and the swap request) use one four-phase
+request and acknowledge pair, each synchronized by two flops, with the
+address, write data and read data held while the request is high. Only one
+such access is in flight at a time.
+
+The live bit ``CLK_IN_RESET`` is synchronized into ``reg_clk`` and read
+without the handshake.
+
+Floorplan
+---------
+
+Sizes
+~~~~~
+
+The macros take 0.741 mm2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (mm2)
+   * - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 702.83 x 136.97
+     - 5
+     - 0.481
+   * - RM_IHPSG13_2P_256x16_c2_bm_bist
+     - 419.95 x 136.97
+     - 1
+     - 0.058
+   * - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - 784.48 x 64.36
+     - 4
+     - 0.202
+
+The outline is set from the placed cell area and 52% utilization, counted as
+standard cells and macros over the core, in a rectangle twice as wide as
+tall. The trial placement records the cell area, and the outline is fixed at
+RTL freeze.
+
+Arrangement
+~~~~~~~~~~~
+
+Macros sit in pairs that face each other across a channel of logic, with
+their pins toward it. Every macro pin is on the bottom edge in Metal2, so a
+pair's lower macro is mirrored (MX) and its upper one is R0. Macros are
+never rotated, because their Metal4 supply pins must cross the Metal5
+stripes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Macros (lower MX, upper R0)
+     - Place
+   * - FIR
+     - FIR_D1, FIR_D23
+     - north edge, west end, channel open to the input pins
+   * - FFT
+     - FFT_D64, FFT_D32
+     - south edge, west of middle
+   * - Jones X
+     - JONES_X1, JONES_X0
+     - south edge, east end
+   * - Jones Y
+     - JONES_Y1, JONES_Y0
+     - east edge, above Jones X
+   * - correlator
+     - COR_C1, COR_C0
+     - north edge, east end
+
+The input stage sits at the west edge below the FIR channel, FFT stages 3 to
+6 and the twiddle multipliers in the centre, the Jones multipliers in the
+Jones channels, the requantization and products between Jones Y and the
+correlator, and the output registers at the east edge beside Jones Y. The
+solver and the register file are in the north middle, between the FIR and
+correlator pairs. The register port pins are on the north edge above the
+register file, and ``diode_on`` is on the north edge just west of the
+correlator pair. Samples enter on the west edge and leave on the east edge.
+The clock enters at the southwest corner.
+
+Power grid
+~~~~~~~~~~
+
+The grid has Metal1 rails, Metal5 stripes over the macros and at a coarse
+pitch elsewhere, and TopMetal1 stripes that carry the block's power pins.
+VDDARRAY! of every macro joins VDD. Nothing is drawn on TopMetal2, which
+belongs to the chip. The static drop is at most 2% on each rail.
+
+Clocking
+--------
+
+The ``clk`` tree starts at the southwest corner. Its farthest sinks, in the
+correlator, lie about 3.4 mm away by Manhattan distance. A buffered trunk
+runs toward the centre of the sinks with a balanced tree below it, and no
+buffer drives more than eight sinks. Insertion delay to every sink stays
+under 3.0 ns at each corner, and skew over the registers of ``clk`` under
+0.6 ns. Port budgets count from the mean clock arrival at the registers,
+because the chip balances this block's insertion delay against the
+beamformer's, so the registers on port paths sit near that mean.
+
+An SRAM read takes about 5.3 ns at the slow corner, which leaves about
+1.0 ns for the wire to the capture flop at the macro's pins. The SRAM address
+and data inputs need 0.3 to 0.4 ns of hold at the fast corner. The macro
+clock pins are therefore scheduled 0.2 to 0.3 ns before the mean register
+arrival, which gains time on every read and hold margin on every write.
+``reg_clk`` has its own small tree at the register file.
+
+Scan
+----
+
+Eight chains are stitched by location. Chains 0 to 6 hold the ``clk``
+domain along the data flow, and chain 7 holds the ``reg_clk`` domain. No
+chain crosses a domain or ends on a synchronizer's first stage. Clock gates
+take ``scan_en`` on their test enable, and the reset synchronizers are
+bypassed while ``scan_mode`` is 1. Until the chains are stitched,
+``scan_out`` is tied low in the RTL.
