@@ -111,11 +111,13 @@ n = p >> 1.
 
 A restart realigns the block to the new strobe as after ``rst_n``, but keeps
 the Jones banks, the bank select, the register contents, the status and the
-counters. The FIR treats its history as zero, no output is delivered until
-the first complete frame after the restart leaves the FFT, and the diode
-sequencer starts a new period. A frame that was partly delivered at
-``out_*`` when the restart came is not completed. A solve in progress
-completes.
+counters. The FIR treats its history as zero, the diode sequencer starts a
+new period, and the first frame that starts at the restart is the next one
+delivered whole. The FFT delivers word r of a frame together with the 138th
+sample after that frame's sample r (sample r + 10 of the next frame), and a
+restart drops every word that was not delivered before it. So the frame
+before the restart, and after a missing strobe also the one before that,
+leave only their leading pairs or none. A solve in progress completes.
 
 ``in_flag`` is not read in this revision.
 
@@ -138,7 +140,9 @@ position::
     y    = (acc + 8) >>> 4
 
 I and Q are filtered alike. A frame older than the last restart or reset
-counts as zero, so the first three frames after either use fewer taps. The
+counts as zero, so the first three frames after either use fewer taps. With
+three taps (``TAPS`` = 3) the term of the oldest frame, t = 3, is left out and
+the other coefficients stay as they are. The
 FIR output is 16 bits a component and cannot overflow.
 
 The three delayed samples of each position are kept in FIR_D1 (the previous
@@ -152,7 +156,8 @@ Each polarization's frame of 64 complex FIR outputs is transformed by a
 64-point radix-2 squared decimation-in-frequency FFT. The two polarizations
 share the hardware sample by sample, so every delay in the pipeline is twice
 the textbook length (64, 32, 16, 8, 4, 2). The FFT advances only on accepted
-samples.
+samples, so a frame leaves only as the next frame's first ten samples come
+in.
 
 The transform is defined on an array a[0..63] of complex values with 16-bit
 components, a[n] = y[n], in three radix-2 squared stages of size
@@ -335,7 +340,15 @@ complement registers, and z wraps modulo 2^20.
    unchanged X row are written to the shadow bank.
 
 In step 2 and step 5 every shifted operand is taken from the values before
-the micro-rotation.
+the micro-rotation. All three registers wrap modulo 2^20, although x and y
+never need to for any 32-bit sums.
+
+The linear iteration adds or subtracts every power from 2^16 down to 2, so g
+is always 2 modulo 4 and never exactly 1. A converged channel therefore gets
+c within a few LSB of 1, and its coefficient moves by at most one LSB (6e-5)
+a period until the loop measures that step and turns it back. When |Sxy| is
+far below Syy, the common shift leaves few bits in Sxy and the phase is
+coarse. Neither matters at the diode powers that the loop is built for.
 
 Each clock performs two micro-rotations, i and i+1, and the direction of
 i+1 is the sign of the result of i. This recurrence is the block's hardest
@@ -362,7 +375,32 @@ that starts at cycle S is fixed:
        k+1)
 
 The sums of channel k are read ahead, during the previous channel's cycles
-or, for channel 0, the 8 drain cycles. The shadow write of channel k is made
+or, for channel 0, the 8 drain cycles. At the end of each cycle of a slot
+the registers x, y and z hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - x, y, z
+   * - 0
+     - Sr, Si, 0 (shifted, not yet folded)
+   * - 1
+     - the folded start vector of step 2 and its z
+   * - 2 to 9
+     - the state after micro-rotations 2(c-2) and 2(c-2)+1
+   * - 10 to 17
+     - SyyK, and y and z after micro-rotations 2(c-10) and 2(c-10)+1
+   * - 18
+     - m, 0, phi >>> MU_SHIFT
+   * - 19
+     - (m * 39797) >>> 16, 0, phi >>> MU_SHIFT
+   * - 20 to 27
+     - the state after micro-rotations 2(c-20) and 2(c-20)+1, so cycle 27
+       holds c
+
+A skipped channel runs the same schedule, and only its update copies the
+rows. The shadow write of channel k is made
 in cycle S + 28k + 43, and the solve ends at S + 1808, when the solver asks
 for a swap.
 
