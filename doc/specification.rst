@@ -3,7 +3,7 @@ Rangpur-PFB specification
 
 Rangpur-PFB channelizes one dual-polarized element of a phased-array feed.
 Samples of the X and Y polarizations arrive interleaved, one per clock, pass
-a four-tap polyphase FIR and a 64-point FFT, and every channel pair is
+a three-tap polyphase FIR and a 64-point FFT, and every channel pair is
 corrected by a 2x2 complex Jones matrix before it leaves for the beamformer.
 A correlator integrates the corrected signal while a noise diode is switched
 on and off, and a solver turns the integrated sums into a fractional update
@@ -124,30 +124,43 @@ leave only their leading pairs or none. A solve in progress completes.
 Polyphase FIR
 ~~~~~~~~~~~~~
 
-The window has 256 coefficients H[k], 12-bit signed::
+The FIR has T taps, set by the parameter ``TAPS`` to 3 or 4, and the block is
+built with three. With four taps, trial synthesis counted about 62,000 cells
+against the planned 33,000, so we took the smaller count, which comes
+nearest.
 
-    w[k] = sinc((k + 0.5 - 128) / 64) * sin^2(pi * (k + 0.5) / 256)
+Each tap count has its own window of N = 64 T coefficients H[k], 12-bit
+signed::
+
+    w[k] = sinc((k + 0.5 - N/2) / 64) * sin^2(pi * (k + 0.5) / N),   k = 0..N-1
     H[k] = round_half_away_from_zero(2047 * w[k] / max(w))
 
-with sinc(x) = sin(pi x) / (pi x). The window is symmetric, and
-H[127] = H[128] = 2047.
+with sinc(x) = sin(pi x) / (pi x). The window is symmetric, and its two
+centre coefficients H[N/2 - 1] and H[N/2] are 2047 (H[95] and H[96] for three
+taps). Note that the three-tap window is computed for its own length and is
+not the four-tap window with one tap left out.
 
 For frame m, polarization P and time index n, with x_m[n] the 8-bit I or Q
-component of that sample and the four most recent frames of the same
+component of that sample and the T most recent frames of the same
 position::
 
-    acc  = sum over t = 0..3 of  H[64 * (3 - t) + n] * x_(m-t)[n]
+    acc  = sum over t = 0..T-1 of  H[64 * (T - 1 - t) + n] * x_(m-t)[n]
     y    = (acc + 8) >>> 4
 
 I and Q are filtered alike. A frame older than the last restart or reset
-counts as zero, so the first three frames after either use fewer taps. With
-three taps (``TAPS`` = 3) the term of the oldest frame, t = 3, is left out and
-the other coefficients stay as they are. The
-FIR output is 16 bits a component and cannot overflow.
+counts as zero, so the first T - 1 frames after either use fewer taps.
 
-The three delayed samples of each position are kept in FIR_D1 (the previous
-frame, 16 bits) and FIR_D23 (the two before it, 32 bits). Each accepted sample
-reads its position's delayed samples and writes the shifted set back.
+The FIR output is 16 bits a component and cannot overflow. With three taps
+the coefficient magnitudes of one time index add up to at most 2,099, so the
+magnitude of acc stays within 2,099 * 128 = 268,672 and y within -16,790 to
+16,663. Four taps give 2,352 and y within -18,808 to 18,677.
+
+The delayed samples of each position are kept in FIR_D1 (the previous frame,
+16 bits) and FIR_D23 (the two frames before it, 32 bits, the nearer one in the
+upper half). Each accepted sample reads its position's delayed samples and
+writes the shifted set back. With three taps the lower half of FIR_D23 is
+written with zeros and never used. Both macros stay, so the floorplan does
+not depend on the tap count.
 
 FFT
 ~~~
@@ -284,7 +297,7 @@ write never splits one.
   solve, and a new period starts at the next frame boundary.
 * A restart drops the current period without a solve.
 
-Blanking covers the FIR's memory of four frames, the pipeline and the
+Blanking covers the FIR's memory of three frames, the pipeline and the
 diode's settling, so ``BLANK_FRAMES`` is at least 16.
 
 Solver
@@ -319,7 +332,7 @@ complement registers, and z wraps modulo 2^20.
    K = 1.6467602 with 14 fractional bits.
 2. Circular vectoring, i = 0..15: d = +1 if y < 0, else -1;
    x, y, z = x - d (y >>> i), y + d (x >>> i), z - d ATAN[i]. Then
-   phi = z and M = x (|Sxy| times K, in the normalized scale). Angles count
+   phi = z and M = x (the magnitude of Sxy times K, in the normalized scale). Angles count
    2^20 units a turn, and ATAN[i] = round(atan(2^-i) * 2^20 / (2 pi)):
    131072, 77376, 40884, 20753, 10417, 5213, 2607, 1304, 652, 326, 163, 81,
    41, 20, 10, 5.
@@ -346,7 +359,7 @@ never need to for any 32-bit sums.
 The linear iteration adds or subtracts every power from 2^16 down to 2, so g
 is always 2 modulo 4 and never exactly 1. A converged channel therefore gets
 c within a few LSB of 1, and its coefficient moves by at most one LSB (6e-5)
-a period until the loop measures that step and turns it back. When |Sxy| is
+a period until the loop measures that step and turns it back. When the magnitude of Sxy is
 far below Syy, the common shift leaves few bits in Sxy and the phase is
 coarse. Neither matters at the diode powers that the loop is built for.
 

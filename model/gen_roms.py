@@ -14,32 +14,49 @@ def hex_word(value, bits):
     return "%d'h%0*x" % (bits, (bits + 3) // 4, value & ((1 << bits) - 1))
 
 
-def case_block(name, index_bits, values, bits):
-    lines = ['    case (index)\n']
+def case_block(name, index_bits, values, bits, indent='    '):
+    lines = [indent + 'case (index)\n']
     for index, value in enumerate(values):
-        lines.append("      %d'd%d: %s = %s;\n" % (index_bits, index, name, hex_word(value, bits)))
-    lines.append('    endcase\n')
+        lines.append(indent + "  %d'd%d: %s = %s;\n" % (index_bits, index, name, hex_word(value, bits)))
+    lines.append(indent + 'endcase\n')
     return lines
 
 
+def window_tables(taps):
+    window = pfb_model.window(taps)
+    return [[window[64 * (taps - 1 - t) + n] for n in range(64)] for t in range(taps)]
+
+
 def window_rom():
-    window = pfb_model.window()
-    taps = []
-    for t in range(4):
-        taps.append([window[64 * (3 - t) + n] for n in range(64)])
+    # Both tables are written and the parameter selects one, so a change of
+    # TAPS needs no new file.
     text = [GENERATED]
-    text.append('module pfb_fir_window (\n')
+    text.append('module pfb_fir_window #(\n')
+    text.append('  parameter int TAPS = 3\n')
+    text.append(') (\n')
     text.append('  input  logic [5:0]  index,\n')
-    for t in range(4):
-        port = 'coef%d%s' % (t, ',' if t < 3 else '')
-        base = '%d + index' % (64 * (3 - t)) if t < 3 else 'index'
-        text.append('  output logic [11:0] %-6s // H[%s]\n' % (port, base))
+    text.append('  output logic [11:0] coef0,  // newest frame\n')
+    text.append('  output logic [11:0] coef1,\n')
+    text.append('  output logic [11:0] coef2,\n')
+    text.append('  output logic [11:0] coef3   // zero with three taps\n')
     text.append(');\n')
-    for t in range(4):
-        text.append('\n')
-        text.append('  always_comb begin\n')
-        text.extend(case_block('coef%d' % t, 6, taps[t], 12))
-        text.append('  end\n')
+    text.append('\n')
+    text.append('  // Tap t reads H[64 * (TAPS - 1 - t) + index] of the window for TAPS taps.\n')
+    for taps, label in ((4, 'g_four_taps'), (3, 'g_three_taps')):
+        if taps == 4:
+            text.append('  if (TAPS == 4) begin : %s\n' % label)
+        else:
+            text.append('  end else begin : %s\n' % label)
+        for t, values in enumerate(window_tables(taps)):
+            assert all(-2048 <= v <= 2047 for v in values)
+            text.append('\n')
+            text.append('    always_comb begin\n')
+            text.extend(case_block('coef%d' % t, 6, values, 12, indent='      '))
+            text.append('    end\n')
+        if taps == 3:
+            text.append('\n')
+            text.append("    assign coef3 = 12'h000;\n")
+    text.append('  end\n')
     text.append('\nendmodule\n')
     return ''.join(text)
 

@@ -65,13 +65,14 @@ def bitrev6(r):
 
 # POLYPHASE FIR
 
-def window():
-    """The 256 window coefficients H[k], 12-bit signed."""
+def window(taps=3):
+    """The 64 * taps window coefficients H[k], 12-bit signed."""
+    size = 64 * taps
     w = []
-    for k in range(256):
-        x = (k + 0.5 - 128) / 64
+    for k in range(size):
+        x = (k + 0.5 - size / 2) / 64
         sinc = math.sin(math.pi * x) / (math.pi * x)
-        w.append(sinc * math.sin(math.pi * (k + 0.5) / 256) ** 2)
+        w.append(sinc * math.sin(math.pi * (k + 0.5) / size) ** 2)
     peak = max(w)
     return [round_half_away(2047 * v / peak) for v in w]
 
@@ -80,20 +81,20 @@ WINDOW = window()
 
 
 class Fir:
-    """Four-tap (or three-tap) polyphase FIR over frames of 128 samples.
+    """Polyphase FIR over frames of 128 samples, with three or four taps.
 
-    Tap t multiplies the frame t frames back by H[64 * (3 - t) + n]. With
-    taps=3 the tap t = 3 (coefficients H[0..63]) is dropped and the
-    coefficients of the other taps are unchanged.
+    Tap t multiplies the frame t frames back by H[64 * (taps - 1 - t) + n],
+    where H is the window of that tap count.
     """
 
-    def __init__(self, taps=4):
+    def __init__(self, taps=3):
         assert taps in (3, 4)
         self.taps = taps
+        self.window = window(taps)
         self.restart()
 
     def restart(self):
-        self.history = [[(0, 0)] * FRAME for _ in range(3)]
+        self.history = [[(0, 0)] * FRAME for _ in range(self.taps - 1)]
 
     def push_frame(self, frame):
         assert len(frame) == FRAME
@@ -105,12 +106,12 @@ class Fir:
             acc_i = 0
             acc_q = 0
             for t in range(self.taps):
-                h = WINDOW[64 * (3 - t) + n]
+                h = self.window[64 * (self.taps - 1 - t) + n]
                 i, q = frames[t][p]
                 acc_i += h * i
                 acc_q += h * q
             out.append(((acc_i + 8) >> 4, (acc_q + 8) >> 4))
-        self.history = frames[:3]
+        self.history = frames[:self.taps - 1]
         return out
 
 
@@ -499,7 +500,7 @@ class Block:
 
     def __init__(self, req_shift=6, blank_frames=16, accum_frames=64,
                  mu_shift=3, solver_min=1, out_en=True, corr_en=True,
-                 solver_en=True, hold=False, banks=None, taps=4,
+                 solver_en=True, hold=False, banks=None, taps=3,
                  swap_delay=16, swap_frames=None, other_window=2):
         self.req_shift = req_shift
         self.blank_frames = blank_frames

@@ -79,11 +79,16 @@ def synthetic(g, phi_degrees, syy):
 
 
 # WINDOW
-H = m.window()
-check('window length', len(H) == 256)
-check('window symmetric', all(H[k] == H[255 - k] for k in range(256)))
-check('window peak', H[127] == 2047 and H[128] == 2047 and max(H) == 2047)
-check('window 12 bits', all(-2048 <= h <= 2047 for h in H))
+for taps in (3, 4):
+    H = m.window(taps)
+    size = 64 * taps
+    check('window length, %d taps' % taps, len(H) == size)
+    check('window symmetric, %d taps' % taps, all(H[k] == H[size - 1 - k] for k in range(size)))
+    check('window peak, %d taps' % taps, H[size // 2 - 1] == 2047 and H[size // 2] == 2047
+          and max(H) == 2047)
+    check('window 12 bits, %d taps' % taps, all(-2048 <= h <= 2047 for h in H))
+check('window default three taps', m.WINDOW == m.window(3) and len(m.window()) == 192)
+check('three-tap window is not the four-tap one cut', m.window(3) != m.window(4)[64:])
 
 # TWIDDLES
 check('twiddle W64^0', m.twiddle(64, 0) == (16384, 0))
@@ -129,44 +134,47 @@ for trial in range(200):
 check('fft full scale without clamp', clamps == 0, '%d clamps' % clamps)
 check('fft full scale error', worst <= 4, 'error %.2f' % worst)
 
-fir = m.Fir()
-clamps = 0
-for trial in range(20):
-    noise = [(rng.randint(-128, 127), rng.randint(-128, 127)) for p in range(128)]
-    fir_out = fir.push_frame(noise)
-    clamps += m.fft64_clamps(fir_out[0::2])[1] + m.fft64_clamps(fir_out[1::2])[1]
-check('fft of full-scale FIR output without clamp', clamps == 0, '%d clamps' % clamps)
+for taps in (3, 4):
+    fir = m.Fir(taps)
+    clamps = 0
+    for trial in range(20):
+        noise = [(rng.randint(-128, 127), rng.randint(-128, 127)) for p in range(128)]
+        fir_out = fir.push_frame(noise)
+        clamps += m.fft64_clamps(fir_out[0::2])[1] + m.fft64_clamps(fir_out[1::2])[1]
+    check('fft of full-scale FIR output without clamp, %d taps' % taps, clamps == 0,
+          '%d clamps' % clamps)
 
 # FIR
-fir = m.Fir()
-frame = [(0, 0)] * 128
-frame[40] = (127, -128)
-outputs = [fir.push_frame(frame)] + [fir.push_frame([(0, 0)] * 128) for _ in range(4)]
+check('fir default three taps', m.Fir().taps == 3 and m.Block().taps == 3)
+
+impulse = [(0, 0)] * 128
+impulse[40] = (127, -128)
 n = 40 >> 1
-good = True
-for t in range(5):
-    h = H[64 * (3 - t) + n] if t < 4 else 0
-    want = ((h * 127 + 8) >> 4, (h * -128 + 8) >> 4)
-    good = good and outputs[t][40] == want
-    good = good and all(outputs[t][p] == (0, 0) for p in range(128) if p != 40)
-check('fir impulse response', good)
+for taps in (3, 4):
+    H = m.window(taps)
+    fir = m.Fir(taps)
+    outputs = [fir.push_frame(impulse)] + [fir.push_frame([(0, 0)] * 128) for _ in range(taps)]
+    good = True
+    for t in range(taps + 1):
+        h = H[64 * (taps - 1 - t) + n] if t < taps else 0
+        want = ((h * 127 + 8) >> 4, (h * -128 + 8) >> 4)
+        good = good and outputs[t][40] == want
+        good = good and all(outputs[t][p] == (0, 0) for p in range(128) if p != 40)
+    check('fir impulse response, %d taps' % taps, good)
 
-fir3 = m.Fir(taps=3)
-outputs = [fir3.push_frame(frame)] + [fir3.push_frame([(0, 0)] * 128) for _ in range(3)]
-check('fir three taps', outputs[2][40][0] == (H[64 + n] * 127 + 8) >> 4
-      and outputs[3][40] == (0, 0))
+    fir.push_frame([(100, 100)] * 128)
+    fir.restart()
+    check('fir restart clears history, %d taps' % taps,
+          fir.push_frame([(0, 0)] * 128) == [(0, 0)] * 128)
 
-fir.push_frame([(100, 100)] * 128)
-fir.restart()
-check('fir restart clears history', fir.push_frame([(0, 0)] * 128) == [(0, 0)] * 128)
-
-fir = m.Fir()
-for step in range(4):
-    out_frame = fir.push_frame([(-128 if H[64 * step + (p >> 1)] >= 0 else 127,) * 2
-                                for p in range(128)])
-peak = max(abs(v) for sample in out_frame for v in sample)
-bound = max(sum(abs(H[64 * t + n]) for t in range(4)) for n in range(64)) * 128 // 16
-check('fir worst case within 16 bits', bound - 16 <= peak <= 32767, '%d %d' % (peak, bound))
+    fir = m.Fir(taps)
+    for step in range(taps):
+        out_frame = fir.push_frame([(-128 if H[64 * step + (p >> 1)] >= 0 else 127,) * 2
+                                    for p in range(128)])
+    peak = max(abs(v) for sample in out_frame for v in sample)
+    bound = max(sum(abs(H[64 * t + n]) for t in range(taps)) for n in range(64)) * 128 // 16
+    check('fir worst case within 16 bits, %d taps' % taps, bound - 16 <= peak <= 32767,
+          '%d %d' % (peak, bound))
 
 # JONES
 rng = random.Random(3)

@@ -77,7 +77,7 @@ module pfb_fir #(
   // STAGE B: CAPTURE AT THE MACROS AND WINDOW LOOKUP
   logic [11:0] window_coef [4];
 
-  pfb_fir_window u_window (
+  pfb_fir_window #(.TAPS(TAPS)) u_window (
     .index (a_pos[6:1]),
     .coef0 (window_coef[0]),
     .coef1 (window_coef[1]),

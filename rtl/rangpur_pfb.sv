@@ -30,7 +30,7 @@ module rangpur_pfb (
   output logic [7:0]  scan_out
 );
 
-  localparam int TAPS = 4;
+  localparam int TAPS = 3;
 
   // RESETS
   logic clk_rst_n;

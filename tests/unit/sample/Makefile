@@ -28,37 +28,37 @@ RATE_CHAIN ?= 0.7
 RATE_FFT   ?= 0.8
 SEED       ?= 1
 
-.PHONY: all chain chain3 chain_full fft icarus clean
+.PHONY: all chain chain4 chain_full fft icarus clean
 
-all: chain chain3 chain_full fft icarus
-
-$(BUILD)/chain4/Vtb_chain: tb_chain.sv $(CHAIN_RTL)
-	mkdir -p $(BUILD)
-	$(VERILATOR) $(VFLAGS) -GTAPS=4 --top-module tb_chain --Mdir $(BUILD)/chain4 $(SRAM_MODELS) $(CHAIN_RTL) tb_chain.sv > $(BUILD)/chain4.build.log
+all: chain chain4 chain_full fft icarus
 
 $(BUILD)/chain3/Vtb_chain: tb_chain.sv $(CHAIN_RTL)
 	mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) -GTAPS=3 --top-module tb_chain --Mdir $(BUILD)/chain3 $(SRAM_MODELS) $(CHAIN_RTL) tb_chain.sv > $(BUILD)/chain3.build.log
 
+$(BUILD)/chain4/Vtb_chain: tb_chain.sv $(CHAIN_RTL)
+	mkdir -p $(BUILD)
+	$(VERILATOR) $(VFLAGS) -GTAPS=4 --top-module tb_chain --Mdir $(BUILD)/chain4 $(SRAM_MODELS) $(CHAIN_RTL) tb_chain.sv > $(BUILD)/chain4.build.log
+
 $(BUILD)/fft/Vtb_fft: tb_fft.sv $(FFT_RTL)
 	mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --top-module tb_fft --Mdir $(BUILD)/fft $(SRAM_MODELS) $(FFT_RTL) tb_fft.sv > $(BUILD)/fft.build.log
 
-# gaps, misplaced and missing strobes, four taps
-chain: $(BUILD)/chain4/Vtb_chain
-	$(PYTHON) vectors.py generate --unit chain --taps 4 --seed $(SEED) --rate $(RATE_CHAIN) --out $(BUILD)/run_chain
+# gaps, misplaced and missing strobes, three taps as built
+chain: $(BUILD)/chain3/Vtb_chain
+	$(PYTHON) vectors.py generate --unit chain --taps 3 --seed $(SEED) --rate $(RATE_CHAIN) --out $(BUILD)/run_chain
 	$< +dir=$(BUILD)/run_chain > $(BUILD)/run_chain/sim.log
 	$(PYTHON) vectors.py check --require --out $(BUILD)/run_chain smp err fir fft collide
 
-# the same with three taps
-chain3: $(BUILD)/chain3/Vtb_chain
-	$(PYTHON) vectors.py generate --unit chain --taps 3 --seed $(SEED) --rate $(RATE_CHAIN) --out $(BUILD)/run_chain3
-	$< +dir=$(BUILD)/run_chain3 > $(BUILD)/run_chain3/sim.log
-	$(PYTHON) vectors.py check --require --out $(BUILD)/run_chain3 smp err fir fft collide
+# the same with four taps
+chain4: $(BUILD)/chain4/Vtb_chain
+	$(PYTHON) vectors.py generate --unit chain --taps 4 --seed $(SEED) --rate $(RATE_CHAIN) --out $(BUILD)/run_chain4
+	$< +dir=$(BUILD)/run_chain4 > $(BUILD)/run_chain4/sim.log
+	$(PYTHON) vectors.py check --require --out $(BUILD)/run_chain4 smp err fir fft collide
 
-# full input rate, four taps
-chain_full: $(BUILD)/chain4/Vtb_chain
-	$(PYTHON) vectors.py generate --unit chain --taps 4 --seed $(SEED) --rate 1.0 --out $(BUILD)/run_chain_full
+# full input rate, three taps
+chain_full: $(BUILD)/chain3/Vtb_chain
+	$(PYTHON) vectors.py generate --unit chain --taps 3 --seed $(SEED) --rate 1.0 --out $(BUILD)/run_chain_full
 	$< +dir=$(BUILD)/run_chain_full > $(BUILD)/run_chain_full/sim.log
 	$(PYTHON) vectors.py check --require --out $(BUILD)/run_chain_full smp err fir fft collide
 
@@ -71,10 +71,10 @@ fft: $(BUILD)/fft/Vtb_fft
 # four-state simulation with the kit's clock gate model, which Verilator does not take
 $(BUILD)/icarus/chain.vvp: tb_chain.sv $(CHAIN_RTL)
 	mkdir -p $(BUILD)/icarus
-	iverilog -g2012 -DFUNCTIONAL -s tb_chain -o $@ $(SRAM_MODELS) $(ICARUS_RTL) tb_chain.sv 2> $(BUILD)/icarus.build.log
+	iverilog -g2012 -DFUNCTIONAL -Ptb_chain.TAPS=3 -s tb_chain -o $@ $(SRAM_MODELS) $(ICARUS_RTL) tb_chain.sv 2> $(BUILD)/icarus.build.log
 
 icarus: $(BUILD)/icarus/chain.vvp
-	$(PYTHON) vectors.py generate --unit chain --taps 4 --seed $(SEED) --rate $(RATE_CHAIN) --out $(BUILD)/run_icarus
+	$(PYTHON) vectors.py generate --unit chain --taps 3 --seed $(SEED) --rate $(RATE_CHAIN) --out $(BUILD)/run_icarus
 	vvp -n $< +dir=$(BUILD)/run_icarus > $(BUILD)/run_icarus/sim.log
 	$(PYTHON) vectors.py check --require --out $(BUILD)/run_icarus smp err fir fft collide
 

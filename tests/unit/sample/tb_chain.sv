@@ -1,6 +1,6 @@
 // Testbench of the input stage, the FIR and the FFT in a chain, driven from a stimulus file.
 module tb_chain #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 );
 
   logic        clk = 1'b0;

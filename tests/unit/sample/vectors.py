@@ -124,20 +124,21 @@ def signed8(v):
 
 def fir_stream(smp, taps):
     """Sample-level FIR, checked against the frame-level model on every complete frame."""
-    history = [[(0, 0)] * 3 for _ in range(model.FRAME)]
+    window = model.window(taps)
+    history = [[(0, 0)] * (taps - 1) for _ in range(model.FRAME)]
     out = []
     frames = []
     for cycle, pos, restart, data in smp:
         if restart:
-            history = [[(0, 0)] * 3 for _ in range(model.FRAME)]
+            history = [[(0, 0)] * (taps - 1) for _ in range(model.FRAME)]
         current = (signed8(data >> 8), signed8(data & 0xFF))
         taps_data = [current] + history[pos]
         n = pos >> 1
-        acc_i = sum(model.WINDOW[64 * (3 - t) + n] * taps_data[t][0] for t in range(taps))
-        acc_q = sum(model.WINDOW[64 * (3 - t) + n] * taps_data[t][1] for t in range(taps))
+        acc_i = sum(window[64 * (taps - 1 - t) + n] * taps_data[t][0] for t in range(taps))
+        acc_q = sum(window[64 * (taps - 1 - t) + n] * taps_data[t][1] for t in range(taps))
         y_i = (acc_i + 8) >> 4
         y_q = (acc_q + 8) >> 4
-        history[pos] = [current] + history[pos][:2]
+        history[pos] = taps_data[:taps - 1]
         out.append((cycle + FIR_LATENCY, int(pos == 0), restart, ((y_i & 0xFFFF) << 16) | (y_q & 0xFFFF)))
         frames.append((pos, restart, current, (y_i, y_q)))
 
@@ -306,7 +307,7 @@ def main():
     sub = parser.add_subparsers(dest='command', required=True)
     gen = sub.add_parser('generate')
     gen.add_argument('--unit', choices=('chain', 'fft'), required=True)
-    gen.add_argument('--taps', type=int, default=4)
+    gen.add_argument('--taps', type=int, default=3)
     gen.add_argument('--seed', type=int, default=1)
     gen.add_argument('--rate', type=float, default=1.0)
     gen.add_argument('--out', required=True)
