@@ -220,9 +220,14 @@ cycles of ``reg_clk``. An access marked ``clk`` in the map crosses to the
 ``clk`` domain and is acknowledged within 16 cycles of ``reg_clk`` while the
 ``clk`` domain is ready. While the ``clk`` domain is in reset such an access
 waits, and it is completed once on the reset state when the domain is ready.
-No request is taken while ``reg_rst_n`` is low. A request raised in the first
-cycle after ``reg_rst_n`` rises is held by the host and served as soon as
-the synchronizer has released the domain.
+No request is taken while ``reg_rst_n`` is low, and the host must drop a
+request while ``reg_rst_n`` is low. A request raised in the first cycle after
+``reg_rst_n`` rises is held by the host and served as soon as the
+synchronizer has released the domain. An access that needs ``clk`` then waits
+two more cycles while the crossing settles. Writes to the read-only
+counters and reads of ``SWAP`` are served in the ``reg_clk`` domain and never
+wait for ``clk``. The acknowledge of a ``SWAP`` write does not wait for the
+swap itself.
 
 Register map
 ------------
@@ -480,6 +485,10 @@ Where requests meet
    * - register read of the active bank while the Jones stage reads it
      - the order is free; both are served within the access time
    * - ``rst_n`` during a register access that needs ``clk``
-     - completed once on the reset state when ``clk`` is ready
+     - completed once on the reset state when ``clk`` is ready, except an
+       access already acknowledged on the ``clk`` side, whose
+       acknowledge reaches the port within 3 edges of ``reg_clk`` after
+       ``rst_n`` falls; it completed before the reset, which then clears
+       its effect
    * - ``reg_rst_n`` during any register access
      - not acknowledged; performed at most once
