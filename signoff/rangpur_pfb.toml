@@ -1,0 +1,27 @@
+include = "signoff/rangpur_pfb.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/rangpur_pfb/1_synth.v"
+odb = "build/rangpur_pfb/8_final.odb"
+gds = "build/rangpur_pfb/8_final.gds"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/rangpur_pfb.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rangpur_pfb.shift.sdc"]

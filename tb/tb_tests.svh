@@ -1,0 +1,1011 @@
+  // SHARED STEPS
+  int     worst_latency = 0;
+  int     port_offset = 0;
+  bit     port_offset_set = 0;
+
+  function automatic real reg_period_ns();
+    return 2.0 * reg_half_ns;
+  endfunction
+
+  task automatic mark_rst_rise();
+    rst_rise_time = $realtime;
+    rst_rise_cycle = cycle;
+  endtask
+
+  // Time of rising edge n after rst_n rose; rst_n rises between edges.
+  function automatic realtime edge_time(int n);
+    return rst_rise_time + (real'(n) - 0.5) * clk_period_ns;
+  endfunction
+
+  task automatic wait_ready();
+    logic [31:0] value;
+    int n;
+    n = 0;
+    forever begin
+      reg_read(A_RESET_STATUS, value);
+      if (!value[0])
+        return;
+      n++;
+      if (n >= 60) begin
+        fail("CLK_IN_RESET stays 1");
+        return;
+      end
+    end
+  endtask
+
+  task automatic initial_reset();
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    #(5.0 * reg_period_ns());
+    check_on = 1;
+    monitor_on = 1;
+    #(3.0 * reg_period_ns() + 1.1);
+    reg_rst_n = 1'b1;
+    @(negedge clk);
+    rst_n = 1'b1;
+    mark_rst_rise();
+    wait_ready();
+  endtask
+
+  task automatic expect_reset_values(string when);
+    service(SERVICE_RESET_VALUES, 0, 0, 0, 0, 0, when);
+  endtask
+
+  task automatic do_reset_values(string when);
+    expect_reg(A_ID, ID_VALUE, 32'hFFFFFFFF, when);
+    expect_reg(A_VERSION, VERSION_VALUE, 32'hFFFFFFFF, when);
+    expect_reg(A_CONTROL, 32'd0, 32'hFFFFFFFF, when);
+    expect_reg(A_BLANK, 32'd16, 32'hFFFFFFFF, when);
+    expect_reg(A_ACCUM, 32'd64, 32'hFFFFFFFF, when);
+    expect_reg(A_REQ_SHIFT, 32'd6, 32'hFFFFFFFF, when);
+    expect_reg(A_MU_SHIFT, 32'd3, 32'hFFFFFFFF, when);
+    expect_reg(A_SOLVER_MIN, 32'd1, 32'hFFFFFFFF, when);
+    expect_reg(A_COEF_ADDR, 32'd0, 32'hFFFFFFFF, when);
+    expect_reg(A_SUM_ADDR, 32'd0, 32'hFFFFFFFF, when);
+  endtask
+
+  task automatic write_checked(logic [7:0] address, logic [31:0] value);
+    service(SERVICE_WRITE_CHECK, int'(address), int'(value), 0, 0, 0, "");
+  endtask
+
+  task automatic do_write_checked(logic [7:0] address, logic [31:0] value);
+    reg_write(address, value);
+    expect_reg(address, value & field_mask(address), 32'hFFFFFFFF, "read back");
+  endtask
+
+  // Reset, program the case's configuration and coefficients, and enable.
+  task automatic bring_up();
+    initial_reset();
+    expect_reset_values("after reset");
+    expect_status(32'h0, 32'hFFFFFFFF, "STATUS after reset");
+    write_checked(A_BLANK, param(P_BLANK));
+    write_checked(A_ACCUM, param(P_ACCUM));
+    write_checked(A_REQ_SHIFT, param(P_REQ_SHIFT));
+    write_checked(A_MU_SHIFT, param(P_MU_SHIFT));
+    write_checked(A_SOLVER_MIN, param(P_SOLVER_MIN));
+    for (int i = 0; i < int'(case_mem[section(S_WRITES)]); i++) begin
+      coef_write(9'(case_mem[section(S_WRITES) + 1 + 2 * i]), case_mem[section(S_WRITES) + 2 + 2 * i]);
+      expect_coef(9'(case_mem[section(S_WRITES) + 1 + 2 * i]), case_mem[section(S_WRITES) + 2 + 2 * i],
+                  "programmed coefficient");
+    end
+    if (param(P_INIT_SWAP) != 0) begin
+      reg_write(A_SWAP, 32'd1);
+      expect_status(32'h1 << SWAP_PENDING, 32'hFFFFFFFF, "STATUS with a swap pending");
+    end
+    write_checked(A_CONTROL, param(P_CONTROL));
+    wait_reg_cycles(20);
+  endtask
+
+  // A few junk samples without a strobe, then the first epoch at its rate.
+  task automatic start_traffic(int percent);
+    junk_on = 1;
+    repeat (37) @(posedge clk);
+    junk_on = 0;
+    start_epoch(0, percent, 0);
+  endtask
+
+  // Registers after solve i, and its latency at the registers and at the ports.
+  task automatic check_solve(int i, int period_count, int bank, bit full_rate, bit clean);
+    service(SERVICE_CHECK_SOLVE, i, period_count, bank, int'(full_rate), int'(clean), "");
+  endtask
+
+  task automatic do_check_solve(int i, int period_count, int bank, bit full_rate, bit clean);
+    logic [31:0] value;
+    logic [31:0] status;
+    int lat;
+    longint port;
+    int offset;
+    int sw;
+    int close;
+    int skipped;
+    int saturated;
+    close = solve_field(i, 0);
+    skipped = solve_field(i, 3);
+    saturated = solve_field(i, 4);
+    expect_reg(A_SOLVE_COUNTS, (saturated << 16) | skipped, 32'hFFFFFFFF,
+               $sformatf("SOLVE_COUNTS after solve %0d", i));
+    expect_reg(A_PERIOD_COUNT, period_count, 32'hFFFFFFFF, $sformatf("PERIOD_COUNT after solve %0d", i));
+    reg_read(A_SOLVE_LATENCY, value);
+    lat = int'(value[11:0]);
+    if (value[31:12] != 0)
+      fail($sformatf("SOLVE_LATENCY reads %08h", value));
+    read_status(status);
+    if (status[ACTIVE_BANK] != bank[0])
+      fail($sformatf("ACTIVE_BANK is %0d after solve %0d, expected %0d", status[ACTIVE_BANK], i, bank));
+    if (status[SOLVER_BUSY] || status[SWAP_PENDING])
+      fail($sformatf("STATUS %08h after the swap of solve %0d", status, i));
+    if (status[COEF_SATURATED] != (saturated > 0))
+      fail($sformatf("COEF_SATURATED is %0d after solve %0d with %0d saturated channels",
+                     status[COEF_SATURATED], i, saturated));
+    if (status[DEADLINE_MISS] != (lat > 2048))
+      fail($sformatf("DEADLINE_MISS is %0d with SOLVE_LATENCY %0d", status[DEADLINE_MISS], lat));
+    if (clean && (status & 32'h0000FFFF) != 0)
+      fail($sformatf("sticky bits set after solve %0d: STATUS %08h", i, status));
+    if (full_rate && (lat < 1816 || lat > 1943))
+      fail($sformatf("SOLVE_LATENCY %0d at full rate, expected 1816 to 1943", lat));
+    if (lat > worst_latency)
+      worst_latency = lat;
+    sw = switch_frame[i];
+    if (sw >= 0 && started[sw] && complete[close]) begin
+      port = first_cycle[sw] - last_cycle[close];
+      offset = int'(port) - lat;
+      $display("solve %0d: SOLVE_LATENCY %0d, first frame of the new bank (%0d) %0d clocks after the last pair at the ports",
+               i, lat, sw, port);
+      if (full_rate && port > 2048)
+        fail($sformatf("new bank's first frame %0d clocks after the period's last pair at the ports", port));
+      // The Jones stage waits for a pair's Y word, so only at full rate is the
+      // distance from the ports to the registers' figure fixed.
+      if (full_rate && (offset < -16 || offset > 64))
+        fail($sformatf("ports show %0d clocks against SOLVE_LATENCY %0d", port, lat));
+      if (!full_rate) begin
+        if (port < lat - 64)
+          fail($sformatf("ports show %0d clocks against SOLVE_LATENCY %0d", port, lat));
+      end else if (!port_offset_set) begin
+        port_offset = offset;
+        port_offset_set = 1;
+      end else if (offset != port_offset)
+        fail($sformatf("SOLVE_LATENCY %0d is %0d below the ports' figure, earlier %0d", lat, offset, port_offset));
+    end
+    if (status[DEADLINE_MISS] || status[COEF_SATURATED]) begin
+      clear_sticky(status & ((32'h1 << DEADLINE_MISS) | (32'h1 << COEF_SATURATED)));
+      expect_status(32'h0, (32'h1 << DEADLINE_MISS) | (32'h1 << COEF_SATURATED), "sticky bits after W1C");
+    end
+  endtask
+
+  task automatic check_active_rows(int set, int channel, string what);
+    service(SERVICE_ACTIVE_ROWS, set, channel, 0, 0, 0, what);
+  endtask
+
+  task automatic do_active_rows(int set, int channel, string what);
+    for (int row = 0; row < 2; row++)
+      for (int col = 0; col < 2; col++)
+        do_expect_coef(coef_address(1, row, col, channel), coef_word(set, channel, row, col), what);
+  endtask
+
+  task automatic check_sums(int set, int first, int count, int step, string what);
+    service(SERVICE_SUMS, set, first, count, step, 0, what);
+  endtask
+
+  task automatic do_sums(int set, int first, int count, int step, string what);
+    logic [31:0] got;
+    for (int n = 0; n < count; n++) begin
+      int address;
+      address = (first + n * step) % 256;
+      sum_read(8'(address), got);
+      if (got != sum_word(set, address))
+        fail($sformatf("%s: sum %02h (%s of channel %0d) reads %08h, the model gives %08h", what, address,
+                       (address >> 6) == 0 ? "Sxx" : (address >> 6) == 1 ? "Syy" : (address >> 6) == 2 ? "Sxy.re" : "Sxy.im",
+                       address & 63, got, sum_word(set, address)));
+    end
+  endtask
+
+  // The swap of solve i takes effect with the first frame that starts after the input resumed.
+  task automatic check_switch_after(int i, longint resumed);
+    int sw;
+    sw = switch_frame[i];
+    if (sw < 1)
+      return;
+    if (!(first_cycle[sw] > resumed && started[sw - 1] && first_cycle[sw - 1] < resumed))
+      fail($sformatf("the swap of solve %0d took effect at frame %0d, not at the first frame after the gap", i, sw));
+  endtask
+
+  // RUN 1: WORKLOAD
+  task automatic test_workload();
+    real per_pair;
+    int first;
+    int last;
+    watchdog_us = 500.0;
+    load_case("workload");
+    bring_up();
+    start_traffic(100);
+    for (int i = 0; i < param(P_SWAPS); i++) begin
+      wait_switch(i, 40000);
+      check_solve(i, i + 1, (i + 1) % 2, 1, 1);
+    end
+    wait_fed(40000);
+    final_check(0);
+    first = 0;
+    last = epoch_base(0) + epoch_frames(0) - 2;
+    if (!started[first] || !started[last]) begin
+      fail("no whole frames to measure");
+      return;
+    end
+    per_pair = real'(first_cycle[last] - first_cycle[first]) / (64.0 * real'(last - first));
+    $display("FIGURE cycles_per_pair %0.4f", per_pair);
+    $display("FIGURE swap_latency_cycles %0d", worst_latency);
+    if (per_pair > 2.0)
+      fail($sformatf("%0.4f cycles per pair at full rate", per_pair));
+    expect_status(32'h0, 32'h0000FFFF, "sticky bits at the end");
+  endtask
+
+  // RUN 2: GAPS
+  task automatic test_gaps();
+    logic [31:0] status;
+    longint gap_start;
+    longint resumed;
+    longint idle_at;
+    int close;
+    int channel;
+    watchdog_us = 700.0;
+    load_case("gaps");
+    bring_up();
+    feed_random = param(P_SEED);
+    start_traffic(param(P_VALID_PCT));
+
+    // long gap right after the first period's last accumulated frame
+    close = param(P_EVENT + 0);
+    wait_frame_done(close, 40000);
+    feed_hold = 1;
+    gap_start = cycle;
+    read_status(status);
+    if (!status[SOLVER_BUSY])
+      fail($sformatf("SOLVER_BUSY is 0 right after the period closed (STATUS %08h)", status));
+    poll_status(SOLVER_BUSY, 0, 200, status);
+    idle_at = cycle;
+    if (idle_at - gap_start > 1816 + 160)
+      fail($sformatf("the solve was still busy %0d clocks after the period's last pair", idle_at - gap_start));
+    if (!status[SWAP_PENDING] || status[ACTIVE_BANK])
+      fail($sformatf("STATUS %08h after the solve in the gap, expected a pending swap on bank 0", status));
+    channel = param(P_EVENT + 3);
+    expect_coef(coef_address(0, 1, 1, channel), coef_word(solve_field(0, 5), channel, 1, 1),
+                "shadow bank after the solve in the gap");
+    while (cycle < gap_start + param(P_EVENT + 1))
+      @(posedge clk);
+    feed_hold = 0;
+    resumed = cycle;
+    wait_switch(0, 40000);
+    check_switch_after(0, resumed);
+    check_solve(0, 1, 1, 0, 0);
+    check_active_rows(solve_field(0, 5), channel, "active bank after the gap");
+
+    // HOLD during the second period
+    wait_input(0, param(P_EVENT + 2), 0, 40000);
+    reg_write(A_CONTROL, param(P_CONTROL) | HOLD);
+    wait_switch(1, 60000);
+    check_solve(1, 2, 0, 0, 0);
+    poll_status(HELD, 1, 40, status);
+    check_sums(solve_field(1, 6), 0, 8, 37, "sums while held");
+    check_active_rows(solve_field(1, 5), 5, "active bank while held");
+    check_active_rows(solve_field(1, 5), 40, "active bank while held");
+    wait_fed(60000);
+    final_check(0);
+  endtask
+
+  // RUN 3: FRAMING
+  task automatic test_framing();
+    watchdog_us = 400.0;
+    load_case("framing");
+    bring_up();
+    start_traffic(100);
+    wait_input(0, 10, 0, 40000);
+    expect_status(32'h1 << ACTIVE_BANK, 32'hFFFFFFFF, "STATUS before the first frame error");
+    wait_input(1, 3, 0, 40000);
+    expect_status((32'h1 << ACTIVE_BANK) | (32'h1 << FRAME_ERROR), 32'hFFFFFFFF, "STATUS after a misplaced strobe");
+    clear_sticky(32'h1 << FRAME_ERROR);
+    expect_status(32'h1 << ACTIVE_BANK, 32'hFFFFFFFF, "STATUS after its W1C");
+    wait_input(2, 3, 0, 40000);
+    expect_status((32'h1 << ACTIVE_BANK) | (32'h1 << FRAME_ERROR), 32'hFFFFFFFF, "STATUS after a missing strobe");
+    clear_sticky(32'h1 << FRAME_ERROR);
+    expect_status(32'h1 << ACTIVE_BANK, 32'hFFFFFFFF, "STATUS after its W1C");
+    wait_fed(40000);
+    final_check(2);
+  endtask
+
+  // RUN 4: rst_n ALONE
+  task automatic test_clk_reset();
+    logic [31:0] value;
+    int edges;
+    bit acked;
+    realtime waited_ack;
+    bit write_acked;
+    logic [8:0] target;
+    logic [31:0] data;
+    watchdog_us = 600.0;
+    load_case("clk_reset");
+    bring_up();
+    target = 9'(param(P_EVENT + 2));
+    data = param(P_EVENT + 1);
+    start_traffic(100);
+    wait_fed(40000);
+
+    // rst_n in mid-traffic, with a coefficient write waiting in it
+    junk_on = 1;
+    repeat (3) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    // CLK_IN_RESET reaches the register file through a two-flop synchronizer
+    wait_reg_cycles(3);
+    csr_access(0, A_RESET_STATUS, 32'h0, value, edges, acked, 3);
+    if (value != 32'h1)
+      fail($sformatf("RESET_STATUS reads %08h during rst_n", value));
+    reg_write(A_COEF_ADDR, 32'(target));
+    write_acked = 0;
+    fork
+      begin
+        logic [31:0] unused;
+        int n;
+        bit a;
+        csr_access(1, A_COEF_DATA, data, unused, n, a, 80);
+        write_acked = a;
+        waited_ack = ack_time;
+      end
+    join_none
+    wait (host_active);
+    wait_reg_cycles(4);
+    if (write_acked)
+      fail("a coefficient write was acknowledged while rst_n was low");
+    junk_strobe_edge = 67;
+    @(negedge clk);
+    rst_n = 1'b1;
+    mark_rst_rise();
+    start_epoch(1, 100, 195);
+    wait (!host_active);
+    if (!write_acked)
+      fail("the coefficient write that waited in rst_n was not acknowledged");
+    else if (waited_ack < edge_time(68) || waited_ack > edge_time(68) + 17.0 * reg_period_ns())
+      fail($sformatf("the waiting write was acknowledged at %0.1f ns, edge 68 is at %0.1f ns",
+                     waited_ack, edge_time(68)));
+    junk_strobe_edge = 0;
+    expect_reg(A_RESET_STATUS, 32'h0, 32'hFFFFFFFF, "RESET_STATUS after the load");
+    expect_coef(target, data, "the write that waited in rst_n");
+    expect_coef(coef_address(0, 1, 1, param(P_EVENT + 0)), IDENTITY_WORD, "the rest of that row");
+    expect_coef(coef_address(1, 1, 0, param(P_EVENT + 0)), 32'h0, "the active bank after rst_n");
+    wait_switch(0, 40000);
+    check_solve(0, 1, 1, 1, 1);
+    wait_fed(40000);
+
+    // a short rst_n, with a STATUS read raised in the first reg_clk cycle after it
+    repeat (5) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b0;
+    #(10.0 * clk_period_ns);
+    rst_n = 1'b1;
+    mark_rst_rise();
+    start_epoch(2, 100, 68);
+    csr_access(0, A_STATUS, 32'h0, value, edges, acked, 60);
+    if (!acked || value != 32'h0)
+      fail($sformatf("STATUS raised right after rst_n reads %08h (acknowledged %0d)", value, acked));
+    if (ack_time < edge_time(68) || ack_time > edge_time(68) + 17.0 * reg_period_ns())
+      fail($sformatf("STATUS right after rst_n was acknowledged at %0.1f ns, edge 68 is at %0.1f ns",
+                     ack_time, edge_time(68)));
+    expect_reg(A_PERIOD_COUNT, 32'h0, 32'hFFFFFFFF, "PERIOD_COUNT after rst_n");
+    expect_coef(target, 32'h0, "shadow coefficient after rst_n");
+    junk_on = 0;
+    wait_fed(40000);
+    final_check(2);
+  endtask
+
+  // RUN 5: reg_rst_n ALONE
+  task automatic test_reg_reset();
+    logic [31:0] value;
+    logic [31:0] status;
+    int edges;
+    bit acked;
+    watchdog_us = 400.0;
+    load_case("reg_reset");
+    bring_up();
+    write_checked(A_COEF_ADDR, 32'h123);
+    write_checked(A_SUM_ADDR, 32'h45);
+    reg_write(A_BLANK, 32'd3);
+    start_traffic(100);
+    wait_input(1, 5, 0, 40000);
+    reg_read(A_SUM_DATA, value);
+    if (value != 0)
+      fail($sformatf("a sum read during a period returns %08h", value));
+    expect_status((32'h1 << FRAME_ERROR) | (32'h1 << RANGE_ERROR) | (32'h1 << ACCESS_REFUSED),
+                  (32'h1 << FRAME_ERROR) | (32'h1 << RANGE_ERROR) | (32'h1 << ACCESS_REFUSED),
+                  "sticky bits before reg_rst_n");
+
+    wait_input(1, param(P_EVENT + 0), 0, 40000);
+    #(1.7);
+    reg_rst_n = 1'b0;
+    #(6.0 * reg_period_ns());
+    reg_rst_n = 1'b1;
+    csr_access(0, A_CONTROL, 32'h0, value, edges, acked, 6);
+    if (!acked || value != 0)
+      fail($sformatf("CONTROL raised right after reg_rst_n reads %08h (acknowledged %0d)", value, acked));
+    expect_reset_values("after reg_rst_n");
+    expect_reg(A_RESET_STATUS, 32'h0, 32'hFFFFFFFF, "RESET_STATUS after reg_rst_n");
+    read_status(status);
+    if (!status[FRAME_ERROR])
+      fail($sformatf("FRAME_ERROR of the clk domain was lost in reg_rst_n (STATUS %08h)", status));
+    $display("STATUS after reg_rst_n alone: %08h", status);
+
+    wait_input(1, param(P_EVENT + 1), 0, 40000);
+    reg_write(A_CONTROL, OUT_EN);
+    wait_fed(40000);
+    final_check(1);
+  endtask
+
+  // RUN 6: RESETS AT THEIR MINIMUM LENGTH
+  task automatic access_suite(string when);
+    logic [31:0] value;
+    int edges;
+    bit acked;
+    expect_reset_values(when);
+    expect_reg(A_RESET_STATUS, 32'h0, 32'hFFFFFFFF, when);
+    expect_reg(A_STATUS, 32'h0, 32'hFFFFFFFF, when);
+    expect_reg(A_PERIOD_COUNT, 32'h0, 32'hFFFFFFFF, when);
+    expect_reg(A_SOLVE_COUNTS, 32'h0, 32'hFFFFFFFF, when);
+    expect_reg(A_SOLVE_LATENCY, 32'h0, 32'hFFFFFFFF, when);
+    for (int a = 0; a < 3; a++) begin
+      logic [7:0] address;
+      address = (a == 0) ? 8'h0D : (a == 1) ? 8'h15 : 8'hFF;
+      csr_access(0, address, 32'h0, value, edges, acked, 16);
+      if (!acked || value != 0)
+        fail($sformatf("%s: unmapped address %02h reads %08h", when, address, value));
+    end
+    write_checked(A_SOLVER_MIN, 32'h2345_6789);
+    write_checked(A_SOLVER_MIN, 32'd1);
+    coef_write(coef_address(0, 0, 1, 11), 32'h0BAD_F00D);
+    expect_coef(coef_address(0, 0, 1, 11), 32'h0BAD_F00D, when);
+    expect_coef(coef_address(1, 0, 0, 11), IDENTITY_WORD, when);
+    reg_write(A_COEF_ADDR, 32'h0);
+  endtask
+
+  task automatic measure_access(input logic [7:0] address, input bit we, output int clocks);
+    logic [31:0] value;
+    int edges;
+    bit acked;
+    csr_access(we, address, 32'h0, value, edges, acked, 16);
+    clocks = int'((ack_time - req_time) / clk_period_ns) + 2;
+  endtask
+
+  task automatic test_min_reset();
+    logic [31:0] value;
+    logic [31:0] rdata;
+    logic [31:0] old;
+    logic [31:0] data;
+    logic [8:0] target;
+    int edges;
+    bit acked;
+    int span;
+    realtime fell;
+    realtime acked_at;
+    bit either;
+    bit results_ok;
+    watchdog_us = 1500.0;
+
+    // random start without reset, the scan inputs included
+    check_data = 0;
+    chaos_on = 1;
+    repeat (40) begin
+      @(negedge clk);
+      scan_mode = next_random(idle_random) % 4 == 0;
+      scan_en = next_random(idle_random) % 4 == 0;
+      scan_in = 8'(next_random(idle_random));
+    end
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = 8'h00;
+    repeat (4) @(posedge clk);
+    #(1.3);
+    rst_n = 1'b0;
+    reg_rst_n = 1'b0;
+    fork
+      begin
+        #(4.0 * clk_period_ns);
+        rst_n = 1'b1;
+        mark_rst_rise();
+      end
+      begin
+        #(4.0 * reg_period_ns());
+        reg_rst_n = 1'b1;
+      end
+      begin
+        repeat (3) @(posedge clk);
+        check_on = 1;
+        monitor_on = 1;
+      end
+    join
+    chaos_on = 0;
+    wait_ready();
+    access_suite("after both resets at minimum length");
+
+    // rst_n across a clk-domain access, in steps of one clk cycle
+    target = coef_address(0, 0, 0, 7);
+    reg_write(A_COEF_ADDR, 32'(target));
+    measure_access(A_COEF_DATA, 1, span);
+    for (int d = 0; d <= span + 4; d++) begin
+      bit write_trial;
+      write_trial = (d % 2) == 0;
+      data = 32'hA500_0000 | d;
+      old = 32'h5A00_0000 | d;
+      if (!write_trial)
+        coef_write(target, old);
+      reg_write(A_COEF_ADDR, 32'(target));
+      fork
+        csr_access(write_trial, A_COEF_DATA, data, rdata, edges, acked, 80);
+        begin
+          wait (host_active);
+          #(real'(d) * clk_period_ns + 0.7);
+          rst_n = 1'b0;
+          fell = $realtime;
+          #(4.0 * clk_period_ns);
+          rst_n = 1'b1;
+          mark_rst_rise();
+        end
+      join
+      acked_at = ack_time;
+      if (!acked)
+        fail($sformatf("access with rst_n %0d clocks into it was not acknowledged", d));
+      if (trace_on)
+        $display("trace: rst_n %0d clocks into a %s, acknowledge %0.1f ns after rst_n fell", d,
+                 write_trial ? "write" : "read", acked_at - fell);
+      // A reset that falls while the acknowledge crosses its synchronizer can
+      // no longer stop it, so in that window the access may stand on the old state.
+      either = acked_at > fell && acked_at - fell <= 3.0 * reg_period_ns() + clk_period_ns;
+      wait_ready();
+      coef_read(target, value);
+      if (write_trial) begin
+        if (!(value == ((acked_at < fell) ? IDENTITY_WORD : data) || (either && value == IDENTITY_WORD)))
+          fail($sformatf("write with rst_n %0d clocks into it (acknowledged %0.1f ns after rst_n fell): coefficient %08h, written %08h",
+                         d, acked_at - fell, value, data));
+      end else begin
+        if (!(rdata == ((acked_at < fell) ? old : IDENTITY_WORD) || (either && rdata == old)))
+          fail($sformatf("read with rst_n %0d clocks into it (acknowledged %0.1f ns after rst_n fell) returned %08h, old %08h",
+                         d, acked_at - fell, rdata, old));
+      end
+    end
+    reg_write(A_COEF_ADDR, 32'h0);
+    access_suite("after the rst_n sweep");
+
+    // reg_rst_n across a clk-domain access
+    target = coef_address(0, 0, 0, 9);
+    for (int d = 0; d <= span + 4; d++) begin
+      old = 32'h3C00_0000 | d;
+      data = 32'hC300_0000 | d;
+      coef_write(target, old);
+      reg_write(A_COEF_ADDR, 32'(target));
+      fork
+        csr_access(1, A_COEF_DATA, data, rdata, edges, acked, 80);
+        begin
+          wait (host_active);
+          #(real'(d) * clk_period_ns + 0.37);
+          reg_rst_n = 1'b0;
+          #(4.0 * reg_period_ns());
+          reg_rst_n = 1'b1;
+        end
+      join
+      csr_access(1, A_COEF_ADDR, 32'(target), rdata, edges, results_ok, 6);
+      if (!results_ok)
+        fail("the access right after reg_rst_n was not acknowledged in time");
+      reg_read(A_COEF_DATA, value);
+      if (acked ? (value != data) : (value != old && value != data))
+        fail($sformatf("reg_rst_n %0d clocks into a write: coefficient %08h (old %08h, written %08h, acknowledged %0d)",
+                       d, value, old, data, acked));
+      expect_coef(coef_address(0, 0, 0, 0), IDENTITY_WORD, "coefficient at COEF_ADDR's reset value");
+    end
+
+    // both resets together across a clk-domain access
+    for (int d = 0; d <= span + 4; d += 3) begin
+      data = 32'h6900_0000 | d;
+      coef_write(target, 32'h9600_0000 | d);
+      reg_write(A_COEF_ADDR, 32'(target));
+      fork
+        csr_access(1, A_COEF_DATA, data, rdata, edges, acked, 80);
+        begin
+          wait (host_active);
+          #(real'(d) * clk_period_ns + 0.37);
+          rst_n = 1'b0;
+          reg_rst_n = 1'b0;
+          fork
+            begin
+              #(4.0 * clk_period_ns);
+              rst_n = 1'b1;
+              mark_rst_rise();
+            end
+            begin
+              #(4.0 * reg_period_ns());
+              reg_rst_n = 1'b1;
+            end
+          join
+        end
+      join
+      csr_access(1, A_COEF_ADDR, 32'(target), rdata, edges, results_ok, 6);
+      if (!results_ok)
+        fail("the access right after both resets was not acknowledged in time");
+      wait_ready();
+      reg_read(A_COEF_DATA, value);
+      if (value != IDENTITY_WORD && value != data)
+        fail($sformatf("both resets %0d clocks into a write: coefficient %08h", d, value));
+      expect_coef(coef_address(0, 0, 0, 0), IDENTITY_WORD, "coefficient at COEF_ADDR's reset value");
+    end
+    reg_write(A_COEF_ADDR, 32'h0);
+    coef_write(coef_address(0, 0, 0, 9), IDENTITY_WORD);
+    coef_write(coef_address(0, 0, 0, 7), IDENTITY_WORD);
+    reg_write(A_COEF_ADDR, 32'h0);
+    access_suite("after the sweeps");
+  endtask
+
+  // RUN 7: COLLISIONS
+  task automatic sticky_sweep();
+    logic [31:0] status;
+    int span;
+    int seen_zero;
+    int seen_one;
+    bit after_one;
+    check_data = 0;
+    junk_framed = 1;
+    junk_position = 0;
+    junk_on = 1;
+    repeat (300) @(posedge clk);
+    clear_sticky(32'h1 << FRAME_ERROR);
+    expect_status(32'h0, 32'h1 << FRAME_ERROR, "FRAME_ERROR before the sweep");
+    measure_access(A_STATUS, 1, span);
+    seen_zero = 0;
+    seen_one = 0;
+    after_one = 0;
+    for (int d = 0; d <= span + 4; d++) begin
+      junk_inject = 1;
+      repeat (20) @(posedge clk);
+      fork
+        clear_sticky(32'h1 << FRAME_ERROR);
+        begin
+          wait (host_active);
+          repeat (d) @(posedge clk);
+          junk_inject = 1;
+        end
+      join
+      repeat (4) @(posedge clk);
+      read_status(status);
+      if (trace_on)
+        $display("trace: frame error %0d clocks after the W1C request: FRAME_ERROR %0d", d, status[FRAME_ERROR]);
+      if (status[FRAME_ERROR]) begin
+        seen_one++;
+        after_one = 1;
+      end else begin
+        seen_zero++;
+        if (after_one)
+          fail($sformatf("FRAME_ERROR cleared by a W1C that came before its event (step %0d)", d));
+      end
+    end
+    if (seen_zero == 0 || seen_one == 0)
+      fail($sformatf("the sweep of a frame error against its W1C did not cross the clear (%0d clear, %0d set)",
+                     seen_zero, seen_one));
+    junk_on = 0;
+    junk_framed = 0;
+  endtask
+
+  task automatic test_collisions();
+    logic [31:0] status;
+    logic [31:0] value;
+    longint resumed;
+    int swap_frame;
+    watchdog_us = 900.0;
+    load_case("collisions");
+    bring_up();
+    start_traffic(100);
+
+    // requests during the first solve
+    wait_frame_done(param(P_EVENT + 0), 40000);
+    poll_status(SOLVER_BUSY, 1, 3, status);
+    coef_write(coef_address(0, 0, 0, 0), 32'h1234_5678);
+    expect_status((32'h1 << SOLVER_BUSY) | (32'h1 << ACCESS_REFUSED),
+                  (32'h1 << SOLVER_BUSY) | (32'h1 << ACCESS_REFUSED), "shadow write during a solve");
+    clear_sticky(32'h1 << ACCESS_REFUSED);
+    expect_status(32'h0, 32'h1 << ACCESS_REFUSED, "ACCESS_REFUSED after W1C");
+    coef_read(coef_address(1, 1, 1, 5), value);
+    if (value != 0)
+      fail($sformatf("active-bank read during a solve returns %08h", value));
+    expect_status(32'h1 << ACCESS_REFUSED, 32'h1 << ACCESS_REFUSED, "active-bank read during a solve");
+    clear_sticky(32'h1 << ACCESS_REFUSED);
+    coef_read(coef_address(0, 1, 1, 5), value);
+    if (value != 0)
+      fail($sformatf("shadow-bank read during a solve returns %08h", value));
+    expect_status(32'h1 << ACCESS_REFUSED, 32'h1 << ACCESS_REFUSED, "shadow-bank read during a solve");
+    clear_sticky(32'h1 << ACCESS_REFUSED);
+    reg_write(A_SWAP, 32'd1);
+    expect_status((32'h1 << SOLVER_BUSY) | (32'h1 << ACCESS_REFUSED),
+                  (32'h1 << SOLVER_BUSY) | (32'h1 << ACCESS_REFUSED) | (32'h1 << SWAP_PENDING),
+                  "swap request during a solve");
+    clear_sticky(32'h1 << ACCESS_REFUSED);
+    wait_switch(0, 40000);
+    check_solve(0, 1, 1, 1, 1);
+    expect_coef(coef_address(1, 0, 0, 0), coef_word(solve_field(0, 5), 0, 0, 0), "refused write left no trace");
+    for (int k = 1; k < 4; k++)
+      check_active_rows(solve_field(0, 5), k, "active bank read during traffic");
+
+    // a swap request while the solver's swap waits
+    wait_frame_done(param(P_EVENT + 1), 40000);
+    feed_hold = 1;
+    poll_status(SOLVER_BUSY, 0, 200, status);
+    if (!status[SWAP_PENDING] || !status[ACTIVE_BANK])
+      fail($sformatf("STATUS %08h after the second solve, expected a pending swap from bank 1", status));
+    reg_write(A_SWAP, 32'd1);
+    expect_status((32'h1 << SWAP_PENDING) | (32'h1 << ACTIVE_BANK),
+                  (32'h1 << SWAP_PENDING) | (32'h1 << ACTIVE_BANK) | (32'h1 << ACCESS_REFUSED),
+                  "swap request while the solver's swap waits");
+    repeat (50) @(posedge clk);
+    feed_hold = 0;
+    resumed = cycle;
+    wait_switch(1, 40000);
+    check_switch_after(1, resumed);
+    check_solve(1, 2, 0, 0, 0);
+
+    // a register swap during accumulation
+    swap_frame = param(P_EVENT + 2);
+    pause_before(0, swap_frame, 64, 40000);
+    repeat (150) @(posedge clk);
+    if (last_started != swap_frame - 1)
+      fail($sformatf("frame %0d had started at the pause in input frame %0d", last_started, swap_frame));
+    reg_write(A_SWAP, 32'd1);
+    expect_status((32'h1 << SWAP_PENDING), (32'h1 << SWAP_PENDING) | (32'h1 << ACCESS_REFUSED) | (32'h1 << ACTIVE_BANK),
+                  "swap request during accumulation");
+    resume_input();
+    wait_input(0, swap_frame + 2, 0, 40000);
+    expect_status(32'h1 << ACTIVE_BANK, (32'h1 << ACTIVE_BANK) | (32'h1 << SWAP_PENDING), "after the register swap");
+    expect_reg(A_PERIOD_COUNT, 32'd2, 32'hFFFFFFFF, "PERIOD_COUNT after the dropped period");
+
+    // HOLD during a period
+    wait_input(0, param(P_EVENT + 3), 0, 40000);
+    reg_write(A_CONTROL, param(P_CONTROL) | HOLD);
+    wait_switch(2, 60000);
+    check_solve(2, param(P_EVENT + 4), 0, 1, 1);
+    poll_status(HELD, 1, 40, status);
+    wait_fed(40000);
+    final_check(0);
+    sticky_sweep();
+  endtask
+
+  // RUN 8: SOLVER
+  task automatic test_solver();
+    logic [31:0] status;
+    int special;
+    watchdog_us = 700.0;
+    load_case("solver");
+    bring_up();
+    start_traffic(100);
+    special = param(P_EVENT + 1);
+    for (int i = 0; i < param(P_SWAPS); i++) begin
+      wait_switch(i, 40000);
+      check_solve(i, i + 1, (i % 2 == 0) ? 0 : 1, 1, 0);
+      for (int s = 0; s < special; s++)
+        for (int col = 0; col < 2; col++)
+          expect_coef(coef_address(1, 1, col, param(P_EVENT + 8 + s)),
+                      coef_word(solve_field(i, 5), param(P_EVENT + 8 + s), 1, col),
+                      $sformatf("Y row of channel %0d after solve %0d", param(P_EVENT + 8 + s), i));
+      if (i == 1) begin
+        wait_input(0, param(P_EVENT + 0), 0, 40000);
+        reg_write(A_CONTROL, param(P_CONTROL) | HOLD);
+      end
+    end
+    poll_status(HELD, 1, 40, status);
+    for (int s = 0; s < special; s++)
+      check_sums(solve_field(2, 6), param(P_EVENT + 8 + s), 4, 64, "sums of the last period");
+    for (int k = 0; k < 64; k++)
+      check_active_rows(solve_field(2, 5), k, "active bank after three solves");
+    wait_fed(40000);
+    final_check(0);
+  endtask
+
+  // RUN 9: FFT
+  task automatic test_fft();
+    watchdog_us = 300.0;
+    load_case("fft");
+    bring_up();
+    start_traffic(100);
+    wait_fed(40000);
+    final_check(0);
+    expect_status(32'h0, 32'hFFFFFFFF, "STATUS after the FFT frames");
+  endtask
+
+  // RUN 10: SUMS
+  task automatic test_sums();
+    logic [31:0] status;
+    logic [31:0] value;
+    watchdog_us = 900.0;
+    load_case("sums");
+    bring_up();
+    start_traffic(100);
+    wait_input(0, param(P_EVENT + 0), 0, 40000);
+    reg_write(A_CONTROL, param(P_CONTROL) | HOLD);
+    wait_input(0, param(P_EVENT + 2), 0, 40000);
+    sum_read(8'h41, value);
+    if (value != 0)
+      fail($sformatf("sum read during accumulation returns %08h", value));
+    expect_status(32'h1 << ACCESS_REFUSED, 32'h1 << ACCESS_REFUSED, "sum read during accumulation");
+    clear_sticky(32'h1 << ACCESS_REFUSED);
+    expect_status(32'h0, 32'h1 << ACCESS_REFUSED, "ACCESS_REFUSED after W1C");
+    wait_switch(0, 40000);
+    check_solve(0, 1, 1, 1, 1);
+
+    // dump while held
+    pause_before(0, param(P_EVENT + 1), 64, 40000);
+    expect_status(32'h1 << HELD, (32'h1 << HELD) | (32'h1 << SOLVER_BUSY), "STATUS while held");
+    check_sums(solve_field(0, 6), 0, 256, 1, "dump while held");
+    expect_status(32'h0, 32'h1 << ACCESS_REFUSED, "ACCESS_REFUSED after the dump");
+    reg_write(A_CONTROL, param(P_CONTROL));
+    wait_reg_cycles(20);
+    resume_input();
+
+    // a solve after CORR_EN was cleared
+    wait_frame_done(solve_field(1, 0), 40000);
+    poll_status(SOLVER_BUSY, 1, 3, status);
+    reg_write(A_CONTROL, param(P_CONTROL) & ~CORR_EN);
+    sum_read(8'h05, value);
+    if (value != 0)
+      fail($sformatf("sum read during a solve returns %08h", value));
+    expect_status((32'h1 << ACCESS_REFUSED) | (32'h1 << SOLVER_BUSY),
+                  (32'h1 << ACCESS_REFUSED) | (32'h1 << SOLVER_BUSY), "sum read during a solve after CORR_EN was cleared");
+    clear_sticky(32'h1 << ACCESS_REFUSED);
+    poll_status(SOLVER_BUSY, 0, 200, status);
+    check_sums(solve_field(1, 6), 3, 12, 21, "sums after the solve with CORR_EN clear");
+    expect_status(32'h0, 32'h1 << ACCESS_REFUSED, "ACCESS_REFUSED after reads with CORR_EN clear");
+    wait_switch(1, 40000);
+    check_solve(1, 2, 0, 1, 1);
+    wait_fed(40000);
+    final_check(0);
+  endtask
+
+  // RUN 11: CONFIGURATION
+  task automatic test_config();
+    logic [31:0] status;
+    int swap_frame;
+    watchdog_us = 700.0;
+    load_case("config");
+    bring_up();
+    start_traffic(100);
+
+    // writes in the on half, with values out of range
+    wait_input(0, param(P_EVENT + 0), 0, 40000);
+    write_checked(A_BLANK, param(P_EVENT + 14));
+    write_checked(A_ACCUM, param(P_EVENT + 15));
+    write_checked(A_REQ_SHIFT, param(P_EVENT + 16));
+    expect_status(32'h0, 32'h1 << RANGE_ERROR, "RANGE_ERROR before range errors");
+    reg_write(A_BLANK, 32'd15);
+    expect_reg(A_BLANK, param(P_EVENT + 14), 32'hFFFFFFFF, "BLANK_FRAMES after a write of 15");
+    expect_status(32'h1 << RANGE_ERROR, 32'h1 << RANGE_ERROR, "RANGE_ERROR after BLANK_FRAMES 15");
+    clear_sticky(32'h1 << RANGE_ERROR);
+    expect_status(32'h0, 32'h1 << RANGE_ERROR, "RANGE_ERROR after W1C");
+    reg_write(A_ACCUM, 32'd0);
+    expect_reg(A_ACCUM, param(P_EVENT + 15), 32'hFFFFFFFF, "ACCUM_FRAMES after a write of 0");
+    expect_status(32'h1 << RANGE_ERROR, 32'h1 << RANGE_ERROR, "RANGE_ERROR after ACCUM_FRAMES 0");
+    clear_sticky(32'h1 << RANGE_ERROR);
+    reg_write(A_MU_SHIFT, 32'd0);
+    expect_reg(A_MU_SHIFT, param(P_MU_SHIFT), 32'hFFFFFFFF, "MU_SHIFT after a write of 0");
+    expect_status(32'h1 << RANGE_ERROR, 32'h1 << RANGE_ERROR, "RANGE_ERROR after MU_SHIFT 0");
+    clear_sticky(32'h1 << RANGE_ERROR);
+    reg_write(A_BLANK, 32'd0);
+    expect_reg(A_BLANK, param(P_EVENT + 14), 32'hFFFFFFFF, "BLANK_FRAMES after a write of 0");
+    expect_status(32'h1 << RANGE_ERROR, 32'h1 << RANGE_ERROR, "RANGE_ERROR after BLANK_FRAMES 0");
+    clear_sticky(32'h1 << RANGE_ERROR);
+    reg_write(A_CONTROL, 32'hFFFF_FFF0 | param(P_CONTROL));
+    expect_reg(A_CONTROL, param(P_CONTROL), 32'hFFFFFFFF, "CONTROL after a write with bits outside its fields");
+    expect_status(32'h0, 32'h0000FFFF, "sticky bits after the on-half writes");
+
+    // writes in the off half, which the second period uses
+    wait_input(0, param(P_EVENT + 1), 0, 40000);
+    write_checked(A_BLANK, param(P_EVENT + 8));
+    write_checked(A_ACCUM, param(P_EVENT + 9));
+    write_checked(A_REQ_SHIFT, param(P_EVENT + 10));
+
+    // writes during the first solve, which the second solve uses
+    wait_frame_done(solve_field(0, 0), 40000);
+    poll_status(SOLVER_BUSY, 1, 3, status);
+    write_checked(A_MU_SHIFT, param(P_EVENT + 11));
+    write_checked(A_SOLVER_MIN, param(P_EVENT + 12));
+    expect_status(32'h1 << SOLVER_BUSY, 32'h1 << SOLVER_BUSY, "the solve outlasts the writes");
+    wait_switch(0, 40000);
+    check_solve(0, 1, 1, 1, 1);
+
+    // a register swap during accumulation drops the period
+    swap_frame = param(P_EVENT + 2);
+    pause_before(0, swap_frame, 64, 40000);
+    repeat (150) @(posedge clk);
+    if (last_started != swap_frame - 1)
+      fail($sformatf("frame %0d had started at the pause in input frame %0d", last_started, swap_frame));
+    expect_reg(A_PERIOD_COUNT, 32'd1, 32'hFFFFFFFF, "PERIOD_COUNT before the register swap");
+    reg_write(A_SWAP, 32'd1);
+    expect_status(32'h1 << SWAP_PENDING, (32'h1 << SWAP_PENDING) | (32'h1 << ACCESS_REFUSED), "register swap");
+    resume_input();
+
+    // CORR_EN cleared in the on half, while the second solve runs
+    pause_before(0, param(P_EVENT + 7), 64, 40000);
+    reg_write(A_CONTROL, param(P_CONTROL) & ~CORR_EN);
+    wait_reg_cycles(20);
+    resume_input();
+    wait_switch(1, 60000);
+    check_solve(1, 2, 1, 0, 1);
+
+    // OUT_EN at any time, then at a known frame
+    wait_input(0, param(P_EVENT + 3), 10, 40000);
+    reg_write(A_CONTROL, SOLVER_EN);
+    wait_input(0, param(P_EVENT + 4), 10, 40000);
+    reg_write(A_CONTROL, SOLVER_EN | OUT_EN);
+    pause_before(0, param(P_EVENT + 5), 64, 40000);
+    reg_write(A_CONTROL, SOLVER_EN);
+    wait_reg_cycles(20);
+    resume_input();
+    pause_before(0, param(P_EVENT + 6), 64, 40000);
+    reg_write(A_CONTROL, SOLVER_EN | OUT_EN);
+    wait_reg_cycles(20);
+    resume_input();
+    wait_fed(40000);
+    final_check(0);
+    expect_reg(A_PERIOD_COUNT, param(P_EVENT + 13), 32'hFFFFFFFF, "PERIOD_COUNT at the end");
+  endtask
+
+  function automatic void print_summary();
+    $display("%s: %0d output words compared in %0d pairs, %0d diode states checked, %0d register accesses, %0d cycles",
+             test_name, words_compared, pairs_seen, diode_checks, accesses, cycle);
+  endfunction
+
+  task automatic run_test();
+    case (test_name)
+      "workload":   test_workload();
+      "gaps":       test_gaps();
+      "framing":    test_framing();
+      "clk_reset":  test_clk_reset();
+      "reg_reset":  test_reg_reset();
+      "min_reset":  test_min_reset();
+      "collisions": test_collisions();
+      "solver":     test_solver();
+      "fft":        test_fft();
+      "sums":       test_sums();
+      "config":     test_config();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  task automatic do_expect_coef(input logic [8:0] address, input logic [31:0] want, input string what);
+    logic [31:0] got;
+    coef_read(address, got);
+    if (got != want)
+      fail($sformatf("%s: coefficient %03h reads %08h, expected %08h", what, address, got, want));
+  endtask
+
+  task automatic do_poll_status(input int bit_index, input bit level, input int limit_polls);
+    logic [31:0] data;
+    int n;
+    n = 0;
+    forever begin
+      read_status(data);
+      service_result = data;
+      if (data[bit_index] == level)
+        return;
+      n++;
+      if (n >= limit_polls) begin
+        fail($sformatf("STATUS bit %0d did not become %0d (STATUS %08h)", bit_index, level, data));
+        return;
+      end
+    end
+  endtask
+
+  initial begin
+    service_go = 0;
+    forever begin
+      wait (service_go);
+      case (service_op)
+        SERVICE_EXPECT_COEF:  do_expect_coef(9'(service_arg[0]), 32'(service_arg[1]), service_text);
+        SERVICE_POLL_STATUS:  do_poll_status(service_arg[0], service_arg[1][0], service_arg[2]);
+        SERVICE_CHECK_SOLVE:  do_check_solve(service_arg[0], service_arg[1], service_arg[2], service_arg[3][0], service_arg[4][0]);
+        SERVICE_ACTIVE_ROWS:  do_active_rows(service_arg[0], service_arg[1], service_text);
+        SERVICE_SUMS:         do_sums(service_arg[0], service_arg[1], service_arg[2], service_arg[3], service_text);
+        SERVICE_WRITE_CHECK:  do_write_checked(8'(service_arg[0]), 32'(service_arg[1]));
+        SERVICE_RESET_VALUES: do_reset_values(service_text);
+        default:          fail($sformatf("unknown service %0d", service_op));
+      endcase
+      service_go = 0;
+    end
+  end
