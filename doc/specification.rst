@@ -77,7 +77,9 @@ Each reset can be asserted alone.
   access that needs the ``clk`` domain and is waiting or in flight is
   completed once, on the reset state, after the ``clk`` domain is ready.
 * ``reg_rst_n`` alone: the register file returns to its reset values and the
-  ``clk`` domain captures them, exactly as after a write. The sample pipeline
+  ``clk`` domain captures them, exactly as after a write. ``RANGE_ERROR``,
+  which is kept in the ``reg_clk`` domain, clears, and the other sticky bits
+  of ``STATUS`` survive. The sample pipeline
   keeps running. An access that was in flight when ``reg_rst_n`` fell was not
   acknowledged, and it has been performed at most once.
 
@@ -278,7 +280,9 @@ Diode sequencer
 The sequencer works on frames at the correlator input. A period has two
 halves, on and then off. Each half is ``BLANK_FRAMES`` blanked frames
 followed by ``ACCUM_FRAMES`` accumulated frames. ``diode_on`` is 1 for the
-whole on half and 0 otherwise. The sequencer loads ``BLANK_FRAMES``,
+whole on half and 0 otherwise. It changes only at frame boundaries at the
+correlator input, in the cycle in which that frame's first pair leaves at
+``out_*``, and keeps its value from a restart to the next frame boundary. The sequencer loads ``BLANK_FRAMES``,
 ``ACCUM_FRAMES`` and ``REQ_SHIFT`` at the start of a period, so a register
 write never splits one.
 
@@ -294,7 +298,8 @@ write never splits one.
   ``HOLD`` starts a new period at the next frame boundary.
 * A swap requested through the register port that takes effect after the
   current period's first accumulated frame drops that period without a
-  solve, and a new period starts at the next frame boundary.
+  solve, and a new period starts with the first frame that uses the new
+  bank.
 * A restart drops the current period without a solve.
 
 Blanking covers the FIR's memory of three frames, the pipeline and the
