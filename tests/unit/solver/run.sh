@@ -1,0 +1,16 @@
+#!/bin/sh
+set -e
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+build=${BUILD_DIR:-$root/build/unit/solver}
+mkdir -p "$build"
+
+python3 "$here/solver_cases.py" --out "$build/cases" "$@"
+
+verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-UNUSEDSIGNAL \
+  --top-module tb_pfb_solver --Mdir "$build/obj" \
+  "$root/rtl/pfb_solver.sv" "$root/rtl/pfb_solver_normalize.sv" "$root/rtl/pfb_solver_update.sv" \
+  "$root/rtl/pfb_cordic_step.sv" "$here/tb_pfb_solver.sv" > "$build/verilator.log"
+
+"$build/obj/Vtb_pfb_solver" +cases="$build/cases" | tee "$build/run.log"
+grep -q '^[0-9]* passed, 0 failed$' "$build/run.log"
