@@ -206,7 +206,9 @@
     pause_sample = frame * 128 + position;
     pause_armed = 1;
     n = 0;
-    while (!paused) begin
+    // The driver clears paused only at its next clock edge, so a pause that
+    // follows a resume checks where the input stopped, not the old flag.
+    while (!(paused && feed_epoch == e && feed_index == pause_sample)) begin
       @(posedge clk);
       n++;
       if (n > limit_cycles) begin

@@ -1,0 +1,68 @@
+Integration notes
+=================
+
+Rangpur-PFB is delivered as a hard block for the phased-array-feed receiver
+chip, which carries eight copies, one per dual-polarized element, between the
+down-converters and the beamformer. These notes give what chip integration
+needs beyond the interface specification.
+
+Placement and pins
+------------------
+
+Samples enter on the west edge, so the block abuts its down-converter there.
+Output pairs leave on the east edge toward the beamformer. The register port,
+``reg_clk``, ``reg_rst_n`` and ``diode_on`` are on the north edge, the scan
+ports on the south edge at the west end, and ``clk`` and ``rst_n`` at the
+southwest corner. Signal pins are on Metal3 on the west and east edges and on Metal2 on the
+north and south edges.
+
+The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
+grid. Its supply pins are TopMetal1 stripes (VDD and VSS). TopMetal2 is left
+to the chip, which connects the block from it. Nothing of the block is drawn
+on TopMetal2.
+
+Clocks and resets
+-----------------
+
+* ``clk`` must be balanced against the beamformer's clock. The block's port
+  budgets count from the mean clock arrival at its registers, so the chip's
+  tree should meet the block's clock pin early by the block's insertion delay
+  (at most 3.0 ns at every corner).
+* ``reg_clk`` is asynchronous to ``clk``. No phase relation is assumed.
+* Both resets are asynchronous and active low. Hold ``rst_n`` low for at
+  least 4 cycles of ``clk`` and ``reg_rst_n`` for at least 4 cycles of
+  ``reg_clk``, with both clocks running. The order of release is free.
+* After ``rst_n`` the block loads identity coefficients and is ready 68
+  cycles of ``clk`` later. ``RESET_STATUS.CLK_IN_RESET`` shows it.
+
+Bring-up sequence
+-----------------
+
+1. Release both resets and wait until ``CLK_IN_RESET`` reads 0.
+2. Write ``BLANK_FRAMES``, ``ACCUM_FRAMES``, ``REQ_SHIFT``, ``MU_SHIFT`` and
+   ``SOLVER_MIN``, and optionally load starting coefficients into the shadow
+   bank through ``COEF_ADDR`` and ``COEF_DATA``, followed by a ``SWAP``.
+3. Start the sample stream with ``in_frame`` on the first X sample.
+4. Set ``CONTROL.OUT_EN``. Output starts with the next complete frame.
+5. Set ``CORR_EN`` and ``SOLVER_EN`` to run the calibration loop. Watch
+   ``STATUS`` for ``DEADLINE_MISS`` and ``COEF_SATURATED`` and read
+   ``SOLVE_COUNTS`` after each period.
+6. To read the correlator sums, set ``HOLD``, wait for ``HELD``, and read
+   ``SUM_DATA`` for each address.
+
+Scan
+----
+
+In the shift mode ``scan_mode`` and ``scan_en`` are 1 and both clocks run at
+25 MHz. Chains 0 to 6 shift on ``clk`` and chain 7 on ``reg_clk``, each from
+``scan_in[i]`` to ``scan_out[i]``. The reset synchronizers are bypassed while
+``scan_mode`` is 1, so ``rst_n`` and ``reg_rst_n`` reach the flops directly.
+In the functional mode both scan controls must be held at 0.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views of each revision from the routed database:
+GDS, LEF, Liberty at the slow, typical and fast corners, the netlist, SPEF at
+each corner and the SDC of each mode. The SRAM macros are the kit's
+RM_IHPSG13 macros and are referenced, not copied.
