@@ -445,7 +445,8 @@ Swap
 A write of ``SWAP`` with bit 0 set asks for a swap at the next frame
 boundary at the Jones input. While the solver is busy it is refused. A
 second request while one is pending has no further effect. If the swap takes
-effect after the current period's first accumulated frame, that period is
+effect after the current period's first accumulated frame, up to and
+including the frame right after its last accumulated frame, that period is
 dropped without a solve, and a new one starts with the first frame that uses
 the new bank.
 

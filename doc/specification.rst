@@ -299,7 +299,9 @@ write never splits one.
 * A swap requested through the register port that takes effect after the
   current period's first accumulated frame drops that period without a
   solve, and a new period starts with the first frame that uses the new
-  bank.
+  bank. This holds also when the first new-bank frame is the one right
+  after the period's last accumulated frame, because the solve would
+  otherwise apply sums measured with one bank to the rows of the other.
 * A restart drops the current period without a solve.
 
 Blanking covers the FIR's memory of three frames, the pipeline and the
