@@ -61,13 +61,21 @@ module pfb_corr_sequencer (
   assign accum_frame_next   = boundary && period_continues && accumulating;
 
   // FRAME END
+  // A register swap that took effect during the period's last frame, or is
+  // still pending at its last pair, lands on the next frame, so the period is
+  // dropped there instead of closed. Its swap_done comes 5 cycles before the
+  // last pair at the full input rate, and after it when the input pauses.
+  // A pending swap counts as a register swap, because the solver's own swap
+  // lands within the blanking that follows its period.
   logic phase_last;
   logic frame_counted;
+  logic swap_next;
   logic period_closes;
 
   assign phase_last    = (frames_left == 16'd1);
   assign frame_counted = frame_end && !restart && (seq_state == SEQ_RUN) && (!accumulating || accum_enable);
-  assign period_closes = frame_counted && accumulating && phase_last && off_half;
+  assign swap_next     = csr_swap_seen || (swap_done && swap_from_csr) || swap_pending;
+  assign period_closes = frame_counted && accumulating && phase_last && off_half && !swap_next;
 
   // HOLD
   // The solver raises busy in the second cycle after the last pair and asks for
@@ -134,6 +142,8 @@ module pfb_corr_sequencer (
               off_half     <= 1'b1;
               accumulating <= 1'b0;
               frames_left  <= 16'(blank_length);
+            end else if (swap_next) begin
+              seq_state <= SEQ_IDLE;
             end else begin
               period_count <= period_count + 16'd1;
               if (hold) begin

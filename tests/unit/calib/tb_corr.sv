@@ -94,7 +94,7 @@ module tb_corr;
   // cycle. The Jones input sees a frame's first word CORR_DELAY cycles before
   // the correlator sees its first pair.
   localparam int MAX_LINES   = 400000;
-  localparam int CORR_DELAY  = 7;
+  localparam int CORR_DELAY  = 8;
   localparam int SOLVE_CYCLES = 300;
 
   logic [31:0] line_control [MAX_LINES];   // {dump, csr_swap, restart, solver_en, hold, corr_en, reset, first, valid, chan}

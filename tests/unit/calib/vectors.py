@@ -14,7 +14,7 @@ ROW_ACK_LIMIT = 4
 COEF_DONE_LIMIT = 8
 SUM_READ_LATENCY = 3
 SUM_DONE_LIMIT = 8
-CORR_DELAY = 7            # clocks from a frame's X word at the Jones input to its first pair
+CORR_DELAY = 8            # clocks from a frame's X word at the Jones input to its first pair, full rate
 SOLVE_CYCLES = 300        # length of the emulated solve in the correlator testbench
 
 
@@ -536,6 +536,47 @@ def generate_corr(rng, out):
     frames(16)
     stim.idle(20)
 
+    # A register swap that takes effect at the frame right after a period's
+    # last accumulated frame drops the period at its close, without
+    # period_done, and the next period starts at the frame of the swap. The
+    # periods after the restart have three blanked and two accumulated frames
+    # a half, so each is ten frames long.
+    def swap_at(pair):
+        return {pair: lambda: stim.pulse(len(stim.lines) - 1, 'csr_swap')}
+
+    stim.set(blank=3, accum=2)
+    stim.idle(2)
+    stim.pulse(len(stim.lines) - 1, 'restart')
+    stim.idle(40)
+
+    # at the full rate, where swap_done comes five cycles before the last pair
+    frames(9, 1.0)
+    stim.frame(1.0, actions=swap_at(20))
+
+    # with swap_done in the cycle of the last pair
+    frames(9, 1.0)
+    stim.frame(1.0, actions=swap_at(20))
+    stim.idle(CORR_DELAY - 3)
+
+    # A request in the cycle after the last pair takes effect a frame later,
+    # in the blanking of the next period, and keeps both periods.
+    frames(9, 1.0)
+    stim.frame(1.0)
+    stim.idle(1)
+    stim.pulse(len(stim.lines) - 1, 'csr_swap')
+
+    # With a pause after the last frame the swap is still pending at the last
+    # pair. HOLD is set, but the dropped period has no solve to wait for, so a
+    # new period starts and HOLD stops the sequencer after that one.
+    frames(9, 1.0)
+    stim.set(hold=1)
+    stim.frame(1.0, actions=swap_at(60))
+    stim.idle(30)
+    frames(14, 1.0)
+    stim.set(hold=0)
+    frames(4)
+    stim.idle(20)
+
     os.makedirs(out, exist_ok=True)
     write_lines(os.path.join(out, 'stream.txt'), stim.text())
 
@@ -613,6 +654,7 @@ def check_corr(out):
     accumulated = []       # (pair cycle, operation, shift)
     last_boundary = -1
     period_count = 0
+    dropped_at_close = 0
 
     def hold_wait(start):
         """States after a period closes with HOLD set: waits, is held, then idle again."""
@@ -634,7 +676,7 @@ def check_corr(out):
                 return c + 1
         return count
 
-    for frame in frames:
+    for number, frame in enumerate(frames):
         f = frame['start']
         reset_at = lost_at(last_boundary + 1, f)
         if reset_at is not None:
@@ -693,6 +735,14 @@ def check_corr(out):
             period['accumulated'] += 1
         if position == 2 * half - 1:
             end = frame['end']
+            following = frames[number + 1]['start'] if number + 1 < len(frames) else count
+            if any(by_csr and f < c < following for c, by_csr in swaps.items()):
+                # The swap takes effect at the next frame, so the period is
+                # dropped at its close, whether or not HOLD is set.
+                dropped_at_close += 1
+                state[end + 1] = 'idle'
+                period = None
+                continue
             period_count += 1
             expected_done.append((end + 1, period_count))
             if lines[end]['hold']:
@@ -701,11 +751,11 @@ def check_corr(out):
                 state[end + 1] = 'idle'
             period = None
     return finish_corr(lines, events, errors, fail, busy, pending, state, diode, expected_done,
-                       accumulated, period_count, in_reset)
+                       accumulated, period_count, in_reset, dropped_at_close)
 
 
 def finish_corr(lines, events, errors, fail, busy, pending, state, diode, expected_done,
-                accumulated, period_count, in_reset):
+                accumulated, period_count, in_reset, dropped_at_close):
     count = len(lines)
 
     # diode_on, period_done and the final count
@@ -820,10 +870,10 @@ def finish_corr(lines, events, errors, fail, busy, pending, state, diode, expect
     if register_reads != 256 * dumps:
         fail('%d register reads, expected %d' % (register_reads, 256 * dumps))
 
-    figures = ('%d periods, %d accumulated pairs, %d diode changes, %d solver reads, '
-               '%d register reads (slowest %d cycles), %d held and stopped changes'
-               % (len(expected_done), len(accumulated), len(expected_diode), len(solver_results),
-                  register_reads, slowest, len(expected_status)))
+    figures = ('%d periods, %d dropped at the close, %d accumulated pairs, %d diode changes, '
+               '%d solver reads, %d register reads (slowest %d cycles), %d held and stopped changes'
+               % (len(expected_done), dropped_at_close, len(accumulated), len(expected_diode),
+                  len(solver_results), register_reads, slowest, len(expected_status)))
     return errors, figures
 
 
