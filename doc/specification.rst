@@ -299,9 +299,16 @@ write never splits one.
 * A swap requested through the register port that takes effect after the
   current period's first accumulated frame drops that period without a
   solve, and a new period starts with the first frame that uses the new
-  bank. This holds also when the first new-bank frame is the one right
-  after the period's last accumulated frame, because the solve would
-  otherwise apply sums measured with one bank to the rows of the other.
+  bank. The drop is decided at the period's last pair: a register swap that
+  has taken effect since the first accumulated frame, or that is still
+  pending then, drops the period. Otherwise the solve would apply sums
+  measured with one bank to the rows of the other. A dropped period is not
+  counted in ``PERIOD_COUNT``, leaves ``SOLVE_LATENCY`` and ``SOLVE_COUNTS``
+  as they were, and does not count as completed for ``HOLD``, so the
+  sequencer stops after the next period that closes.
+* The banks never change while the solver is busy. A register swap accepted
+  in the two cycles after a period's last pair, before the solver raises
+  ``SOLVER_BUSY``, waits for the solve and joins the solver's swap.
 * A restart drops the current period without a solve.
 
 Blanking covers the FIR's memory of three frames, the pipeline and the

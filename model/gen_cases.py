@@ -175,7 +175,9 @@ class Scenario:
     at the start of a period, the solver MU_SHIFT and SOLVER_MIN at the
     close. A register swap that takes effect after the period's first
     accumulated frame drops the period, and the new period starts with the
-    frame of the swap.
+    frame of the swap. This includes a swap at the frame right after the
+    period's last accumulated frame, which takes back the close, its solve
+    and the solver's swap.
     """
 
     def __init__(self, cfg, banks=None, active=0, swap_delay=16, window=2):
@@ -238,6 +240,24 @@ class Scenario:
             self.periods.append(self.period)
             self.period = None
 
+    def drop_closed(self, f):
+        """Drop the period whose last accumulated frame was f - 1."""
+        if not self.periods or self.periods[-1]['close'] != f - 1:
+            return
+        period = self.periods[-1]
+        period['close'] = None
+        period['dropped'] = True
+        period['dropped_at'] = f
+        if period['solve'] is not None:
+            solve = self.solves.pop()
+            shadow, rows = period['shadow_rows']
+            self.pending.remove((solve['at'], shadow))
+            self.banks[shadow] = rows
+            period['undone'] = period['solve']
+            period['solve'] = None
+            period['swap_frame'] = None
+        period['banks_after'] = (self.active, [copy_bank(b) for b in self.banks])
+
     def step(self, f, frame, on, off, flag, lost, events, swap_frames):
         register_swap = False
         for key, value in events:
@@ -262,6 +282,8 @@ class Scenario:
             first = self.period['first_accum']
             if first is not None and first < f:
                 self.drop()
+        elif register_swap:
+            self.drop_closed(f)
 
         bank_x, bank_y = self.banks[self.active]
         pairs = m.jones_frame(words, bank_x, bank_y)
@@ -327,6 +349,7 @@ class Scenario:
         result = m.solve(self.sums, bank_x, bank_y, self.cfg['mu_shift'], self.cfg['solver_min'])
         shadow = 1 - self.active
         old_rows = (list(bank_x), list(bank_y))
+        period['shadow_rows'] = (shadow, copy_bank(self.banks[shadow]))
         self.banks[shadow] = (list(result['bank_x']), list(result['bank_y']))
         index = len(self.solves)
         at = swap_frames[index] if index < len(swap_frames) else f + self.swap_delay
@@ -734,22 +757,42 @@ def collisions():
     source = Stimulus(66, ratio=random_ratio(rng))
     scenario = Scenario(cfg, window=3)
     swap_frame = 89
-    hold_frame = 100
-    scenario.run(146, source, events={swap_frame: [('swap', True)], hold_frame: [('hold', True)]},
-                 swap_frames=[51, 73, 140])
+    close_swap_frame = 125
+    hold_frame = 150
+    events = {swap_frame: [('swap', True)], close_swap_frame: [('swap', True)],
+              hold_frame: [('hold', True)]}
+    scenario.run(182, source, events=events, swap_frames=[51, 73, 176])
     scenario.finish()
     closes = [s['period']['close'] for s in scenario.solves]
-    assert closes == [35, 71, 124], closes
+    assert closes == [35, 71, 160], closes
     dropped = [p for p in scenario.periods if p['dropped']]
-    assert len(dropped) == 1 and dropped[0]['start'] == 72
+    assert [p['start'] for p in dropped] == [72, 89], [p['start'] for p in dropped]
+    at_close = dropped[1]
+    assert at_close['dropped_at'] == close_swap_frame and 'undone' in at_close
+    records = scenario.records
+    assert records[close_swap_frame - 1]['state'] == 'accum' and records[close_swap_frame - 1]['diode'] == 0
+    assert records[close_swap_frame]['diode'] == 1
+    assert scenario.solves[2]['period']['start'] == close_swap_frame
+    active, banks = at_close['banks_after']
+    assert records[close_swap_frame]['bank'] == active != records[close_swap_frame - 1]['bank']
     case.set(P_SWAPS, 3)
     case.set(P_EVENT + 0, 35)              # close of the solve that meets refused requests
     case.set(P_EVENT + 1, 71)              # close after which the input waits for a pending swap
     case.set(P_EVENT + 2, swap_frame)      # frame at whose start a register swap drops a period
     case.set(P_EVENT + 3, hold_frame)      # input frame at which HOLD is written
     case.set(P_EVENT + 4, sum(1 for p in scenario.periods if p['close'] is not None))
+    case.set(P_EVENT + 5, close_swap_frame - 1)  # last accumulated frame of the period dropped at its close
+    case.set(P_EVENT + 6, active)          # active bank from the swap that drops it
+    case.set(P_EVENT + 7, records[scenario.solves[2]['at']]['bank'])
     case.add_epoch(scenario)
+    case.set(P_EVENT + 8, case.add_bank(banks[active]))
+    case.set(P_EVENT + 9, case.add_bank(banks[1 - active]))
     summary(case, scenario)
+    undone = at_close['undone']
+    case.notes.append('period closed at frame %d dropped by the register swap at %d, '
+                      'where a solve would have given %d skipped and %d saturated'
+                      % (close_swap_frame - 1, close_swap_frame, undone['skipped'],
+                         undone['saturated']))
     return case
 
 

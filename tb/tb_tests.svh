@@ -692,6 +692,11 @@
     logic [31:0] value;
     longint resumed;
     int swap_frame;
+    int close;
+    int bank;
+    int watched;
+    bit seen_busy;
+    logic [31:0] latency;
     watchdog_us = 900.0;
     load_case("collisions");
     bring_up();
@@ -757,11 +762,54 @@
     expect_status(32'h1 << ACTIVE_BANK, (32'h1 << ACTIVE_BANK) | (32'h1 << SWAP_PENDING), "after the register swap");
     expect_reg(A_PERIOD_COUNT, 32'd2, 32'hFFFFFFFF, "PERIOD_COUNT after the dropped period");
 
-    // HOLD during a period
+    // a register swap during the period's last accumulated frame drops the closed period
+    close = param(P_EVENT + 5);
+    bank = param(P_EVENT + 6);
+    pause_before(0, close + 1, 64, 40000);
+    repeat (150) @(posedge clk);
+    if (last_started != close)
+      fail($sformatf("frame %0d had started at the pause in input frame %0d", last_started, close + 1));
+    reg_read(A_SOLVE_LATENCY, latency);
+    reg_write(A_SWAP, 32'd1);
+    expect_status((32'h1 << SWAP_PENDING) | ((1 - bank) << ACTIVE_BANK),
+                  (32'h1 << SWAP_PENDING) | (32'h1 << ACCESS_REFUSED) | (32'h1 << ACTIVE_BANK) | (32'h1 << SOLVER_BUSY),
+                  "swap request during the period's last accumulated frame");
+    resume_input();
+
+    // No solve may start and no solver swap may follow. The input runs on
+    // past the time a solve and its swap would take at full rate.
+    wait_input(0, close + 2, 20, 40000);
+    watched = 0;
+    seen_busy = 0;
+    while (feed_epoch == 0 && feed_index < (close + 19) * 128 && !feed_done) begin
+      read_status(status);
+      watched++;
+      if (!seen_busy && (status[SOLVER_BUSY] || status[SWAP_PENDING] || status[ACTIVE_BANK] != bank[0])) begin
+        fail($sformatf("STATUS %08h after the swap on the frame after the period's last accumulated frame, expected bank %0d with no solve or swap",
+                       status, bank));
+        seen_busy = 1;
+      end
+    end
+    if (watched < 10)
+      fail($sformatf("STATUS was read only %0d times after the swap at the period's close", watched));
+    pause_before(0, close + 20, 64, 40000);
+    expect_reg(A_PERIOD_COUNT, 32'd2, 32'hFFFFFFFF, "PERIOD_COUNT after the period dropped at its close");
+    expect_reg(A_SOLVE_COUNTS, (solve_field(1, 4) << 16) | solve_field(1, 3), 32'hFFFFFFFF,
+               "SOLVE_COUNTS after the period dropped at its close");
+    expect_reg(A_SOLVE_LATENCY, latency, 32'hFFFFFFFF, "SOLVE_LATENCY after the period dropped at its close");
+    for (int k = 0; k < 64; k += 21) begin
+      check_active_rows(param(P_EVENT + 8), k, "active bank after the period dropped at its close");
+      for (int col = 0; col < 2; col++)
+        expect_coef(coef_address(0, 1, col, k), coef_word(param(P_EVENT + 9), k, 1, col),
+                    "shadow Y row after the period dropped at its close");
+    end
+    resume_input();
+
+    // HOLD during a period, whose close is an ordinary one with its solve
     wait_input(0, param(P_EVENT + 3), 0, 40000);
     reg_write(A_CONTROL, param(P_CONTROL) | HOLD);
     wait_switch(2, 60000);
-    check_solve(2, param(P_EVENT + 4), 0, 1, 1);
+    check_solve(2, param(P_EVENT + 4), param(P_EVENT + 7), 1, 1);
     poll_status(HELD, 1, 40, status);
     wait_fed(40000);
     final_check(0);
