@@ -468,6 +468,9 @@ Where requests meet
      - one swap
    * - swap request during accumulation
      - the period is dropped when the swap takes effect
+   * - swap request in the cycle of a period's last pair or the cycle after
+     - held through the solve; one swap together with the solver's, at the
+       first frame boundary after the solve, recorded in ``SOLVE_LATENCY``
    * - sum read during accumulation, or during a solve after ``CORR_EN`` was
        cleared
      - refused, returns 0, ``ACCESS_REFUSED``

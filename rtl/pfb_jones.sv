@@ -18,6 +18,7 @@ module pfb_jones (
 
   input  logic        sol_swap_req,
   input  logic        csr_swap_req,
+  input  logic        sol_busy,
   output logic        active_bank,
   output logic        swap_pending,
   output logic        swap_done,
@@ -67,11 +68,14 @@ module pfb_jones (
 
   // BANK SWAP
   // A request that arrives while a swap is pending, up to and including the
-  // cycle in which the swap takes effect, joins that swap.
+  // cycle in which the swap takes effect, joins that swap. A pending swap
+  // waits while the solver is busy, because the solver reads the active rows
+  // and writes the shadow rows until its own request, which then joins it.
+  // A register request accepted just before busy rises is held this way.
   logic swap_now;
   logic swap_by_csr;     // a register request is among the pending causes
 
-  assign swap_now = fft_valid && fft_first && swap_pending;
+  assign swap_now = fft_valid && fft_first && swap_pending && !sol_busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -195,6 +195,7 @@ module rangpur_pfb (
     .jon_first     (jon_first),
     .sol_swap_req  (sol_swap_req),
     .csr_swap_req  (csr_swap_req),
+    .sol_busy      (sol_busy),
     .active_bank   (active_bank),
     .swap_pending  (swap_pending),
     .swap_done     (swap_done),

@@ -30,7 +30,7 @@ $(BUILD)/corr/Vtb_corr: tb_corr.sv $(CORR_RTL)
 	mkdir -p $(BUILD)
 	$(VERILATOR) $(VFLAGS) --top-module tb_corr --Mdir $(BUILD)/corr $(CORR_SRAM) $(CORR_RTL) tb_corr.sv > $(BUILD)/corr.build.log
 
-# random banks through the register port, swaps, row reads at the full rate, resets
+# random banks through the register port, swaps, swaps held through a solve, row reads at the full rate, resets
 jones: $(BUILD)/jones/Vtb_jones
 	$(PYTHON) vectors.py generate --unit jones --seed $(SEED) --out $(BUILD)/run_jones
 	$< +dir=$(BUILD)/run_jones > $(BUILD)/run_jones/sim.log

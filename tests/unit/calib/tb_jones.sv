@@ -21,6 +21,7 @@ module tb_jones;
 
   logic        sol_swap_req = 1'b0;
   logic        csr_swap_req = 1'b0;
+  logic        sol_busy = 1'b0;
   logic        active_bank;
   logic        swap_pending;
   logic        swap_done;
@@ -71,6 +72,7 @@ module tb_jones;
     .jon_first     (jon_first),
     .sol_swap_req  (sol_swap_req),
     .csr_swap_req  (csr_swap_req),
+    .sol_busy      (sol_busy),
     .active_bank   (active_bank),
     .swap_pending  (swap_pending),
     .swap_done     (swap_done),
@@ -122,9 +124,21 @@ module tb_jones;
   int          waiting;        // 0 idle, 2 coefficient access, 3 row read
   int          issue_cycle;
 
+  // STAND-IN SOLVER
+  // A solve started in cycle s is busy from s + 1 for its length and asks for
+  // its swap in the cycle in which busy falls.
+  localparam int MAX_SOLVES = 64;
+
+  int solve_start [MAX_SOLVES];
+  int solve_length [MAX_SOLVES];
+  int solve_count;
+  int solve_next;
+  int solve_left;
+
   string dir;
   int    stream;
   int    commands;
+  int    solves;
   int    events;
   int    cycle;
   int    fields;
@@ -137,6 +151,7 @@ module tb_jones;
   int    line_out_en;
   int    file_cycle;
   int    file_kind;
+  int    file_length;
   logic [8:0]  file_addr;
   logic [63:0] file_high;
   logic [63:0] file_low;
@@ -148,8 +163,9 @@ module tb_jones;
     end
     stream   = $fopen({dir, "/stream.txt"}, "r");
     commands = $fopen({dir, "/commands.txt"}, "r");
+    solves   = $fopen({dir, "/solves.txt"}, "r");
     events   = $fopen({dir, "/events.log"}, "w");
-    if (stream == 0 || commands == 0) begin
+    if (stream == 0 || commands == 0 || solves == 0) begin
       $fatal(1, "no stimulus in %s", dir);
     end
     command_count = 0;
@@ -161,6 +177,14 @@ module tb_jones;
       command_low[command_count]   = file_low;
       command_count++;
     end
+    solve_count = 0;
+    while ($fscanf(solves, "%d %d\n", file_cycle, file_length) == 2) begin
+      solve_start[solve_count]  = file_cycle;
+      solve_length[solve_count] = file_length;
+      solve_count++;
+    end
+    solve_next = 0;
+    solve_left = 0;
     command_next = 0;
     waiting = 0;
     cycle = 0;
@@ -221,6 +245,21 @@ module tb_jones;
             command_next++;
           end
         endcase
+      end
+
+      if (solve_left > 0) begin
+        solve_left--;
+        if (solve_left == 0) begin
+          sol_busy     = 1'b0;
+          sol_swap_req = 1'b1;
+          $fdisplay(events, "B %0d 0", cycle);
+          $fdisplay(events, "W %0d 0", cycle);
+        end
+      end else if (solve_next < solve_count && cycle == solve_start[solve_next] + 1) begin
+        sol_busy   = 1'b1;
+        solve_left = solve_length[solve_next];
+        solve_next++;
+        $fdisplay(events, "B %0d 1", cycle);
       end
 
       @(negedge clk);

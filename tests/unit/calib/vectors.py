@@ -16,6 +16,8 @@ SUM_READ_LATENCY = 3
 SUM_DONE_LIMIT = 8
 CORR_DELAY = 8            # clocks from a frame's X word at the Jones input to its first pair, full rate
 SOLVE_CYCLES = 300        # length of the emulated solve in the correlator testbench
+SOLVE_BUSY = 1814         # busy cycles of a solve, T + 2 to S + 1807 with S = T + 8
+LAST_PAIR_DELAY = 6       # full rate: clocks from a frame's first X word to the previous frame's last pair
 
 
 def write_lines(path, lines):
@@ -66,6 +68,7 @@ class JonesStimulus:
         self.out_en = []
         self.commands = []        # (cycle, kind, addr, high, low)
         self.frame_starts = []    # cycle of each frame's first X word
+        self.solves = []          # (start, busy cycles) of the stand-in solver
         self.reset = 0
 
     def idle(self, count):
@@ -103,6 +106,15 @@ class JonesStimulus:
         addr = (bank << 8) | (row << 7) | (column << 6) | chan
         return self.command(cycle, 2, addr)
 
+    def solve(self, last_pair, rng, channels=64):
+        """A stand-in solve after the last pair T, with the solver's row reads and shadow writes."""
+        self.solves.append((last_pair + 1, SOLVE_BUSY))
+        slot_zero = last_pair + 8
+        for chan in range(channels):
+            self.command(slot_zero + 28 * chan + 20, 3, chan)
+            self.command(slot_zero + 28 * chan + 43, 4, chan,
+                         model.pack_row(random_row(rng)), model.pack_row(random_row(rng)))
+
     def finish(self, out_en_changes):
         level = 0
         for cycle in range(len(self.stream)):
@@ -112,7 +124,8 @@ class JonesStimulus:
     def lines(self):
         stream = ['%x %x %x %x %02x %08x %x' % (s + (e,)) for s, e in zip(self.stream, self.out_en)]
         commands = ['%d %d %03x %016x %016x' % c for c in sorted(self.commands, key=lambda c: c[0])]
-        return stream, commands
+        solves = ['%d %d' % s for s in self.solves]
+        return stream, commands, solves
 
 
 def generate_jones(rng, out):
@@ -188,6 +201,39 @@ def generate_jones(rng, out):
     late = stim.frame_starts[-3]
     stim.command(late, 6)
 
+    # Solves at the full rate, where a period's last pair T comes 6 clocks
+    # after the next frame's first X word. Register requests at T and at T + 1
+    # are held through the solve and join the solver's request at S + 1808.
+    first = len(stim.frame_starts)
+    for _ in range(72):
+        stim.frame(1.0)
+    starts = stim.frame_starts[first:]
+    last_pair = starts[1] + LAST_PAIR_DELAY
+    stim.command(last_pair, 5)
+    stim.solve(last_pair, rng)
+    cycle = starts[16] + 12
+    for chan in rng.sample(range(64), 4):
+        cycle = stim.command(cycle, 3, chan)
+        cycle = stim.coef_read(cycle, 0, rng.randint(0, 1), rng.randint(0, 1), chan)
+
+    last_pair = starts[18] + LAST_PAIR_DELAY
+    stim.command(last_pair + 1, 5)
+    stim.solve(last_pair, rng)
+
+    # A frame boundary in the cycle of the solver's request: the solver's swap
+    # alone waits for the next frame, and one joined by a held register
+    # request takes effect there. The last shadow write, in the cycle before
+    # that boundary, is left out because the check does not follow bank roles
+    # within three cycles of a swap.
+    last_pair = starts[50] - SOLVE_BUSY - 2
+    stim.solve(last_pair, rng)
+    last_pair = starts[68] - SOLVE_BUSY - 2
+    stim.command(last_pair, 5)
+    stim.solve(last_pair, rng, channels=63)
+    cycle = starts[69] + 12
+    for chan in rng.sample(range(64), 4):
+        cycle = stim.command(cycle, 3, chan)
+
     # reset in the middle of a frame at the full rate, where the stream stops
     # as the FFT is reset too, then identity again
     stim.frame(1.0, words=41)
@@ -211,9 +257,10 @@ def generate_jones(rng, out):
     stim.finish(out_en_changes)
 
     os.makedirs(out, exist_ok=True)
-    stream, commands = stim.lines()
+    stream, commands, solves = stim.lines()
     write_lines(os.path.join(out, 'stream.txt'), stream)
     write_lines(os.path.join(out, 'commands.txt'), commands)
+    write_lines(os.path.join(out, 'solves.txt'), solves)
 
 
 # JONES AND OUTPUT: CHECK
@@ -248,32 +295,78 @@ def check_jones(out):
     if actual_init != expected_init:
         fail('init_done changes %s, expected %s' % (actual_init, expected_init))
 
-    # swap requests, pending flag and bank select, cycle by cycle
+    # stand-in solves: busy and the solver's own request
+    solves = []
+    with open(os.path.join(out, 'solves.txt')) as handle:
+        for line in handle:
+            start, length = (int(v) for v in line.split())
+            solves.append((start, length))
+    busy = [0] * len(stream)
+    expected_busy = []
+    for start, length in solves:
+        for cycle in range(start + 1, min(start + length + 1, len(stream))):
+            busy[cycle] = 1
+        expected_busy += [(start + 1, 1), (start + length + 1, 0)]
+    actual_busy = [(int(c), int(v)) for c, v in events.get('B', [])]
+    if actual_busy != expected_busy:
+        fail('busy changes %s, expected %s' % (actual_busy[:6], expected_busy[:6]))
+
+    # swap requests, pending flag and bank select, cycle by cycle. A pending
+    # swap waits at a frame boundary while the solver is busy.
     requests = {}
     for cycle, source in events.get('W', []):
         requests.setdefault(int(cycle), []).append(int(source))
+    for start, length in solves:
+        if 0 not in requests.get(start + length + 1, []):
+            fail('no solver request at the end of the solve started at %d' % start)
     pending = False
     by_csr = False
+    csr_cycles = []
+    waited = False
     active = 0
     active_at = []
     expected_swaps = []
+    held_swaps = []      # (swap cycle, register request cycles) of swaps that waited for a solve
     for cycle, (reset, valid, pol, first, chan, data, out_en) in enumerate(stream):
         if not reset or (cycle and not stream[cycle - 1][0]):
-            pending = by_csr = False
+            pending = by_csr = waited = False
+            csr_cycles = []
             active = 0
         now = requests.get(cycle, [])
-        if valid and first and pending:
+        if valid and first and pending and busy[cycle]:
+            waited = True
+        if valid and first and pending and not busy[cycle]:
             expected_swaps.append((cycle + 1, int(by_csr or 1 in now), 1 - active))
+            if waited:
+                held_swaps.append((cycle, csr_cycles + ([cycle] if 1 in now else [])))
             active = 1 - active
-            pending = by_csr = False
+            pending = by_csr = waited = False
+            csr_cycles = []
         else:
             pending = pending or bool(now)
             by_csr = by_csr or 1 in now
+            if 1 in now:
+                csr_cycles.append(cycle)
         active_at.append(active)
     actual_swaps = [tuple(int(v) for v in s) for s in events.get('S', [])]
     if actual_swaps != expected_swaps:
         fail('swaps %s, expected %s' % (actual_swaps[:6], expected_swaps[:6]))
+    for done, _, _ in actual_swaps:
+        if 0 < done < len(stream) and busy[done - 1]:
+            fail('bank swapped at the frame boundary in cycle %d while the solver was busy' % (done - 1))
     swap_cycles = [s[0] - 1 for s in expected_swaps]
+
+    # The stimulus must hold register requests made at T and at T + 1, where
+    # T = start - 1 is the period's last pair.
+    held_offsets = set()
+    for _, csr in held_swaps:
+        for request in csr:
+            for start, _ in solves:
+                if start - 1 <= request <= start:
+                    held_offsets.add(request - start + 1)
+    if solves and held_offsets != {0, 1}:
+        fail('register requests held through a solve from T + %s, expected T + 0 and T + 1'
+             % sorted(held_offsets))
 
     # bank contents from writes, in cycle order
     changes = []
@@ -400,9 +493,11 @@ def check_jones(out):
 
     saturated = sum(1 for p in expected_pairs for w in p[3:] for v in model.unpack_word(w) if v in (-32768, 32767))
     figures = ('%d pairs, %d output words, %d swaps, %d row reads (slowest %d cycles), '
-               '%d coefficient writes, %d coefficient reads, %d saturated components'
+               '%d coefficient writes, %d coefficient reads, %d saturated components, '
+               '%d solves, %d swaps held through a solve (%d joined by a register request)'
                % (len(expected_pairs), len(expected_out), len(expected_swaps), len(row_acks),
-                  max(row_acks) if row_acks else -1, coef_writes, coef_reads, saturated))
+                  max(row_acks) if row_acks else -1, coef_writes, coef_reads, saturated,
+                  len(solves), len(held_swaps), sum(1 for _, csr in held_swaps if csr)))
     return errors, figures
 
 
