@@ -213,7 +213,8 @@ Each access is a four-phase handshake on ``reg_clk``:
 4. The block drops ``csr_ack``. The host may raise the next request once it
    sees ``csr_ack`` low.
 
-``csr_rdata`` is 0 whenever ``csr_ack`` is low, and for writes.
+``csr_rdata`` is 0 whenever ``csr_ack`` is low, and for writes. A read
+ignores ``csr_wdata`` and changes no register.
 
 An access to a register of the ``reg_clk`` domain is acknowledged within 3
 cycles of ``reg_clk``. An access marked ``clk`` in the map crosses to the

@@ -32,7 +32,9 @@ Clocks, modes and resets
      - 25 MHz (40 ns), asynchronous to ``clk``
      - register port and register file
 
-Both clocks must run while their resets are asserted and afterwards.
+Both clocks must run while their resets are asserted and afterwards. The
+register crossings assume that ``clk`` runs at least twice as fast as
+``reg_clk``, which the rates above give with a wide margin.
 
 The block has two modes. In ``func`` both clocks run at their rates. In
 ``shift`` both clocks run at 25 MHz from their own ports, ``scan_mode`` and
@@ -293,6 +295,7 @@ write never splits one.
   starts at the following frame boundary.
 * When ``CORR_EN`` is cleared, the sequencer stops at the next frame
   boundary, ``diode_on`` falls and the period is dropped without a solve.
+  The sums keep the frames accumulated before the drop.
 * When ``HOLD`` is set, the sequencer completes the current period, waits
   for its solve and swap, and then stops with ``HELD`` set. Clearing
   ``HOLD`` starts a new period at the next frame boundary.

@@ -811,6 +811,9 @@ def solver():
 def solver_case(req_shift):
     case = Case('solver', 'Calibration over three periods with the solver edge cases.')
     converged, saturating, small, negative = 9, 20, 33, 47
+    # With J21 and J22.re at 0 only the second product of each part is not
+    # zero, and the imaginary part clamps.
+    imaginary = 24
     phases = {30: 170.0, 31: -170.0, 34: 175.0, 35: -175.0, 40: 180.0, 41: 179.0, 42: -179.0}
     rng = np.random.default_rng(707)
     ratio = random_ratio(rng, 0.85, 1.2, 50.0)
@@ -818,6 +821,7 @@ def solver_case(req_shift):
         ratio[k] = 1.05 * cmath.exp(1j * math.radians(degrees))
     ratio[saturating] = 3.0
     ratio[converged] = 1.0
+    ratio[imaginary] = 2.93j
     sky_scale = np.ones(64)
     sky_scale[negative] = 5.0
     for k in phases:
@@ -826,6 +830,7 @@ def solver_case(req_shift):
     bank_x[converged] = ((0, 0), (16384, 0))
     bank_y[converged] = ((0, 0), (16384, 0))
     bank_y[saturating] = ((0, 0), (32000, 0))
+    bank_y[imaginary] = ((0, 0), (0, 32000))
 
     def source():
         stimulus = Stimulus(77, sky=8.0, diode=40.0, ratio=ratio, sky_scale=sky_scale)
@@ -854,17 +859,19 @@ def solver_case(req_shift):
     hold_frame = 95
     scenario.run(140, source(), events={0: [('swap', True)], hold_frame: [('hold', True)]})
     scenario.finish()
-    program_bank(case, bank_x, bank_y, [converged, saturating, small])
+    program_bank(case, bank_x, bank_y, [converged, saturating, small, imaginary])
     case.set(P_INIT_SWAP, 1)
     case.set(P_SWAPS, 3)
     case.set(P_EVENT + 0, hold_frame)
-    for i, k in enumerate([converged, saturating, small, negative] + sorted(phases)):
+    special = [converged, saturating, small, negative, imaginary] + sorted(phases)
+    for i, k in enumerate(special):
         case.set(P_EVENT + 8 + i, k)
-    case.set(P_EVENT + 1, 4 + len(phases))
+    case.set(P_EVENT + 1, len(special))
 
     # the edge cases must be where they were meant to be
     first = scenario.solves[0]['result']['channels']
     assert first[saturating]['saturated'], 'no saturation'
+    assert first[imaginary]['saturated'], 'no saturation of the imaginary part'
     assert first[small]['skipped'] and scenario.periods[0]['sums'][small][1] > 0, 'small channel'
     assert first[negative]['skipped'] and scenario.periods[0]['sums'][negative][1] < 0, 'negative Syy'
     for k, degrees in phases.items():
@@ -916,18 +923,34 @@ def sums():
     source = Stimulus(88, ratio=random_ratio(rng))
     hold_frame = 10
     release_frame = 62
+    mu_frame = 70
     corr_off = 100
+    corr_on = 130
+    corr_cut = 148
     events = {hold_frame: [('hold', True)], release_frame: [('hold', False)],
-              corr_off: [('corr_en', False)]}
+              mu_frame: [('mu_shift', 2)], corr_off: [('corr_en', False)],
+              corr_on: [('corr_en', True)], corr_cut: [('corr_en', False)]}
     scenario = Scenario(cfg, window=2)
-    scenario.run(118, source, events=events, diode_free=range(corr_off, corr_off + 6))
+    scenario.run(154, source, events=events, diode_free=range(corr_off, corr_off + 6))
     scenario.finish()
     closes = [s['period']['close'] for s in scenario.solves]
     assert closes == [37, 99], closes
+    assert scenario.solves[1]['mu_shift'] == 2
+
+    # The period cut in its on half leaves the sums of its accumulated frames,
+    # where the diode's terms do not cancel.
+    cut = scenario.periods[-1]
+    assert cut['start'] == corr_on and cut['dropped'], cut['start']
+    assert cut['on_frames'] == [corr_cut - 2, corr_cut - 1] and not cut['off_frames'], cut['on_frames']
     case.set(P_SWAPS, 2)
     case.set(P_EVENT + 0, hold_frame)
     case.set(P_EVENT + 1, release_frame)   # input pauses here while the sums are dumped
     case.set(P_EVENT + 2, 18)              # input frame of the refused read
+    case.set(P_EVENT + 3, mu_frame)        # MU_SHIFT written alone before the second solve
+    case.set(P_EVENT + 4, 2)
+    case.set(P_EVENT + 5, corr_on)         # CORR_EN set again at this frame
+    case.set(P_EVENT + 6, corr_cut)        # and cleared in the on half
+    case.set(P_EVENT + 7, case.add_sums(scenario.sums))
     case.add_epoch(scenario)
     summary(case, scenario)
     return case

@@ -25,6 +25,9 @@
   // diode_on timing against out_frame
   logic   diode_last = 1'b0;
   int     diode_delta = -1;
+  int     diode_changes = 0; // changes of diode_on seen
+  int     diode_frames = 0;  // frames started at the ports since the last change
+  int     diode_span = 0;    // frames started at the ports between the last two changes
 
   function automatic void checker_init();
     for (int g = 0; g < MAX_FRAMES; g++) begin
@@ -162,6 +165,11 @@
     if (trace_on && diode_on != diode_last)
       $display("trace: cycle %0d diode_on %0d, last frame started %0d at cycle %0d", cycle, diode_on,
                last_started, last_frame_cycle);
+    if (diode_on != diode_last) begin
+      diode_changes = diode_changes + 1;
+      diode_span = diode_frames;
+      diode_frames = 0;
+    end
     if (check_on && rst_n && diode_on != diode_last) begin
       delta = cycle - last_frame_cycle;
       if (cycle - rst_rise_cycle > 400 && cycle - restart_cycle > 400) begin
@@ -217,6 +225,7 @@
       end else begin
         if (out_frame) begin
           last_frame_cycle = cycle;
+          diode_frames = diode_frames + 1;
           if (check_data)
             start_frame();
           else begin

@@ -20,6 +20,10 @@
   bit          junk_framed = 0;      // junk carries a strobe every 128 samples
   int          junk_position = 0;
   bit          junk_inject = 0;      // the next junk sample carries a misplaced strobe
+  int          junk_frame = 0;       // strobes given in framed junk, so the frame being presented
+  int          junk_gap_frame = -1;  // framed junk stops before this frame's sample at junk_gap_position
+  int          junk_gap_position = 0;
+  int          junk_gap_left = 0;    // idle cycles still to give there, -1 until released
 
   int          edge_number = 0; // rising edges of clk since rst_n rose
   realtime     rst_rise_time = 0;
@@ -156,6 +160,13 @@
           feed_done = 1;
         end
       end
+    end else if (junk_on && !(feed_on && feed_start_edge == 0) && junk_framed && junk_gap_left != 0
+                 && junk_frame == junk_gap_frame && junk_position == junk_gap_position) begin
+      in_valid <= 1'b0;
+      in_data <= r[31:16];
+      in_frame <= r[7];
+      if (junk_gap_left > 0)
+        junk_gap_left = junk_gap_left - 1;
     end else if (junk_on && !(feed_on && feed_start_edge == 0)) begin
       in_valid <= 1'b1;
       in_data <= r[15:0];
@@ -171,6 +182,8 @@
           strobe = (junk_position == 0);
         end
         junk_position = (junk_position + 1) % 128;
+        if (strobe)
+          junk_frame = junk_frame + 1;
       end
       in_frame <= strobe;
     end else if (chaos_on) begin

@@ -299,6 +299,7 @@
     start_traffic(100);
     wait_input(0, 10, 0, 40000);
     expect_status(32'h1 << ACTIVE_BANK, 32'hFFFFFFFF, "STATUS before the first frame error");
+    row_isolation(12, "bank 0 as the shadow");
     wait_input(1, 3, 0, 40000);
     expect_status((32'h1 << ACTIVE_BANK) | (32'h1 << FRAME_ERROR), 32'hFFFFFFFF, "STATUS after a misplaced strobe");
     clear_sticky(32'h1 << FRAME_ERROR);
@@ -460,7 +461,52 @@
     coef_write(coef_address(0, 0, 1, 11), 32'h0BAD_F00D);
     expect_coef(coef_address(0, 0, 1, 11), 32'h0BAD_F00D, when);
     expect_coef(coef_address(1, 0, 0, 11), IDENTITY_WORD, when);
+    row_isolation(13, {when, ", bank 1 as the shadow"});
+    read_side_effects(when);
     reg_write(A_COEF_ADDR, 32'h0);
+  endtask
+
+  // Writes to one row of a shadow channel leave the other row alone. The
+  // channel must hold identity, and does again afterwards.
+  task automatic row_isolation(int channel, string when);
+    for (int row = 0; row < 2; row++) begin
+      for (int col = 0; col < 2; col++) begin
+        coef_write(coef_address(0, row, col, channel), 32'h1234_5678 + 2 * row + col);
+        expect_coef(coef_address(0, row, col, channel), 32'h1234_5678 + 2 * row + col, when);
+      end
+      for (int col = 0; col < 2; col++)
+        expect_coef(coef_address(0, 1 - row, col, channel), (1 - row == col) ? IDENTITY_WORD : 32'h0,
+                    $sformatf("%s: row %0d after writes to row %0d", when, 1 - row, row));
+      for (int col = 0; col < 2; col++)
+        coef_write(coef_address(0, row, col, channel), (row == col) ? IDENTITY_WORD : 32'h0);
+    end
+  endtask
+
+  // Reads ignore csr_wdata and leave every register as it was. Each register
+  // first gets its own value, so a write that lands on another address shows.
+  task automatic read_side_effects(string when);
+    logic [7:0]  address [8];
+    logic [31:0] value [8];
+    logic [31:0] reset_value [8];
+    logic [31:0] rdata;
+    int edges;
+    bit acked;
+    address = '{A_CONTROL, A_BLANK, A_ACCUM, A_REQ_SHIFT, A_MU_SHIFT, A_SOLVER_MIN, A_COEF_ADDR, A_SUM_ADDR};
+    value = '{HOLD, 200, 1234, 9, 7, 32'h0123_4567, 32'h0A5, 32'h9C};
+    reset_value = '{0, 16, 64, 6, 3, 1, 0, 0};
+    for (int i = 0; i < 8; i++)
+      reg_write(address[i], value[i]);
+    for (int i = 0; i < 8; i++) begin
+      // the junk is a write in range for the register
+      csr_access(0, address[i], value[i] ^ 32'h5A5A_5A5A, rdata, edges, acked, 3);
+      if (!acked || rdata != value[i])
+        fail($sformatf("%s: read of address %02h with write data on the port returns %08h, expected %08h",
+                       when, address[i], rdata, value[i]));
+    end
+    for (int i = 0; i < 8; i++)
+      expect_reg(address[i], value[i], 32'hFFFFFFFF, {when, ", after reads with write data on the port"});
+    for (int i = 0; i < 8; i++)
+      reg_write(address[i], reset_value[i]);
   endtask
 
   task automatic measure_access(input logic [7:0] address, input bit we, output int clocks);
@@ -687,6 +733,98 @@
     junk_framed = 0;
   endtask
 
+  // Wait until the checker has seen diode_on change to level.
+  task automatic wait_diode(input bit level, input int limit_cycles);
+    int changes;
+    int n;
+    changes = diode_changes;
+    n = 0;
+    while (!(diode_changes != changes && diode_last == level)) begin
+      @(posedge clk);
+      n++;
+      if (n > limit_cycles) begin
+        fail($sformatf("diode_on did not change to %0d", level));
+        return;
+      end
+    end
+  endtask
+
+  // Wait until framed junk stops before a given sample.
+  task automatic wait_junk(int frame, int position, int limit_cycles);
+    int n;
+    n = 0;
+    while (!(junk_frame == frame && junk_position == position)) begin
+      @(posedge clk);
+      n++;
+      if (n > limit_cycles) begin
+        fail($sformatf("junk input did not stop in frame %0d", frame));
+        return;
+      end
+    end
+    repeat (2) @(posedge clk);
+  endtask
+
+  // A register swap that takes effect at frame F_off + frames of a period
+  // whose off half starts with frame F_off drops the period, and the next
+  // period starts with that frame. Frame T - 1 leaves the FFT up to sample 9
+  // of frame T + 1, so gap idle cycles go before sample 10 of that frame.
+  task automatic swap_in_off_half(int frames, int gap, logic [31:0] count, string what);
+    logic [31:0] status;
+    int target;
+    int bank;
+    wait_diode(0, 40000);
+    if (junk_position < 10 || junk_position > 64)
+      fail($sformatf("diode_on fell at input sample %0d of a frame", junk_position));
+    target = junk_frame - 1 + frames;
+
+    // stop in the frame before the target and request a swap
+    junk_gap_frame = target;
+    junk_gap_position = 64;
+    junk_gap_left = -1;
+    wait_junk(target, 64, 40000);
+    read_status(status);
+    bank = int'(status[ACTIVE_BANK]);
+    reg_write(A_SWAP, 32'd1);
+    expect_status(32'h1 << SWAP_PENDING,
+                  (32'h1 << SWAP_PENDING) | (32'h1 << SOLVER_BUSY) | (32'h1 << ACCESS_REFUSED),
+                  $sformatf("swap request %s", what));
+
+    junk_gap_frame = target + 1;
+    junk_gap_position = 10;
+    junk_gap_left = gap;
+    wait_diode(1, 40000);
+    if (diode_span != frames)
+      fail($sformatf("%0d frames from the off half to the next period with a swap %s, expected %0d",
+                     diode_span, what, frames));
+    expect_reg(A_PERIOD_COUNT, count, 32'hFFFFFFFF, $sformatf("PERIOD_COUNT after a swap %s", what));
+    read_status(status);
+    if (status[SOLVER_BUSY] || status[SWAP_PENDING] || status[ACCESS_REFUSED] || status[ACTIVE_BANK] == bank[0])
+      fail($sformatf("STATUS %08h after a swap %s, from bank %0d", status, what, bank));
+  endtask
+
+  // Register swaps that drop periods. One takes effect in the off half's
+  // blanking, and the rest at the frame after the last accumulated one with
+  // gaps swept over more than the distance from the Jones input to the
+  // correlator, so that the swap and the last pair meet in each order.
+  task automatic swap_drop_sweep(int last_gap);
+    logic [31:0] count;
+    int frames;
+    frames = param(P_BLANK) + param(P_ACCUM);
+    check_data = 0;
+    junk_framed = 1;
+    junk_position = 0;
+    junk_frame = 0;
+    junk_on = 1;
+    reg_write(A_CONTROL, OUT_EN | CORR_EN | SOLVER_EN);
+    reg_read(A_PERIOD_COUNT, count);
+    swap_in_off_half(3, 0, count, "in the off half's blanking");
+    for (int gap = 0; gap <= last_gap; gap++)
+      swap_in_off_half(frames, gap, count, $sformatf("at the period's close after a gap of %0d", gap));
+    junk_on = 0;
+    junk_framed = 0;
+    junk_gap_left = 0;
+  endtask
+
   task automatic test_collisions();
     logic [31:0] status;
     logic [31:0] value;
@@ -697,7 +835,7 @@
     int watched;
     bit seen_busy;
     logic [31:0] latency;
-    watchdog_us = 900.0;
+    watchdog_us = 1500.0;
     load_case("collisions");
     bring_up();
     start_traffic(100);
@@ -813,6 +951,7 @@
     poll_status(HELD, 1, 40, status);
     wait_fed(40000);
     final_check(0);
+    swap_drop_sweep(12);
     sticky_sweep();
   endtask
 
@@ -875,6 +1014,9 @@
     expect_status(32'h1 << ACCESS_REFUSED, 32'h1 << ACCESS_REFUSED, "sum read during accumulation");
     clear_sticky(32'h1 << ACCESS_REFUSED);
     expect_status(32'h0, 32'h1 << ACCESS_REFUSED, "ACCESS_REFUSED after W1C");
+    wait_frame_done(solve_field(0, 0), 40000);
+    poll_status(SOLVER_BUSY, 1, 3, status);
+    expect_status(32'h1 << SOLVER_BUSY, (32'h1 << SOLVER_BUSY) | (32'h1 << HELD), "HELD during the held period's solve");
     wait_switch(0, 40000);
     check_solve(0, 1, 1, 1, 1);
 
@@ -887,10 +1029,16 @@
     wait_reg_cycles(20);
     resume_input();
 
+    // MU_SHIFT as the only configuration write before the next solve
+    wait_input(0, param(P_EVENT + 3), 0, 40000);
+    write_checked(A_MU_SHIFT, param(P_EVENT + 4));
+
     // a solve after CORR_EN was cleared
     wait_frame_done(solve_field(1, 0), 40000);
     poll_status(SOLVER_BUSY, 1, 3, status);
     reg_write(A_CONTROL, param(P_CONTROL) & ~CORR_EN);
+    // the sequencer has stopped by now, and only the solve refuses the read
+    wait_input(0, solve_field(1, 0) + 4, 0, 40000);
     sum_read(8'h05, value);
     if (value != 0)
       fail($sformatf("sum read during a solve returns %08h", value));
@@ -902,6 +1050,19 @@
     expect_status(32'h0, 32'h1 << ACCESS_REFUSED, "ACCESS_REFUSED after reads with CORR_EN clear");
     wait_switch(1, 40000);
     check_solve(1, 2, 0, 1, 1);
+
+    // a period cut in its on half keeps the sums of the frames it accumulated
+    pause_before(0, param(P_EVENT + 5), 64, 40000);
+    reg_write(A_CONTROL, param(P_CONTROL));
+    wait_reg_cycles(20);
+    resume_input();
+    pause_before(0, param(P_EVENT + 6), 64, 40000);
+    reg_write(A_CONTROL, param(P_CONTROL) & ~CORR_EN);
+    wait_reg_cycles(20);
+    resume_input();
+    wait_input(0, param(P_EVENT + 6) + 2, 0, 40000);
+    check_sums(param(P_EVENT + 7), 0, 32, 8, "sums of a period cut in its on half");
+    expect_status(32'h0, 32'h1 << ACCESS_REFUSED, "ACCESS_REFUSED after reads of a cut period's sums");
     wait_fed(40000);
     final_check(0);
   endtask
