@@ -479,6 +479,74 @@ such access is in flight at a time.
 The live bit ``CLK_IN_RESET`` is synchronized into ``reg_clk`` and read
 without the handshake.
 
+Size
+----
+
+The requirements estimate about 33,000 standard cells. Trial synthesis with
+three FIR taps counts 60,342 cells and 0.723 mm2, of which 8 are buffers and
+63 are ties, so the planned size is corrected to about 60,000 cells. The difference lies mainly in the multipliers, because the kit
+has no adder cells, and in the solver, whose recurrence computes both
+directions of every second micro-rotation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Planned cells
+     - Synthesized cells
+     - Flops
+     - Area (um2)
+   * - input
+     - 300
+     - 123
+     - 52
+     - 3,128
+   * - FIR, three taps
+     - 5,000
+     - 5,801
+     - 283
+     - 64,584
+   * - FFT
+     - 13,000
+     - 21,205
+     - 1,822
+     - 263,784
+   * - Jones
+     - 9,000
+     - 15,003
+     - 797
+     - 170,298
+   * - output
+     - 200
+     - 292
+     - 74
+     - 5,305
+   * - correlator
+     - 3,500
+     - 4,032
+     - 357
+     - 50,338
+   * - solver
+     - 5,000
+     - 12,212
+     - 607
+     - 133,144
+   * - registers
+     - 2,500
+     - 1,662
+     - 405
+     - 31,809
+   * - reset synchronizers
+     -
+     - 12
+     - 4
+     - 276
+   * - total
+     - 38,500
+     - 60,342
+     - 4,401
+     - 722,674
+
 Floorplan
 ---------
 
