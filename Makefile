@@ -1,0 +1,48 @@
+include tb/bench.mk
+include flow/flow.mk
+
+.DEFAULT_GOAL := place
+
+SIGNOFF_CONFIG := signoff/rangpur_pfb.toml
+SIGNOFF_ONLY ?= lock,design,bench
+
+.PHONY: ci early check-floorplan check-floorplan-bad
+
+# CHECKS
+early: $(FLOW_OUT)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/4_place.odb
+
+check-floorplan: $(FLOW_OUT)/4_place.odb
+	CHECK_DB=$(FLOW_OUT)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# A placed database with a rotated macro, a pin on the wrong edge and a cell
+# in a halo must fail the floorplan check.
+check-floorplan-bad: $(FLOW_OUT)/4_place.odb
+	@mkdir -p $(FLOW_OUT)/tests
+	CHECK_DB=$(FLOW_OUT)/4_place.odb BAD_DB=$(FLOW_OUT)/tests/floorplan_bad.odb \
+	  $(OPENROAD) tests/cases/floorplan_bad.tcl > $(FLOW_OUT)/tests/floorplan_bad.log
+	@if CHECK_DB=$(FLOW_OUT)/tests/floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(FLOW_OUT)/tests/check_bad.log; then \
+	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
+	@for item in macro_orientation pin_sides keep_outs; do \
+	  grep -q "^FAIL $$item" $(FLOW_OUT)/tests/check_bad.log || { echo "check_floorplan missed $$item"; exit 1; }; \
+	done
+	@echo "check_floorplan fails the bad floorplan on macro_orientation, pin_sides and keep_outs"
+
+# CONTINUOUS INTEGRATION
+# Every step runs even when an earlier one fails, and the last line counts them.
+CI_STEPS := ci-signoff place early check-floorplan check-floorplan-bad
+
+.PHONY: ci-signoff
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_ONLY)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "=== $$step $$result in $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]

@@ -1,0 +1,68 @@
+DESIGN := rangpur_pfb
+FLOW_OUT ?= build/$(DESIGN)
+THREADS := 8
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# The kit, and the OpenROAD flow's platform for its RC values
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
+# ABC hangs with a long TMPDIR where TERM is unset.
+export FLOW_OUT RTL_FILES
+export TMPDIR := /tmp
+
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+STAGE_TCL := flow/kit.tcl flow/settings.tcl
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan pdn place FORCE
+
+synth: $(FLOW_OUT)/1_synth.v
+floorplan: $(FLOW_OUT)/2_floorplan.odb
+pdn: $(FLOW_OUT)/3_pdn.odb
+place: $(FLOW_OUT)/4_place.odb
+
+# CONTENT HASHES
+# A stage's hash file is rewritten only when the content of its inputs
+# changes, so make reruns a stage for a changed input and never for a date.
+define content_hash
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Elapsed seconds of each stage
+define timed
+	@mkdir -p $(FLOW_OUT)/reports $(FLOW_OUT)/logs
+	@start=$$(date +%s); $(1) || { echo "$(2) failed, see $(FLOW_OUT)/logs/$(2).log"; exit 1; }; \
+	  echo "$(2) $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_OUT)/reports/times.txt
+endef
+
+# STAGES
+$(FLOW_OUT)/hash/1_synth: FORCE
+	$(call content_hash,flow/kit.tcl flow/synth.tcl flow/abc.script $(RTL_FILES),$(RTL_FILES) $(THREADS))
+
+$(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/hash/1_synth
+	$(call timed,yosys -c flow/synth.tcl > $(FLOW_OUT)/logs/1_synth.log 2>&1,1_synth)
+
+$(FLOW_OUT)/hash/2_floorplan: $(FLOW_OUT)/1_synth.v FORCE
+	$(call content_hash,$(STAGE_TCL) flow/floorplan.tcl scripts/loop_slack.tcl \
+	  constraints/rangpur_pfb.func.sdc $(FLOW_OUT)/1_synth.v,$(THREADS))
+
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/hash/2_floorplan
+	$(call timed,$(OPENROAD) flow/floorplan.tcl > $(FLOW_OUT)/logs/2_floorplan.log 2>&1,2_floorplan)
+
+$(FLOW_OUT)/hash/3_pdn: $(FLOW_OUT)/2_floorplan.odb FORCE
+	$(call content_hash,$(STAGE_TCL) flow/pdn.tcl $(FLOW_OUT)/2_floorplan.odb,$(THREADS))
+
+$(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/hash/3_pdn
+	$(call timed,$(OPENROAD) flow/pdn.tcl > $(FLOW_OUT)/logs/3_pdn.log 2>&1,3_pdn)
+
+$(FLOW_OUT)/hash/4_place: $(FLOW_OUT)/3_pdn.odb FORCE
+	$(call content_hash,$(STAGE_TCL) flow/place.tcl flow/picture.py scripts/loop_slack.tcl \
+	  constraints/rangpur_pfb.func.sdc $(FLOW_OUT)/3_pdn.odb,$(THREADS))
+
+$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/hash/4_place
+	$(call timed,$(OPENROAD) flow/place.tcl > $(FLOW_OUT)/logs/4_place.log 2>&1,4_place)
+	@sed -n '/GRT-0096/,/^Total/p' $(FLOW_OUT)/logs/4_place.log >> $(FLOW_OUT)/reports/4_place.txt
+	klayout -zz -r flow/picture.py -rd boxes=$(FLOW_OUT)/reports/4_place_boxes.txt -rd image=$(FLOW_OUT)/reports/4_place.png

@@ -1,0 +1,101 @@
+# KIT
+set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+
+set tech_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+
+set macro_cells {
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+  RM_IHPSG13_2P_256x16_c2_bm_bist
+  RM_IHPSG13_1P_64x64_c2_bm_bist
+}
+
+# Corner names follow the standard-cell Liberty files. The SRAM views of the
+# fast corner are characterized at -55 C, the nearest the kit ships.
+set corner_libs [dict create \
+  slow [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+           {*}[lmap cell $macro_cells { string cat $kit_dir/sg13g2_sram/lib/${cell}_slow_1p08V_125C.lib }]] \
+  fast [list $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+           {*}[lmap cell $macro_cells { string cat $kit_dir/sg13g2_sram/lib/${cell}_fast_1p32V_m55C.lib }]]]
+
+set macro_lefs [lmap cell $macro_cells { string cat $kit_dir/sg13g2_sram/lef/$cell.lef }]
+
+# Cells the tools must not pick: the clock gates, which the RTL instantiates
+# through its wrapper, the bus holder, and the flop that the kit's own flow
+# leaves out too.
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+set threads 8
+
+# DESIGN
+set design rangpur_pfb
+set clock_period_ns 7.1428
+set flow_out $::env(FLOW_OUT)
+
+# OPENROAD SESSIONS
+proc read_kit_views {} {
+  global tech_lef cell_lef macro_lefs
+  read_lef $tech_lef
+  read_lef $cell_lef
+  foreach lef $macro_lefs { read_lef $lef }
+}
+
+proc read_kit_timing {} {
+  global corner_libs threads
+  set_thread_count $threads
+  define_corners {*}[dict keys $corner_libs]
+  dict for {corner libs} $corner_libs {
+    foreach lib $libs { read_liberty -corner $corner $lib }
+  }
+}
+
+# After the design is linked
+proc set_kit_rules {} {
+  global dont_use_cells platform_dir
+  set_dont_use $dont_use_cells
+  source $platform_dir/setRC.tcl
+}
+
+# A constraint whose pattern matches nothing stops the flow.
+proc read_constraints {file} {
+  set ::unmatched_patterns {}
+  rename ::sta::sta_warn ::sta::sta_warn_unchecked
+  proc ::sta::sta_warn {id msg} {
+    if {[regexp {not found|no valid objects} $msg]} { lappend ::unmatched_patterns $msg }
+    ::sta::sta_warn_unchecked $id $msg
+  }
+  set code [catch {read_sdc $file} result]
+  rename ::sta::sta_warn {}
+  rename ::sta::sta_warn_unchecked ::sta::sta_warn
+  if {$code} { error $result }
+  if {[llength $::unmatched_patterns]} {
+    error "$file: [llength $::unmatched_patterns] constraints match nothing"
+  }
+}
+
+# Every endpoint must be constrained in the mode that is read. Until the
+# chains are stitched, the scan data and enable pins of the scan flops float
+# and are the only endpoints left out.
+proc check_constrained {report} {
+  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops > $report
+  set file [open $report]
+  set lines [split [read $file] "\n"]
+  close $file
+  set section ""
+  set unconstrained {}
+  set other {}
+  foreach line $lines {
+    if {[regexp {^Warning: There (?:is|are) \d+ (.*)\.$} $line -> section]} continue
+    set item [string trim $line]
+    if {$item eq ""} continue
+    if {[string match "unconstrained endpoint*" $section]} {
+      if {![regexp {/SC[DE]$} $item]} { lappend unconstrained $item }
+    } else {
+      lappend other "$section: $item"
+    }
+  }
+  if {[llength $unconstrained] || [llength $other]} {
+    error "[llength $unconstrained] unconstrained endpoints and [llength $other] other timing problems, listed in $report"
+  }
+}

@@ -1,0 +1,64 @@
+# FLOORPLAN
+set core_utilization 0.52       ;# standard cells and macros over the core
+set aspect_ratio 2.0            ;# die width over height
+set tree_and_repair_allowance 0.18
+set core_margin 10.0
+set macro_halo 10.0
+set channel_density 0.60
+set min_channel 50.0
+
+# Share of each unit's cell area that sits in the channel of its pair
+set channel_share {fir 1.0 fft 0.12 jones_x 0.5 jones_y 0.5 corr 0.5}
+
+# PINS
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# POWER GRID
+set rail_width 0.44
+set top_stripe_width 3.0        ;# TopMetal1, the block's supply pins
+set top_stripe_pitch 50.0       ;# between stripes of one net
+set coarse_stripe_width 1.0     ;# Metal5 over the standard cells
+set coarse_stripe_rows 52       ;# their pitch, in rows
+set macro_stripe_width 2.0      ;# Metal5 over the macros
+set macro_stripe_pitch 12.0
+
+# PLACEMENT
+set place_density 0.60          ;# the channels' local density
+set place_timing_driven 1
+
+# ROUTING
+set signal_layers Metal2-Metal5
+set top_signal_layer Metal5
+
+# ECO RESERVE
+# Where the flag ECO adds flops, clock leaves keep room for new sinks and the
+# placement keeps room for about 50 cells.
+set eco_sites {
+  input      {u_input.*_reg}
+  accumulate {u_corr.accum_enable*_reg}
+  status     {u_csr.u_clk_side.status_*_reg}
+}
+set eco_leaf_sinks 6
+set eco_cells 50
+set eco_cell_area 20.0          ;# a mean ECO cell, gates and a few scan flops, in um2
+set eco_window 50.0             ;# side of the square that must hold them
+
+# Centre of an ECO site: its register nearest the registers' centroid
+proc eco_site_centre {pattern} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set centres {}
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set box [$inst getBBox]
+    lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  if {![llength $centres]} { error "no register matches the ECO site $pattern" }
+  set mean_x [expr {[tcl::mathop::+ {*}[lmap centre $centres { lindex $centre 0 }]] / [llength $centres]}]
+  set mean_y [expr {[tcl::mathop::+ {*}[lmap centre $centres { lindex $centre 1 }]] / [llength $centres]}]
+  set nearest [lindex [lsort -real -index 0 [lmap centre $centres {
+    list [expr {hypot([lindex $centre 0] - $mean_x, [lindex $centre 1] - $mean_y)}] {*}$centre
+  }]] 0]
+  return [lrange $nearest 1 2]
+}

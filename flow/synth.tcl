@@ -1,0 +1,123 @@
+yosys -import
+source flow/kit.tcl
+package require json
+
+set slow_lib [lindex [dict get $corner_libs slow] 0]
+set macro_libs [lrange [dict get $corner_libs slow] 1 end]
+set dont_use [concat {*}[lmap cell $dont_use_cells { list -dont_use $cell }]]
+
+# READ
+read_liberty -lib -overwrite $slow_lib {*}$macro_libs
+read_slang --keep-hierarchy --ignore-assertions --threads $threads --top $design {*}$::env(RTL_FILES)
+hierarchy -check -top $design
+
+# COARSE
+# Modules are uniquified, so constants and unused outputs can be propagated
+# across their boundaries.
+synth -top $design -booth -hieropt -run :fine
+
+# FINE
+opt -fast -full -hier
+memory_map
+opt -full -hier
+techmap -map +/techmap.v -map +/choices/kogge-stone.v
+opt -fast -hier
+
+# Registers are named after the nets they drive, so the netlist and the
+# layout keep the RTL's register names.
+splitnets
+yosys rename -wire -suffix _reg {t:$_*DFF*} {t:$_DLATCH*}
+
+# MAPPING
+dfflibmap -liberty $slow_lib {*}$dont_use
+opt
+
+set constraints $flow_out/abc.constr
+set file [open $constraints w]
+puts $file "set_driving_cell sg13g2_buf_4"
+puts $file "set_load 0.006"
+close $file
+
+# The default ABC script gives slow logic on this kit. This one maps for delay.
+abc -script flow/abc.script -liberty $slow_lib {*}$dont_use -constr $constraints \
+  -D [expr {round($clock_period_ns * 1000)}]
+
+setundef -zero
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+
+# ABC's buffers are mapped back to wires. The placer's repair buffers the
+# long nets again from their real lengths.
+set unbuffer $flow_out/unbuffer.v
+set file [open $unbuffer w]
+foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} {
+  puts $file "module $cell (input A, output X); assign X = A; endmodule"
+}
+close $file
+techmap -map $unbuffer t:sg13g2_buf_*
+opt_clean -purge
+
+# CELLS PER UNIT
+set stat_file $flow_out/synth_stat.json
+tee -q -o $stat_file stat -json -liberty $slow_lib
+set file [open $stat_file]
+set stat [json::json2dict [read $file]]
+close $file
+
+set units {}
+dict for {module figures} [dict get $stat modules] {
+  set unit top
+  regexp "\\\$$design\\.(\[^.\]+)" $module -> unit
+  foreach key {flops gates buffers ties area} {
+    if {![dict exists $units $unit.$key]} { dict set units $unit.$key 0 }
+  }
+  dict for {cell count} [dict get $figures num_cells_by_type] {
+    if {[regexp {^sg13g2_(s?df|dl[hl])} $cell]} {
+      dict incr units $unit.flops $count
+    } elseif {[regexp {^sg13g2_(buf|dlygate)} $cell]} {
+      dict incr units $unit.buffers $count
+    } elseif {[regexp {^sg13g2_tie} $cell]} {
+      dict incr units $unit.ties $count
+    } elseif {[regexp {^sg13g2_} $cell]} {
+      dict incr units $unit.gates $count
+    }
+  }
+  # A module's area includes its submodules' areas, which are taken off here.
+  if {[dict exists $figures area]} {
+    set area [dict get $figures area]
+    dict for {cell count} [dict get $figures num_cells_by_type] {
+      set child "\\$cell"
+      if {[dict exists $stat modules $child area]} {
+        set area [expr {$area - $count * [dict get $stat modules $child area]}]
+      }
+    }
+    dict set units $unit.area [expr {[dict get $units $unit.area] + $area}]
+  }
+}
+
+set report [open $flow_out/reports/synth_cells.txt w]
+puts $report [format "%-10s %8s %8s %8s %8s %6s %12s" unit cells flops gates buffers ties area_um2]
+set totals {cells 0 flops 0 gates 0 buffers 0 ties 0 area 0.0}
+foreach unit [lsort -unique [lmap key [dict keys $units] { lindex [split $key .] 0 }]] {
+  set flops [dict get $units $unit.flops]
+  set gates [dict get $units $unit.gates]
+  set cells [expr {$flops + $gates}]
+  set line [list $unit $cells $flops $gates [dict get $units $unit.buffers] [dict get $units $unit.ties] [dict get $units $unit.area]]
+  puts $report [format "%-10s %8d %8d %8d %8d %6d %12.1f" {*}$line]
+  foreach key {cells flops gates buffers ties area} value [lrange $line 1 end] {
+    dict set totals $key [expr {[dict get $totals $key] + $value}]
+  }
+}
+puts $report [format "%-10s %8d %8d %8d %8d %6d %12.1f" total {*}[dict values $totals]]
+close $report
+
+# FLATTEN AND WRITE
+# Cells get public names inside their modules first, so the flat names
+# start with the unit's instance path.
+yosys rename -enumerate t:*
+flatten
+opt_clean -purge
+tee -o $flow_out/reports/synth_check.txt check -assert -mapped
+tee -q -o $flow_out/reports/synth_stat.txt stat -liberty $slow_lib
+write_verilog -noattr -noexpr -nohex -nodec $flow_out/1_synth.v
