@@ -123,7 +123,7 @@ module pfb_solver (
   // path sees flops on its selects.
   logic       op_shift;        // normalize 0: bit length and common shift
   logic       op_fold;         // normalize 1: fold into the right half-plane
-  logic       op_syy_k;        // first vectoring cycle, which takes SyyK
+  logic       op_syy_k;        // second vectoring cycle, which takes SyyK
   logic       op_circular;     // circular vectoring or rotation
   logic       op_step;         // any CORDIC operation
   logic       op_linear;       // linear vectoring
@@ -172,7 +172,7 @@ module pfb_solver (
     end else begin
       op_shift        <= next_channel && next_cycle == 5'd0;
       op_fold         <= next_channel && next_cycle == 5'd1;
-      op_syy_k        <= next_channel && next_cycle == 5'd2;
+      op_syy_k        <= next_channel && next_cycle == 5'd3;
       op_circular     <= next_circular;
       op_step         <= next_circular || next_linear;
       op_linear       <= next_linear;
@@ -244,7 +244,7 @@ module pfb_solver (
   logic [19:0] cordic_y;
   logic [19:0] cordic_z;
   logic        cordic_up;       // first direction of the current double step
-  logic [17:0] syy_scaled;      // Syy after the common shift, then SyyK from cycle 3 on
+  logic [17:0] syy_scaled;      // Syy after the common shift, then SyyK from cycle 4 on
   logic [19:0] phi_shifted;     // phi >>> MU_SHIFT, taken in the first linear cycle
   logic [19:0] x_load;
   logic [19:0] y_load;
@@ -330,8 +330,8 @@ module pfb_solver (
     cordic_up <= up_next_cycle;
   end
 
-  // SyyK is formed on the update's multiplier in normalize 1 and taken in the
-  // cycle after, well before linear vectoring needs it.
+  // SyyK goes to the update's multiplier as operands in normalize 1 and is
+  // taken two cycles later, well before linear vectoring needs it.
   always_ff @(posedge clk) begin
     if (op_shift) begin
       syy_scaled <= 18'($signed(syy_norm));

@@ -6,7 +6,7 @@ module pfb_solver_update (
   input  logic        active,         // within an update
   input  logic        multiply_syy,   // Syn * 26981 for the channel in normalize
   input  logic [17:0] syy_norm,
-  output logic [17:0] syy_k,          // (Syn * 26981) >>> 14, the cycle after
+  output logic [17:0] syy_k,          // (Syn * 26981) >>> 14, two cycles after
   input  logic [19:0] c_re_in,
   input  logic [19:0] c_im_in,
   input  logic        skip_in,
@@ -22,11 +22,13 @@ module pfb_solver_update (
   logic [19:0] c_re;
   logic [19:0] c_im;
 
-  // PRODUCT SELECTION
-  // Cycles 2 to 9 multiply J21.re c.re, J21.im c.im, J21.re c.im, J21.im c.re and
-  // the same four for J22. Each result overwrites its part of the row in place,
-  // in the same cycle as the last product that reads that part. Cycle 1 is
-  // free for the next channel's SyyK.
+  // OPERAND SELECTION
+  // Cycles 2 to 9 select J21.re c.re, J21.im c.im, J21.re c.im, J21.im c.re and
+  // the same four for J22. Cycle 1 is free for the next channel's SyyK. The
+  // operands are registered, so the multiply starts from flops and not from the
+  // step decode. Each result overwrites its part of the row in place, at least
+  // two cycles after the last operand taken from that part, and the last one is
+  // written in cycle 12.
   localparam logic [15:0] GAIN_K = 16'd26981;  // CORDIC gain with 14 fractional bits
 
   logic        multiply;
@@ -60,37 +62,61 @@ module pfb_solver_update (
     end
   end
 
+  logic [15:0] operand_coefficient;
+  logic [19:0] operand_factor;
+  logic        operand_valid;
+  logic [2:0]  operand_index;
+
+  always_ff @(posedge clk) begin
+    operand_coefficient <= coefficient;
+    operand_factor      <= factor;
+    operand_valid       <= multiply;
+    operand_index       <= multiply_index;
+  end
+
   // MULTIPLIER
   logic signed [35:0] product;
   logic               product_valid;
   logic [2:0]         product_index;
 
   always_ff @(posedge clk) begin
-    product       <= 36'($signed(coefficient) * $signed(factor));
-    product_valid <= multiply;
-    product_index <= multiply_index;
+    product       <= 36'($signed(operand_coefficient) * $signed(operand_factor));
+    product_valid <= operand_valid;
+    product_index <= operand_index;
   end
 
   assign syy_k = product[31:14];
 
-  // ACCUMULATION, ROUNDING AND SATURATION
+  // ACCUMULATION
   // The first product of a pair is stored with the rounding half added, the
   // second is subtracted for a real part and added for an imaginary part. The
-  // sum fits in 16 bits after the shift when its top six bits agree.
+  // accumulator then holds the sum for one cycle, in which it is rounded and
+  // written while the next pair's first product replaces it.
   logic signed [36:0] accumulator;
   logic signed [36:0] total;
-  logic [15:0]        clamped;
-  logic               clamp;
+  logic               result_valid;
+  logic [1:0]         result_part;
 
-  assign total   = product_index[1] ? accumulator + 37'(product) : accumulator - 37'(product);
-  assign clamp   = total[36:31] != 6'b000000 && total[36:31] != 6'b111111;
-  assign clamped = clamp ? {total[36], {15{~total[36]}}} : total[31:16];
+  assign total = product_index[1] ? accumulator + 37'(product) : accumulator - 37'(product);
 
   always_ff @(posedge clk) begin
-    if (product_valid && !product_index[0]) begin
-      accumulator <= 37'(product) + 37'sd32768;
+    if (product_valid) begin
+      accumulator <= product_index[0] ? total : 37'(product) + 37'sd32768;
     end
   end
+
+  always_ff @(posedge clk) begin
+    result_valid <= product_valid && product_index[0];
+    result_part  <= product_index[2:1];
+  end
+
+  // ROUNDING AND SATURATION
+  // The sum fits in 16 bits after the shift when its top six bits agree.
+  logic [15:0] clamped;
+  logic        clamp;
+
+  assign clamp   = accumulator[36:31] != 6'b000000 && accumulator[36:31] != 6'b111111;
+  assign clamped = clamp ? {accumulator[36], {15{~accumulator[36]}}} : accumulator[31:16];
 
   // ROWS
   always_ff @(posedge clk) begin
@@ -99,7 +125,7 @@ module pfb_solver_update (
       c_im      <= c_im_in;
       skipped   <= skip_in;
       saturated <= 1'b0;
-    end else if (product_valid && product_index[0] && !skipped) begin
+    end else if (result_valid && !skipped) begin
       saturated <= saturated | clamp;
     end
   end
@@ -113,8 +139,8 @@ module pfb_solver_update (
   always_ff @(posedge clk) begin
     if (row_load) begin
       row_y <= row_y_in;
-    end else if (product_valid && product_index[0] && !skipped) begin
-      case (product_index[2:1])
+    end else if (result_valid && !skipped) begin
+      case (result_part)
         2'b00:   row_y[63:48] <= clamped;
         2'b01:   row_y[47:32] <= clamped;
         2'b10:   row_y[31:16] <= clamped;
