@@ -1,6 +1,3 @@
-# Holds a placed database and the flow's settings to the floorplan and scan
-# targets of the specification. Run in OpenROAD with CHECK_DB naming the
-# database; exits non-zero when a target is missed.
 source flow/settings.tcl
 
 read_db $::env(CHECK_DB)

@@ -25,3 +25,26 @@ sdc = ["constraints/rangpur_pfb.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/rangpur_pfb.shift.sdc"]
+
+# SHIFT-MODE PORT BUDGETS
+# The functional ports keep their functional budgets while scan shifts.
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+output_ns = [0.0, 3.6]
+
+[[timing.port]]
+name = "diode_*"
+modes = ["shift"]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 18.0]
+output_ns = [0.0, 18.0]
