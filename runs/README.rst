@@ -1,0 +1,56 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) in the functional mode, with scan flops, 5% derates and
+0.2 ns of setup uncertainty, from the flow's own timing at the stage named.
+Hold before the tree is read with ideal clocks. Area is the standard-cell
+area of the stage without the macros (0.741 mm2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+     - Record
+   * - synth-1
+     - 1be5a31
+     - synthesis, three taps
+     -
+     -
+     -
+     -
+     -
+     - 0.723
+     - `trial-synthesis.rst`
+   * - place-1
+     - 61ccbb6
+     - placement, global-route trial
+     - -0.573 (-1.578 at the trial)
+     - -9.81 (-154.7 at the trial)
+     - -0.715
+     - 0
+     -
+     - 0.864
+     - `trial-placement.rst`
+   * - place-2
+     - 5a719b3
+     - placement, global-route trial
+     - +0.067 (-1.883 at the trial)
+     - 0 (-81.3 at the trial)
+     - -0.714
+     - 0
+     -
+     - 0.857
+     - `trial-placement.rst`
+
+The CORDIC loop's worst slack at every stage of every run is in
+``loop_slack.tsv``, which the flow appends to. The mutant runs on the RTL bench
+are in ``mutants.rst``.
