@@ -4,7 +4,7 @@ include flow/flow.mk
 .DEFAULT_GOAL := place
 
 SIGNOFF_CONFIG := signoff/rangpur_pfb.toml
-SIGNOFF_ONLY ?= lock,design,bench
+SIGNOFF_ONLY ?= lock,design,bench,mutants,coverage
 
 .PHONY: ci early check-floorplan check-floorplan-bad
 
