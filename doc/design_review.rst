@@ -23,7 +23,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - Each half ends after ``ACCUM_FRAMES`` frames actually accumulated, and
        the first accumulated frame of a period writes.
-     - base: ``calib`` compares the per-half counts and sums with the model;
+     - base: ``solver`` compares the per-half counts and sums with the model;
        the ECO revision's bench with flagged samples in both halves
    * - O2
      - An FFT delay ring over all 256 rows delays by 255 samples and every
@@ -38,7 +38,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Sxy is folded into the right half-plane during normalize; the CORDIC
        gain is compensated in the scaling of Syy and of the rotation's
        start vector.
-     - ``calib`` (phases near +/-170 degrees, a converged channel) and the
+     - ``solver`` (phases near +/-170 degrees, a converged channel) and the
        solver's unit test, cycle by cycle against the model
    * - L1
      - After ``rst_n`` alone the ``clk`` copies of the configuration return
@@ -46,7 +46,7 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - serious
      - The ``clk`` side captures every configuration word again when either
        domain leaves reset.
-     - ``reset_clk``, ``reset_reg``
+     - ``clk_reset``, ``reg_reset``
    * - L2
      - A half length changed mid-period gives unequal halves, and a blank
        count as long as the half gives a period with no accumulated frame.
@@ -84,13 +84,13 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - minor
      - ``CLK_IN_RESET`` is synchronized into ``reg_clk`` and read without
        the handshake.
-     - ``reset_clk``
+     - ``clk_reset``
    * - L7
      - J22 at 1.999 times c = 1.031 leaves the coefficient range and flips
        sign.
      - minor
      - The update saturates and is counted; the model does the same.
-     - ``calib`` and the solver's unit test
+     - ``solver`` and the solver's unit test
    * - B1
      - ``diode_on`` and ``out_*`` would miss by 0.6 and 0.3 ns if the budgets
        counted from the clock port.
@@ -147,14 +147,14 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - Coefficients are stored with 14 fractional bits in the 16-bit fields
        of each row; the Jones multipliers use the upper 12 bits and the
        solver updates all 16.
-     - ``calib`` and the solver's unit test
+     - ``solver`` and the solver's unit test
    * - R3
      - A coefficient write waiting across ``rst_n`` is acknowledged and then
        overwritten by the identity load.
      - serious
      - The ``clk`` side of the crossing and ``CLK_IN_RESET`` stay in reset
        until the identity load has ended, so the write lands after it.
-     - ``reset_clk`` (write to channel 40 during ``rst_n``)
+     - ``clk_reset`` (write to channel 40 during ``rst_n``)
    * - R4
      - A sum read while the solver still reads the correlator memories gives
        one of them the other's word.
@@ -169,4 +169,4 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - The block realigns to the new strobe as after ``rst_n``: zero FIR
        history, no output until a complete new frame, a new diode period;
        the Jones banks are kept.
-     - ``frame``
+     - ``framing``
