@@ -405,7 +405,8 @@ that starts at cycle S is fixed:
        k+1)
 
 The sums of channel k are read ahead, during the previous channel's cycles
-or, for channel 0, the 8 drain cycles. At the end of each cycle of a slot
+or, for channel 0, from the third of the 8 drain cycles, once the last pair
+has read the correlator memories. At the end of each cycle of a slot
 the registers x, y and z hold:
 
 .. list-table::

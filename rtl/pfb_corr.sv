@@ -83,37 +83,60 @@ module pfb_corr (
     .period_count     (period_count)
   );
 
+  // INPUT REGISTERS
+  // The Jones outputs arrive from across the die, so the pair is registered
+  // here before it reaches the macros or the requantization. Every step of
+  // the read-modify-write runs one cycle after the pair is at the input.
+  logic        pair_accumulated;
+  logic        stage0_valid;
+  logic [5:0]  stage0_chan;
+  logic [31:0] stage0_x;
+  logic [31:0] stage0_y;
+
+  assign pair_accumulated = jon_valid && (jon_first ? accum_frame_next : accum_enable);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage0_valid <= 1'b0;
+    end else begin
+      stage0_valid <= pair_accumulated;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage0_chan <= jon_chan;
+    stage0_x    <= jon_x;
+    stage0_y    <= jon_y;
+  end
+
   // STAGE 0: REQUANTIZATION AND FIRST READ
-  // A pair of an accumulated frame reads row 2k at once and row 2k+1 in the
-  // next cycle, so port B is free from the second cycle after a period's last pair.
-  logic       pair_accumulated;
+  // A pair of an accumulated frame reads row 2k in stage 0 and row 2k+1 in
+  // stage 1, so port B is free from the third cycle after a period's last pair.
   logic [3:0] level_x_re;
   logic [3:0] level_x_im;
   logic [3:0] level_y_re;
   logic [3:0] level_y_im;
 
-  assign pair_accumulated = jon_valid && (jon_first ? accum_frame_next : accum_enable);
-
   pfb_corr_requant u_requant_x_re (
-    .value (jon_x[31:16]),
+    .value (stage0_x[31:16]),
     .shift (shift_amount),
     .level (level_x_re)
   );
 
   pfb_corr_requant u_requant_x_im (
-    .value (jon_x[15:0]),
+    .value (stage0_x[15:0]),
     .shift (shift_amount),
     .level (level_x_im)
   );
 
   pfb_corr_requant u_requant_y_re (
-    .value (jon_y[31:16]),
+    .value (stage0_y[31:16]),
     .shift (shift_amount),
     .level (level_y_re)
   );
 
   pfb_corr_requant u_requant_y_im (
-    .value (jon_y[15:0]),
+    .value (stage0_y[15:0]),
     .shift (shift_amount),
     .level (level_y_im)
   );
@@ -131,12 +154,12 @@ module pfb_corr (
     if (!rst_n) begin
       stage1_valid <= 1'b0;
     end else begin
-      stage1_valid <= pair_accumulated;
+      stage1_valid <= stage0_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    stage1_chan   <= jon_chan;
+    stage1_chan   <= stage0_chan;
     stage1_levels <= {level_x_re, level_x_im, level_y_re, level_y_im};
   end
 
@@ -153,7 +176,7 @@ module pfb_corr (
 
   // ACCUMULATE ENABLE
   // Set at each frame boundary for the frame that starts there, and read by
-  // stage 1, which a frame's first pair reaches one cycle after the boundary.
+  // stage 1, which a frame's first pair reaches two cycles after the boundary.
   // The sequencer counts only the frames that this register enabled.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -173,10 +196,10 @@ module pfb_corr (
   logic [5:0]  stage2_chan;
   logic        stage2_replace;
   logic        stage2_subtract;
-  logic [7:0]  stage2_xx;
   logic [7:0]  stage2_yy;
-  logic [7:0]  stage2_xy_re;
   logic [7:0]  stage2_xy_im;
+  logic [7:0]  operand_c0;
+  logic [7:0]  operand_c1;
   logic [31:0] read_c0;
   logic [31:0] read_c1;
   logic [31:0] capture_c0;
@@ -199,10 +222,22 @@ module pfb_corr (
       stage2_chan     <= stage1_chan;
       stage2_replace  <= sums_fresh;
       stage2_subtract <= !diode_on;
-      stage2_xx       <= product_xx;
       stage2_yy       <= product_yy;
-      stage2_xy_re    <= product_xy_re;
       stage2_xy_im    <= product_xy_im;
+    end
+  end
+
+  // The product for each update is selected a cycle ahead, row 2k's from
+  // stage 1 and row 2k+1's from stage 2, so that the adders start from flops
+  // and no valid bit drives their operand select. Pairs are at least two
+  // clocks apart, so stage 1 is empty in the cycle after a pair leaves it.
+  always_ff @(posedge clk) begin
+    if (stage1_valid) begin
+      operand_c0 <= product_xx;
+      operand_c1 <= product_xy_re;
+    end else begin
+      operand_c0 <= stage2_yy;
+      operand_c1 <= stage2_xy_im;
     end
   end
 
@@ -229,14 +264,14 @@ module pfb_corr (
   logic [5:0]  write_chan;
 
   always_ff @(posedge clk) begin
-    write_c0 <= update(capture_c0, stage3_valid ? stage2_yy : stage2_xx, stage2_replace, stage2_subtract);
-    write_c1 <= update(capture_c1, stage3_valid ? stage2_xy_im : stage2_xy_re, stage2_replace, stage2_subtract);
+    write_c0 <= update(capture_c0, operand_c0, stage2_replace, stage2_subtract);
+    write_c1 <= update(capture_c1, operand_c1, stage2_replace, stage2_subtract);
     if (stage2_valid) begin
       write_chan <= stage2_chan;
     end
   end
 
-  assign rmw_busy = stage1_valid || stage2_valid || stage3_valid || stage4_valid;
+  assign rmw_busy = stage0_valid || stage1_valid || stage2_valid || stage3_valid || stage4_valid;
 
   // SUM READS
   // The solver's read takes rows 2k and 2k+1 in two cycles and sees both three
@@ -250,7 +285,7 @@ module pfb_corr (
   logic       register_stage1;
   logic       register_stage2;
 
-  assign register_issue = register_pending && !pair_accumulated && !stage1_valid
+  assign register_issue = register_pending && !stage0_valid && !stage1_valid
                        && !sum_rd_en && !solver_second;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -304,11 +339,11 @@ module pfb_corr (
   logic       read_enable;
   logic [6:0] read_addr;
 
-  assign read_enable = pair_accumulated || stage1_valid || sum_rd_en || solver_second || register_issue;
+  assign read_enable = stage0_valid || stage1_valid || sum_rd_en || solver_second || register_issue;
 
   always_comb begin
-    if (pair_accumulated) begin
-      read_addr = {jon_chan, 1'b0};
+    if (stage0_valid) begin
+      read_addr = {stage0_chan, 1'b0};
     end else if (stage1_valid) begin
       read_addr = {stage1_chan, 1'b1};
     end else if (sum_rd_en) begin

@@ -144,6 +144,29 @@ module pfb_jones (
     stage_c_first <= stage_b_first;
   end
 
+  // SOLVER ROW WRITE
+  // The solver sends its shadow write a cycle ahead from the middle of the die,
+  // and the write is registered here beside the macros. The write enable and
+  // every use of it below are the registered copy.
+  logic        row_write;
+  logic [5:0]  row_write_chan;
+  logic [63:0] row_write_x;
+  logic [63:0] row_write_y;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_write <= 1'b0;
+    end else begin
+      row_write <= row_wr_en;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    row_write_chan <= row_wr_chan;
+    row_write_x    <= row_wr_x;
+    row_write_y    <= row_wr_y;
+  end
+
   // MEMORY REQUESTS
   // The Jones read of an X word always goes first. X words are at least two
   // clocks apart, so a waiting row or register read is served within a cycle.
@@ -165,8 +188,8 @@ module pfb_jones (
   assign row_issue  = row_pending && !jones_read;
 
   assign coef_read_issue  = coef_pending && !coef_write && !jones_read && !row_pending
-                         && (coef_bank_active || !row_wr_en);
-  assign coef_write_issue = coef_pending && coef_write && !row_wr_en;
+                         && (coef_bank_active || !row_write);
+  assign coef_write_issue = coef_pending && coef_write && !row_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -223,15 +246,15 @@ module pfb_jones (
   logic [63:0] shadow_wmask;
 
   assign coef_shadow_access = coef_write_issue || (coef_read_issue && !coef_bank_active);
-  assign shadow_en_x = row_wr_en || (coef_shadow_access && !coef_row);
-  assign shadow_en_y = row_wr_en || (coef_shadow_access && coef_row);
-  assign shadow_we   = row_wr_en || coef_write_issue;
+  assign shadow_en_x = row_write || (coef_shadow_access && !coef_row);
+  assign shadow_en_y = row_write || (coef_shadow_access && coef_row);
+  assign shadow_we   = row_write || coef_write_issue;
 
   always_comb begin
-    if (row_wr_en) begin
-      shadow_addr    = row_wr_chan;
-      shadow_wdata_x = row_wr_x;
-      shadow_wdata_y = row_wr_y;
+    if (row_write) begin
+      shadow_addr    = row_write_chan;
+      shadow_wdata_x = row_write_x;
+      shadow_wdata_y = row_write_y;
       shadow_wmask   = {64{1'b1}};
     end else begin
       shadow_addr    = coef_chan;

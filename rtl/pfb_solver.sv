@@ -391,6 +391,9 @@ module pfb_solver (
   assign row_wr_chan = row_rd_chan;
 
   // SHADOW WRITE AND COUNTS
+  // row_wr_en leaves in cycle 14 of the update, one cycle before the macros
+  // write, because the Jones stage registers it beside the macros. The rows
+  // are complete from cycle 13.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_wr_en      <= 1'b0;
@@ -398,7 +401,7 @@ module pfb_solver (
       skip_count     <= '0;
       sat_count      <= '0;
     end else begin
-      row_wr_en      <= update_slot && slot_cycle == 5'(WRITE_CYCLE - 4'd1);
+      row_wr_en      <= update_slot && slot_cycle == 5'(WRITE_CYCLE - 4'd2);
       coef_saturated <= update_slot && slot_cycle == 5'(WRITE_CYCLE - 4'd1) && update_saturated;
       if (launch) begin
         skip_count <= '0;

@@ -214,11 +214,13 @@ module tb_corr;
       swap_now_csr = swap_now && (swap_by_csr || csr_request);
       sol_busy = (solve_start >= 0) && (cycle >= solve_start) && (cycle < solve_end);
 
-      // solver sum reads, one channel every four cycles
+      // Solver sum reads, one channel every four cycles from T + 3, the first
+      // cycle in which port B is free after the period's last pair.
       sum_rd_en = 1'b0;
-      if (sol_busy && (cycle - solve_start) % 4 == 0 && (cycle - solve_start) / 4 < 64) begin
+      if (sol_busy && cycle > solve_start && (cycle - solve_start - 1) % 4 == 0
+          && (cycle - solve_start - 1) / 4 < 64) begin
         sum_rd_en   = 1'b1;
-        sum_rd_chan = 6'((cycle - solve_start) / 4);
+        sum_rd_chan = 6'((cycle - solve_start - 1) / 4);
         $fdisplay(events, "E %0d %0d", cycle, sum_rd_chan);
       end
 

@@ -13,7 +13,9 @@ INIT_CYCLES = 68          # first ready cycle, counted from the cycle in which r
 ROW_ACK_LIMIT = 4
 COEF_DONE_LIMIT = 8
 SUM_READ_LATENCY = 3
+ROW_WRITE_LATENCY = 1     # clocks from row_wr_en at the Jones port to the write of the shadow macros
 SUM_DONE_LIMIT = 8
+ROW_WRITE_DELAY = 4       # clocks from a pair at the correlator input to the write of its row 2k
 CORR_DELAY = 8            # clocks from a frame's X word at the Jones input to its first pair, full rate
 SOLVE_CYCLES = 300        # length of the emulated solve in the correlator testbench
 SOLVE_BUSY = 1814         # busy cycles of a solve, T + 2 to S + 1807 with S = T + 8
@@ -112,7 +114,8 @@ class JonesStimulus:
         slot_zero = last_pair + 8
         for chan in range(channels):
             self.command(slot_zero + 28 * chan + 20, 3, chan)
-            self.command(slot_zero + 28 * chan + 43, 4, chan,
+            # row_wr_en comes a cycle before the macros write in S + 28k + 43
+            self.command(slot_zero + 28 * chan + 42, 4, chan,
                          model.pack_row(random_row(rng)), model.pack_row(random_row(rng)))
 
     def finish(self, out_en_changes):
@@ -373,7 +376,7 @@ def check_jones(out):
     for issue, done, we, addr, wdata, rdata in events.get('C', []):
         changes.append((int(done), 'C', int(issue), int(we), int(addr, 16), int(wdata, 16), int(rdata, 16)))
     for cycle, chan, x_row, y_row in events.get('V', []):
-        changes.append((int(cycle), 'V', int(chan), int(x_row, 16), int(y_row, 16)))
+        changes.append((int(cycle) + ROW_WRITE_LATENCY, 'V', int(chan), int(x_row, 16), int(y_row, 16)))
     for issue, ack, chan, x_row, y_row in events.get('R', []):
         changes.append((int(ack), 'R', int(issue), int(chan), int(x_row, 16), int(y_row, 16)))
     changes.sort(key=lambda c: c[0])
@@ -822,7 +825,7 @@ def check_corr(out):
             operation = 'write' if period['accumulated'] == 0 else 'add' if on else 'sub'
             for pair in frame['pairs']:
                 if cut is None or pair < cut:
-                    accumulated.append((pair, operation, period['shift'], lost_at(pair + 1, pair + 4)))
+                    accumulated.append((pair, operation, period['shift'], lost_at(pair + 1, pair + ROW_WRITE_DELAY + 1)))
         if frame['end'] is None or cut is not None:
             continue
         period['position'] += 1
@@ -877,7 +880,7 @@ def finish_corr(lines, events, errors, fail, busy, pending, state, diode, expect
     # seq_held and seq_stopped, cycle by cycle
     rmw = [0] * (count + 8)
     for pair, _, _, lost in accumulated:
-        for c in range(pair + 1, pair + 5 if lost is None else lost):
+        for c in range(pair + 1, pair + ROW_WRITE_DELAY + 2 if lost is None else lost):
             rmw[c] = 1
     expected_status = []
     current = 'idle'
@@ -899,8 +902,8 @@ def finish_corr(lines, events, errors, fail, busy, pending, state, diode, expect
                 break
         fail('%d held and stopped changes, expected %d' % (len(actual_status), len(expected_status)))
 
-    # sums, row 2k written three cycles after its pair and row 2k+1 four, unless
-    # a reset comes first
+    # sums, row 2k written ROW_WRITE_DELAY cycles after its pair and row 2k+1 a
+    # cycle later, unless a reset comes first
     writes = []
     for pair, operation, shift, lost in accumulated:
         line = lines[pair]
@@ -909,9 +912,10 @@ def finish_corr(lines, events, errors, fail, busy, pending, state, diode, expect
         product = model.products(xq, yq)
         # A read of channel k takes row 2k in its first cycle and row 2k+1 in
         # the next, so each write is seen by reads from the cycle given here.
-        for offset, seen, indices in ((3, 4, (0, 2)), (4, 4, (1, 3))):
+        seen = pair + ROW_WRITE_DELAY + 1
+        for offset, indices in ((ROW_WRITE_DELAY, (0, 2)), (ROW_WRITE_DELAY + 1, (1, 3))):
             if lost is None or pair + offset < lost:
-                writes.append((pair + seen, line['chan'], operation, indices, product))
+                writes.append((seen, line['chan'], operation, indices, product))
     writes.sort(key=lambda w: w[0])
     reads = []
     for c, chan in events.get('E', []):

@@ -7,6 +7,7 @@ module tb_pfb_solver;
   localparam int MAX_SOLVES = 200;
   localparam int SETTINGS   = 7;
   localparam int WRITE      = 43;    // shadow write of channel k at S + 28k + 43
+  localparam int WRITE_PORT = 42;    // row_wr_en leaves a cycle ahead, the Jones stage registers it
   localparam int SOLVE_END  = 1808;  // swap request at S + 1808
   localparam int REPORTS    = 10;    // mismatches printed for each solve
 
@@ -178,12 +179,20 @@ module tb_pfb_solver;
       row_reply_chan[(cycle + int'(delays[current * CHANNELS + k])) % 8] = k;
     end
 
-    // Shadow writes
+    // Saturation with the shadow write
     slot = relative - WRITE;
     k = slot / SLOT;
     if (slot >= 0 && slot % SLOT == 0 && k < CHANNELS) begin
-      expect_bit("row_wr_en", row_wr_en, 1'b1);
       expect_bit("coef_saturated", coef_saturated, results[current * 3 + 2][k]);
+    end else begin
+      expect_bit("coef_saturated", coef_saturated, 1'b0);
+    end
+
+    // Shadow writes at the port
+    slot = relative - WRITE_PORT;
+    k = slot / SLOT;
+    if (slot >= 0 && slot % SLOT == 0 && k < CHANNELS) begin
+      expect_bit("row_wr_en", row_wr_en, 1'b1);
       checks++;
       if (row_wr_chan != 6'(k)) begin
         mismatch($sformatf("row_wr_chan is %0d, expected %0d", row_wr_chan, k));
@@ -194,7 +203,6 @@ module tb_pfb_solver;
       end
     end else begin
       expect_bit("row_wr_en", row_wr_en, 1'b0);
-      expect_bit("coef_saturated", coef_saturated, 1'b0);
     end
 
     // CORDIC registers hold trace[t] in cycle S + t + 1
