@@ -59,11 +59,14 @@ set_output_delay {*}$reg_clk_outside -max 18.0 $register_outputs
 set_output_delay {*}$reg_clk_outside -min 0.0 $register_outputs
 
 # Scan data, idle in this mode; chain 7 belongs to reg_clk
+# A chain's first and last flops are functional registers that the ports
+# still reach here, and the shift mode's 8 ns cannot fit a 7.14 ns period, so
+# the clk chains take the sample ports' budgets in this mode.
 set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$clk_outside -max 8.0 $clk_scan_inputs
+set_input_delay {*}$clk_outside -max 2.9 $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0.0 $clk_scan_inputs
-set_output_delay {*}$clk_outside -max 8.0 $clk_scan_outputs
+set_output_delay {*}$clk_outside -max 3.6 $clk_scan_outputs
 set_output_delay {*}$clk_outside -min 0.0 $clk_scan_outputs
 set_input_delay {*}$reg_clk_outside -max 8.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$reg_clk_outside -min 0.0 [get_ports {scan_in[7]}]

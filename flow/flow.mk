@@ -66,3 +66,45 @@ $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/hash/4_place
 	$(call timed,$(OPENROAD) flow/place.tcl > $(FLOW_OUT)/logs/4_place.log 2>&1,4_place)
 	@sed -n '/GRT-0096/,/^Total/p' $(FLOW_OUT)/logs/4_place.log >> $(FLOW_OUT)/reports/4_place.txt
 	klayout -zz -r flow/picture.py -rd boxes=$(FLOW_OUT)/reports/4_place_boxes.txt -rd image=$(FLOW_OUT)/reports/4_place.png
+
+# SCAN AND CLOCK TREE
+.PHONY: scan cts clock-report clock-report-bad scan-shift scan-shift-bad
+scan: $(FLOW_OUT)/5_1_scan.odb
+cts: $(FLOW_OUT)/5_cts.odb
+
+$(FLOW_OUT)/hash/5_1_scan: $(FLOW_OUT)/4_place.odb FORCE
+	$(call content_hash,$(STAGE_TCL) flow/scan.tcl constraints/rangpur_pfb.func.sdc $(FLOW_OUT)/4_place.odb,$(THREADS))
+
+$(FLOW_OUT)/5_1_scan.odb: $(FLOW_OUT)/hash/5_1_scan
+	$(call timed,$(OPENROAD) flow/scan.tcl > $(FLOW_OUT)/logs/5_1_scan.log 2>&1,5_1_scan)
+
+$(FLOW_OUT)/5_1_scan_chains.txt: $(FLOW_OUT)/5_1_scan.odb
+	@test -f $@
+
+$(FLOW_OUT)/hash/5_cts: $(FLOW_OUT)/5_1_scan.odb FORCE
+	$(call content_hash,$(STAGE_TCL) flow/cts.tcl scripts/loop_slack.tcl constraints/rangpur_pfb.func.sdc $(FLOW_OUT)/5_1_scan.odb,$(THREADS))
+
+$(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/hash/5_cts
+	$(call timed,$(OPENROAD) flow/cts.tcl > $(FLOW_OUT)/logs/5_cts.log 2>&1,5_cts)
+
+# Every corner runs before the verdict.
+clock-report: $(FLOW_OUT)/5_cts.odb
+	@failed=0; for corner in slow typ fast; do \
+	  CLOCK_DB=$< CLOCK_CORNER=$$corner $(OPENROAD) scripts/clock_report.tcl > $(FLOW_OUT)/reports/5_cts_clock_$$corner.txt 2>&1 || failed=1; \
+	  grep -E '^(PASS|FAIL|INFO|clock_report)' $(FLOW_OUT)/reports/5_cts_clock_$$corner.txt; done; exit $$failed
+
+# A placed database has no tree, so the clock report must fail on it.
+clock-report-bad: $(FLOW_OUT)/4_place.odb
+	@mkdir -p $(FLOW_OUT)/tests
+	@if CLOCK_DB=$< CLOCK_CORNER=typ $(OPENROAD) scripts/clock_report.tcl > $(FLOW_OUT)/tests/clock_report_bad.log 2>&1; then \
+	  echo "clock_report passed a database without a clock tree"; exit 1; fi
+	@echo "clock_report fails a database without a clock tree"
+
+scan-shift: $(FLOW_OUT)/5_cts.odb $(FLOW_OUT)/5_1_scan_chains.txt
+	THREADS=4 scripts/scan_shift.sh $< $(FLOW_OUT)/5_1_scan_chains.txt $(FLOW_OUT)/tests/scan_shift
+
+# One flop skipped in chain 0 must fail the shift test.
+scan-shift-bad: $(FLOW_OUT)/5_cts.odb $(FLOW_OUT)/5_1_scan_chains.txt
+	@if THREADS=4 scripts/scan_shift.sh $< $(FLOW_OUT)/5_1_scan_chains.txt $(FLOW_OUT)/tests/scan_shift_bad skip > $(FLOW_OUT)/tests/scan_shift_bad.log 2>&1; then \
+	  echo "scan_shift passed a chain with a flop skipped"; exit 1; fi
+	@echo "scan_shift fails a chain with a flop skipped"

@@ -48,3 +48,10 @@ name = "csr_*"
 modes = ["shift"]
 input_ns = [0.0, 18.0]
 output_ns = [0.0, 18.0]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched on the placed database, so only the layout has them; the functional mode holds scan enable and scan mode low"
