@@ -50,6 +50,16 @@ area of the stage without the macros (0.741 mm2).
      -
      - 0.857
      - `trial-placement.rst`
+   * - cts-1
+     - 12a934b
+     - scan stitching and clock tree, placement parasitics
+     - +0.043
+     - 0
+     - +0.031 (slow and fast)
+     -
+     -
+     -
+     - `clock-tree.rst`
 
 The CORDIC loop's worst slack at every stage of every run is in
 ``loop_slack.tsv``, which the flow appends to. The mutant runs on the RTL bench
