@@ -108,3 +108,59 @@ scan-shift-bad: $(FLOW_OUT)/5_cts.odb $(FLOW_OUT)/5_1_scan_chains.txt
 	@if THREADS=4 scripts/scan_shift.sh $< $(FLOW_OUT)/5_1_scan_chains.txt $(FLOW_OUT)/tests/scan_shift_bad skip > $(FLOW_OUT)/tests/scan_shift_bad.log 2>&1; then \
 	  echo "scan_shift passed a chain with a flop skipped"; exit 1; fi
 	@echo "scan_shift fails a chain with a flop skipped"
+
+# ROUTING AND FINISHING
+# The global-route stage draws its congestion map with the GUI, which needs
+# QT_QPA_PLATFORM=offscreen.
+.PHONY: grt route final gds check-topmetal2 check-topmetal2-bad
+
+grt: $(FLOW_OUT)/6_grt.odb
+route: $(FLOW_OUT)/7_route.odb
+final: $(FLOW_OUT)/8_final.odb
+gds: $(FLOW_OUT)/8_final.gds
+
+$(FLOW_OUT)/hash/6_grt: $(FLOW_OUT)/5_cts.odb FORCE
+	$(call content_hash,$(STAGE_TCL) flow/grt.tcl scripts/loop_slack.tcl \
+	  constraints/rangpur_pfb.func.sdc $(FLOW_OUT)/5_cts.odb,$(THREADS))
+
+$(FLOW_OUT)/6_grt.odb: $(FLOW_OUT)/hash/6_grt
+	$(call timed,QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/grt.tcl > $(FLOW_OUT)/logs/6_grt.log 2>&1,6_grt)
+	@sed -n '/GRT-0096/,/^Total/p' $(FLOW_OUT)/logs/6_grt.log >> $(FLOW_OUT)/reports/6_grt.txt
+
+$(FLOW_OUT)/hash/7_route: $(FLOW_OUT)/6_grt.odb FORCE
+	$(call content_hash,$(STAGE_TCL) flow/route.tcl scripts/loop_slack.tcl \
+	  constraints/rangpur_pfb.func.sdc $(FLOW_OUT)/6_grt.odb,$(THREADS))
+
+# The router's violation count after each of its iterations goes into the report.
+$(FLOW_OUT)/7_route.odb: $(FLOW_OUT)/hash/7_route
+	$(call timed,$(OPENROAD) flow/route.tcl > $(FLOW_OUT)/logs/7_route.log 2>&1,7_route)
+	@grep -E 'Start .* (iter|optimization)|Number of violations|Elapsed time' $(FLOW_OUT)/logs/7_route.log \
+	  >> $(FLOW_OUT)/reports/7_route.txt
+
+$(FLOW_OUT)/hash/8_final: $(FLOW_OUT)/7_route.odb FORCE
+	$(call content_hash,$(STAGE_TCL) flow/finish.tcl $(FLOW_OUT)/7_route.odb,$(THREADS))
+
+$(FLOW_OUT)/8_final.odb $(FLOW_OUT)/8_final.def $(FLOW_OUT)/8_final.v &: $(FLOW_OUT)/hash/8_final
+	$(call timed,$(OPENROAD) flow/finish.tcl > $(FLOW_OUT)/logs/8_final.log 2>&1,8_final)
+
+$(FLOW_OUT)/hash/8_gds: $(FLOW_OUT)/8_final.def FORCE
+	$(call content_hash,flow/gds.py scripts/check_topmetal2.py $(FLOW_OUT)/8_final.def,)
+
+$(FLOW_OUT)/8_final.gds: $(FLOW_OUT)/hash/8_gds
+	$(call timed,klayout -zz -r flow/gds.py -rd def_file=$(FLOW_OUT)/8_final.def -rd gds_file=$@ \
+	  -rd top=$(DESIGN) > $(FLOW_OUT)/logs/8_gds.log 2>&1,8_gds)
+	python3 scripts/check_topmetal2.py $@ --top $(DESIGN)
+
+# CHECKS
+check-topmetal2: $(FLOW_OUT)/8_final.gds
+	python3 scripts/check_topmetal2.py $< --top $(DESIGN)
+
+# A copy of the final GDS with one TopMetal2 rectangle must fail the check.
+check-topmetal2-bad: $(FLOW_OUT)/8_final.gds
+	@mkdir -p $(FLOW_OUT)/tests
+	python3 -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+	  layout.cell(sys.argv[3]).shapes(layout.layer(134, 0)).insert(db.DBox(100, 100, 110, 110)); \
+	  layout.write(sys.argv[2])' $< $(FLOW_OUT)/tests/topmetal2_bad.gds $(DESIGN)
+	@if python3 scripts/check_topmetal2.py $(FLOW_OUT)/tests/topmetal2_bad.gds --top $(DESIGN); then \
+	  echo "check_topmetal2 passed a GDS with a TopMetal2 shape"; exit 1; fi
+	@echo "check_topmetal2 fails the GDS with a TopMetal2 shape"

@@ -1,9 +1,9 @@
 Scan stitching and clock tree
 =============================
 
-Run cts-1 took the placed design of commit 35a5a25 through the scan and
-clock-tree stages at commit 12a934b (``make cts``, then ``make clock-report``
-and ``make scan-shift``). Timing is from placement parasitics; nothing was
+Run cts-1 built commit 12a934b from synthesis through the scan and
+clock-tree stages (``make cts``, then ``make clock-report`` and ``make
+scan-shift``). Timing is from placement parasitics; nothing was
 routed in this run.
 
 Scan
