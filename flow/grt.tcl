@@ -1,0 +1,124 @@
+source flow/kit.tcl
+source flow/settings.tcl
+source scripts/loop_slack.tcl
+
+read_kit_timing
+read_db $flow_out/5_cts.odb
+set_kit_rules
+set ::clock_tree_built 1
+read_constraints constraints/rangpur_pfb.func.sdc
+
+# LAYERS
+# The clock routes on the signal layers too. Nothing is routed above Metal5.
+set_routing_layers -signal $signal_layers -clock $signal_layers
+
+# Metal2 carries most pin access and the macros' pin edges, so it gets the
+# largest reduction. This halves the detailed router's time on this kit
+# against one flat adjustment. Metal5 is the only horizontal layer over the
+# macros and the least used, and at 0.15 the mouth of the Jones Y channel
+# overflowed on it.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.10
+
+# Number of markers in a report of the router's checker or of overflowing gcells
+proc report_markers {file} {
+  set count 0
+  if {![file exists $file]} { return 0 }
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[string match "violation type:*" $line]} { incr count }
+  }
+  close $channel
+  return $count
+}
+
+# GLOBAL ROUTE
+# Routing goes on through congestion, so that the map and the report show
+# where it overflows. Overflow then stops the stage.
+set congestion_report $flow_out/reports/6_grt_congestion.rpt
+file delete $congestion_report
+global_route -verbose -allow_congestion -congestion_iterations 100 -congestion_report_file $congestion_report
+
+# CONGESTION MAP
+# The GUI draws without a display when QT_QPA_PLATFORM is offscreen.
+set picture [list \
+  {gui::set_display_controls "*" visible false} \
+  {gui::set_display_controls "Instances/Macro" visible true} \
+  {gui::set_display_controls "Misc/Scale bar" visible true} \
+  {gui::set_display_controls "Heat Maps/Routing Congestion" visible true} \
+  {gui::set_heatmap Routing ShowLegend 1} \
+  "gui::dump_heatmap Routing $flow_out/reports/6_grt_congestion.csv" \
+  "save_image -width 1600 $flow_out/reports/6_grt_congestion.png"]
+gui::show [join $picture "\n"] false
+
+set overflow_cells [report_markers $congestion_report]
+if {$overflow_cells} {
+  write_db $flow_out/6_grt_congested.odb
+  error "global routing overflows in $overflow_cells gcells, listed in $congestion_report"
+}
+
+estimate_parasitics -global_routing
+set report $flow_out/reports/6_grt.txt
+set file [open $report w]
+puts $file "after global route:"
+close $file
+report_worst_slack -max -digits 3 >> $report
+report_tns -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+
+# REPAIR
+# Routed nets run longer than the placement's estimates, so slew,
+# capacitance, setup and hold are repaired again on the global routes. Each
+# repair is legalized and its nets routed again.
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_out/reports/6_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -hold -hold_margin 0.03 -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $flow_out/reports/6_grt_congestion_timing.rpt
+
+estimate_parasitics -global_routing
+set file [open $report a]
+puts $file "after repair:"
+close $file
+report_worst_slack -max -digits 3 >> $report
+report_tns -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+
+# ANTENNAS
+# Diodes go in beside the gates of each net over the ratio, and the nets are
+# routed again. The margin leaves room for the detailed router's own wires.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose -report_file_name $flow_out/reports/6_grt_legality.txt
+check_antennas -report_file $flow_out/reports/6_grt_antennas.txt
+
+set diodes 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} { incr diodes }
+}
+
+# REPORTS
+estimate_parasitics -global_routing
+set file [open $report a]
+puts $file "antenna diodes: $diodes"
+puts $file "after antenna repair:"
+close $file
+report_worst_slack -max -digits 3 >> $report
+report_tns -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_tns -min -digits 3 >> $report
+report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+  -sort_by_slack -format end -digits 3 > $flow_out/reports/6_grt_endpoints.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+  -sort_by_slack -fields {slew cap fanout} -digits 3 > $flow_out/reports/6_grt_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/6_grt_limits.txt
+
+record_loop_slack 6_grt runs/loop_slack.tsv $flow_out/hash/1_synth
+
+write_db $flow_out/6_grt.odb
