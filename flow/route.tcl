@@ -11,7 +11,7 @@ read_constraints constraints/rangpur_pfb.func.sdc
 if {![grt::have_routes]} { error "$flow_out/6_grt.odb holds no global routes" }
 
 # Number of markers in a report of the router's checker
-proc router_violations {file} {
+proc report_markers {file} {
   set count 0
   set channel [open $file]
   while {[gets $channel line] >= 0} {
@@ -37,7 +37,7 @@ if {[check_antennas -report_file $flow_out/reports/7_route_antennas_first.txt]} 
 set antenna_nets [check_antennas -report_file $flow_out/reports/7_route_antennas.txt]
 
 # CHECKS
-set violations [router_violations $flow_out/reports/7_route_drc.rpt]
+set violations [report_markers $flow_out/reports/7_route_drc.rpt]
 set report $flow_out/reports/7_route.txt
 set file [open $report w]
 puts $file "router violations: $violations"
@@ -48,9 +48,12 @@ if {![design_is_routed -verbose]} { error "the design has unrouted nets" }
 write_db $flow_out/7_route.odb
 
 # TIMING
-# Extraction replaces the router's patches, so it runs after the database is written.
+# Extraction replaces the router's patches, so it runs after the database is
+# written. Its parasitics reach the timer only through a SPEF file.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $flow_out/7_route.spef
+read_spef $flow_out/7_route.spef
 set file [open $report a]
 puts $file "with extracted parasitics:"
 close $file

@@ -60,6 +60,16 @@ area of the stage without the macros (0.741 mm2).
      -
      -
      - `clock-tree.rst`
+   * - route-1
+     - 12a934b, 814841b
+     - detailed route, fill, GDS; own extraction
+     - -1.359
+     - -3.78
+     - -0.169
+     - 0
+     - 0 (router)
+     -
+     - `first-route.rst`
 
 The CORDIC loop's worst slack at every stage of every run is in
 ``loop_slack.tsv``, which the flow appends to. The mutant runs on the RTL bench

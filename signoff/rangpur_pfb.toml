@@ -55,3 +55,9 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the chains are stitched on the placed database, so only the layout has them; the functional mode holds scan enable and scan mode low"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["in_flag"]
+reason = "the flag's definition awaits approval, so this revision ignores it; the pin stays so that the ECO revision keeps the pins frozen"
