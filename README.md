@@ -19,32 +19,42 @@ macros grey.
 ## Status
 
 The block is **not signed off**. The RTL, its testbench, the constraints and
-the flow through placement are complete at full size. The clock tree,
-routing, GDS and the full sign-off run are open.
+the flow are complete at full size, and a first routed layout and GDS exist
+(run route-1). Setup after routing misses by 1.36 ns at 13 endpoints, and the
+full `signoff run` has not been run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock `clk`, slow corner | 7.1428 ns | placed WNS +0.067 ns, TNS 0 | place-2, 5a719b3 |
-| CORDIC loop slack | positive | +0.516 ns placed | place-2, 5a719b3 |
+| Clock `clk`, slow corner, after routing | 7.1428 ns | WNS -1.359 ns, TNS -3.78 ns (flow's extraction) | route-1, 12a934b |
+| Clock `clk`, slow corner, after the tree | 7.1428 ns | WNS +0.043 ns, TNS 0 | cts-1, 12a934b |
+| Hold, slow and fast, after the tree | positive | +0.031 ns | cts-1, 12a934b |
+| Hold after routing | positive | -0.169 ns (flow's extraction) | route-1, 12a934b |
+| Insertion delay | 3.0 ns | 2.50 / 1.88 / 1.50 ns (slow, typ, fast) | cts-1, 12a934b |
+| Skew over `clk` registers | 0.6 ns | 0.40 ns | cts-1, 12a934b |
+| Macro clock lead at the fast corner | 0.2 to 0.3 ns | 0.26 to 0.28 ns | cts-1, 12a934b |
+| CORDIC loop slack | positive | +0.184 ns after the tree | cts-1, 12a934b |
 | Throughput | at most 2.0 cycles per pair | 2.0 | bench workload, 5a719b3 |
 | Swap latency | at most 2,048 cycles | 1,914 | bench workload, 5a719b3 |
-| Outline | 2:1, 52% utilization | 2565.12 x 1282.56 um, 49.9% placed | place-2, 5a719b3 |
-| Bench on RTL | every run passes | 11 of 11 | sign-off `bench`, 5a719b3 |
+| Outline | 2:1, 52% utilization | 2574.72 x 1287.36 um, 51.6% after the tree | cts-1, 12a934b |
+| Bench on RTL | every run passes | 11 of 11 | sign-off `bench`, 12a934b |
 | Coverage | 90% lines and branches | 99.1% and 99.1% | sign-off `coverage`, 3726b3d |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | sign-off `mutants`, 3726b3d |
-| Insertion delay, skew | 3.0 ns, 0.6 ns | not measured yet | open |
-| Hold at the fast corner | positive | not measured yet | open |
+| Scan shift, eight chains | every chain shifts | 8 of 8 | cts-1, 12a934b |
+| Router violations | 0 | 0 | route-1, 12a934b |
+| TopMetal2 | no shape | none | route-1, 12a934b |
 | Static IR drop | 2% a rail | 1.13% (own estimate at 0.30 W, not the workload) | place-2, 5a719b3 |
-| DRC, LVS, antennas | clean | not run yet | open |
+| DRC, LVS, antennas, power | clean | not run yet | open |
 
 Closed: specification, interface and review table; reference model; RTL of
 every unit; the self-checking bench with eleven runs; coverage and mutants
-on the RTL; constraints for both modes; synthesis, floorplan, grid and
-placement.
+on the RTL; constraints for both modes; synthesis, floorplan, grid,
+placement, scan stitching, clock tree, routing and the GDS as scripted
+stages.
 
-Open: scan stitching and the scan shift simulation, the clock tree, routing,
-the GDS, the full `signoff run` and the ECO revision. Four long-wire paths
-that fail at the global-route trial are listed in `runs/trial-placement.rst`.
+Open: setup and hold after routing (`runs/first-route.rst` gives the paths
+and the next steps), the full `signoff run` with DRC and LVS, the RTL freeze
+and the ECO revision. The figures in this table come from the runs named,
+recorded in `runs/`.
 
 ## Layout of the repository
 
