@@ -630,6 +630,44 @@ pitch elsewhere, and TopMetal1 stripes that carry the block's power pins.
 VDDARRAY! of every macro joins VDD. Nothing is drawn on TopMetal2, which
 belongs to the chip. The static drop is at most 2% on each rail.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch
+     - Role
+   * - Metal1
+     - 0.44
+     - every row
+     - rails
+   * - Metal5, over the macros
+     - 2
+     - 12 um
+     - crosses every VDD!, VDDARRAY! and VSS! pin of the macros
+   * - Metal5, elsewhere
+     - 1
+     - 52 rows (196.6 um), midway between rails
+     - ties the rails together
+   * - TopMetal1
+     - 3
+     - 50 um a net, VDD and VSS alternating every 25 um
+     - the block's supply pins
+
+The sizes follow from the drop budget. We estimate 0.32 W at the typical
+corner (placed design, input activity 0.1, macros 46 mW), so each rail
+carries about 0.27 A, and 2% of 1.2 V leaves 24 mV a rail. A Metal1 rail
+spans 25 um to the nearest stack at 0.31 ohm/um and about 0.64 uA/um, which
+costs under 0.1 mV. A via stack carries about 32 uA and costs at most
+2.7 mV with each layer taken as one cut. A TopMetal1 stripe (7 mohm/um) that
+collects a 50 um strip costs 6 to 11 mV when the chip feeds it only at its
+ends. The total of about 1.1% leaves half the budget to the chip, whose drop
+adds to the block's. A Metal5 stripe is kept off the rails because it would
+block the rails' stacked vias. OpenROAD's grid analysis at 0.30 W read
+13.6 mV (1.13%) on VDD and 12.3 mV (1.03%) on VSS; a 100 um pitch with 4 um
+stripes read 3.7% and was rejected. These figures rest on an assumed
+activity, and sign-off's drop on the workload's power replaces them.
+
 Clocking
 --------
 
@@ -646,7 +684,11 @@ An SRAM read takes about 5.3 ns at the slow corner, which leaves about
 1.0 ns for the wire to the capture flop at the macro's pins. The SRAM address
 and data inputs need 0.3 to 0.4 ns of hold at the fast corner. The macro
 clock pins are therefore scheduled 0.2 to 0.3 ns before the mean register
-arrival, which gains time on every read and hold margin on every write.
+arrival, which gains time on every read and hold margin on every write. The
+window binds at the fast corner, where the hold of the SRAM inputs needs
+it. Cell delays scale about twice from the fast to the slow corner, so no
+tree holds one window at every corner, and at the typical and slow corners
+the macros only have to lead, by at most 0.6 ns.
 ``reg_clk`` has its own small tree at the register file.
 
 Scan
