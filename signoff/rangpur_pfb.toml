@@ -26,6 +26,15 @@ sdc = ["constraints/rangpur_pfb.func.sdc"]
 name = "shift"
 sdc = ["constraints/rangpur_pfb.shift.sdc"]
 
+# FUNCTIONAL-MODE SCAN PORT BUDGETS
+# A chain's first and last flops are functional registers, so the scan ports
+# keep budgets in the functional mode too: those of the sample ports.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 3.6]
+
 # SHIFT-MODE PORT BUDGETS
 # The functional ports keep their functional budgets while scan shifts.
 [[timing.port]]
