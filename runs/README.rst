@@ -70,6 +70,16 @@ area of the stage without the macros (0.741 mm2).
      - 0 (router)
      -
      - `first-route.rst`
+   * - so-1
+     - 12a934b, 814841b
+     - sign-off subset on the routed layout
+     - -2.081
+     -
+     - -0.105
+     -
+     - not run
+     - 0.931
+     - `signoff-1.rst`
 
 The CORDIC loop's worst slack at every stage of every run is in
 ``loop_slack.tsv``, which the flow appends to. The mutant runs on the RTL bench
