@@ -73,3 +73,15 @@ Survivors that change no port
 
 None of these five is proved equivalent. The evidence is the reasoning above
 and the monitors, which were not committed.
+
+Later draw
+----------
+
+The CI check of commit 12a934b (seed 1, after the long-wire re-registering
+moved the solver's shadow write a cycle earlier at its port) passed with
+30 of 30 and 16 of 20 and four survivors: 94, 99, 102 and 107. 99, 102
+and 107 are the skip flag, the configuration request and ``jon_first``
+above under new numbers. 94 inverts the solver's write-enable decode
+(``slot_cycle == WRITE_CYCLE - 2``) and is new. It has no test yet and
+no analysis of whether any port can see it; it stays open for the next
+pass.

@@ -20,15 +20,18 @@ macros grey.
 
 The block is **not signed off**. The RTL, its testbench, the constraints and
 the flow are complete at full size, and a first routed layout and GDS exist
-(run route-1). Setup after routing misses by 1.36 ns at 13 endpoints, and the
-full `signoff run` has not been run.
+(run route-1). Sign-off's checks on that layout (run so-1) pass placement,
+grid, macros, routing, clocks and constraints, and miss setup by 2.08 ns,
+hold by 0.105 ns, slew and capacitance in the Jones stage, and one antenna
+ratio; these misses stand in `signoff/pending` with their figures. DRC, LVS,
+power and drop have not been run.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock `clk`, slow corner, after routing | 7.1428 ns | WNS -1.359 ns, TNS -3.78 ns (flow's extraction) | route-1, 12a934b |
+| Clock `clk`, slow corner, after routing | 7.1428 ns | WNS -2.081 ns, 58 endpoints (sign-off); -1.359 ns (flow's extraction) | so-1 and route-1, 12a934b |
 | Clock `clk`, slow corner, after the tree | 7.1428 ns | WNS +0.043 ns, TNS 0 | cts-1, 12a934b |
 | Hold, slow and fast, after the tree | positive | +0.031 ns | cts-1, 12a934b |
-| Hold after routing | positive | -0.169 ns (flow's extraction) | route-1, 12a934b |
+| Hold after routing | positive | -0.105 ns slow, -0.075 ns fast (sign-off) | so-1, 12a934b |
 | Insertion delay | 3.0 ns | 2.50 / 1.88 / 1.50 ns (slow, typ, fast) | cts-1, 12a934b |
 | Skew over `clk` registers | 0.6 ns | 0.40 ns | cts-1, 12a934b |
 | Macro clock lead at the fast corner | 0.2 to 0.3 ns | 0.26 to 0.28 ns | cts-1, 12a934b |
@@ -43,7 +46,10 @@ full `signoff run` has not been run.
 | Router violations | 0 | 0 | route-1, 12a934b |
 | TopMetal2 | no shape | none | route-1, 12a934b |
 | Static IR drop | 2% a rail | 1.13% (own estimate at 0.30 W, not the workload) | place-2, 5a719b3 |
-| DRC, LVS, antennas, power | clean | not run yet | open |
+| Slew and capacitance | Liberty's limits | 58 and 49 pins over at slow, in the Jones stage | so-1, 12a934b |
+| Antennas | none | 1 net, at a macro input | so-1, 12a934b |
+| Placement, grid, macros, routing, clocks, constraints | pass | pass | so-1, 12a934b |
+| DRC, LVS, power, drop on the workload | clean | not run yet | open |
 
 Closed: specification, interface and review table; reference model; RTL of
 every unit; the self-checking bench with eleven runs; coverage and mutants
