@@ -70,3 +70,47 @@ reason = "the chains are stitched on the placed database, so only the layout has
 what = "unread_input"
 names = ["in_flag"]
 reason = "the flag's definition awaits approval, so this revision ignores it; the pin stays so that the ECO revision keeps the pins frozen"
+
+# CROSSINGS
+# Every reg_clk to clk transfer is a four-phase handshake: a request level
+# through a two-flop synchronizer, and an acknowledge level back through
+# another. The request and configuration words are held by their sender from
+# before the request toggles until the acknowledge returns.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.u_reg_side.access_req_reg", "u_csr.u_reg_side.config_req_reg", "u_csr.u_clk_side.access_ack_reg", "u_csr.u_clk_side.config_ack_reg"]
+reason = "request and acknowledge levels of the register port's two handshakes, each through a two-flop pfb_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_jones.init_done_reg"]
+reason = "end of the identity load, read by the reg_clk side as the clk domain's ready status through a two-flop pfb_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_reg_side.access_we_reg", "u_csr.u_reg_side.access_reg[*]_reg", "u_csr.u_reg_side.access_addr[*]_reg", "u_csr.u_reg_side.access_wdata[*]_reg"]
+reason = "access request held by reg_clk while its request level is up; clk captures it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_reg_side.config_word[*]_reg"]
+reason = "configuration word held by reg_clk while its request level is up; clk loads the cfg registers on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_clk_side.access_rdata[*]_reg"]
+reason = "read data held by clk from before its acknowledge level rises until the next request; reg_clk captures it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_clk_reset.rst_stage1_reg", "u_clk_reset.rst_stage2_reg"]
+modes = ["func"]
+reason = "clk domain reset, asserted asynchronously and released through two flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["reg_rst_n"]
+to = ["u_reg_reset.rst_stage1_reg", "u_reg_reset.rst_stage2_reg"]
+modes = ["func"]
+reason = "reg_clk domain reset, asserted asynchronously and released through two flops"
