@@ -312,6 +312,11 @@ write never splits one.
 * The banks never change while the solver is busy. A register swap accepted
   in the two cycles after a period's last pair, before the solver raises
   ``SOLVER_BUSY``, waits for the solve and joins the solver's swap.
+  Such a pending swap takes the first frame boundary at which the solver is
+  no longer busy, which can fall in the cycle in which the solve ends
+  (S+1808, ``SOLVE_LATENCY`` 1816). The solver's own request is pending
+  from the cycle after, so without a register swap the banks change at a
+  later boundary.
 * A restart drops the current period without a solve.
 
 Blanking covers the FIR's memory of three frames, the pipeline and the

@@ -24,6 +24,8 @@
   int          junk_gap_frame = -1;  // framed junk stops before this frame's sample at junk_gap_position
   int          junk_gap_position = 0;
   int          junk_gap_left = 0;    // idle cycles still to give there, -1 until released
+  int          tone_amplitude = 0;   // framed junk carries a tone in channel 63 instead, while diode_on
+  bit          tone_lit = 0;         // diode_on at the strobe of the frame being presented
 
   int          edge_number = 0; // rising edges of clk since rst_n rose
   realtime     rst_rise_time = 0;
@@ -101,6 +103,19 @@
         frame_diode = (expected == 2) ? 0 : int'(diode_on);
       end
     end
+  endfunction
+
+  // A diode that lights channel 63 alone, in X and in Y a quarter turn ahead
+  function automatic logic [15:0] tone_sample(int position);
+    real angle;
+    int re;
+    int im;
+    angle = 2.0 * 3.14159265358979 * 63.0 * real'(position >> 1) / 64.0;
+    re = int'(real'(tone_amplitude) * $cos(angle));
+    im = int'(real'(tone_amplitude) * $sin(angle));
+    if (position % 2 == 1)
+      return {8'(-im), 8'(re)};
+    return {8'(re), 8'(im)};
   endfunction
 
   // SAMPLE PRESENTATION
@@ -181,6 +196,10 @@
         end else begin
           strobe = (junk_position == 0);
         end
+        if (strobe)
+          tone_lit = diode_on;
+        if (tone_amplitude != 0)
+          in_data <= tone_lit ? tone_sample(junk_position) : 16'h0000;
         junk_position = (junk_position + 1) % 128;
         if (strobe)
           junk_frame = junk_frame + 1;

@@ -825,6 +825,153 @@
     junk_gap_left = 0;
   endtask
 
+  // A register swap accepted right after a period's last pair joins the
+  // solver's swap. One trial stops the input before the sample that releases
+  // the last pair, raises a swap request, and releases that sample delay clocks
+  // later. The frame after the close is then held back gap clocks, which puts
+  // its boundary at a chosen distance after the last pair.
+  localparam int TRIAL_SOLVED  = 0;
+  localparam int TRIAL_REFUSED = 1;
+  localparam int TRIAL_JOINED  = 2;
+  localparam int TRIAL_DROPPED = 3;
+  localparam int JOIN_CHANNEL  = 63;   // the last channel that a solve writes
+  localparam int JOIN_LEAD     = 8;    // reg_clk cycles from the trial's start to the request
+
+  logic [31:0] join_before [4];        // active rows of JOIN_CHANNEL before the period closes
+
+  task automatic swap_join_trial(input int delay, input int gap, input bit request,
+                                 output int outcome, output int latency);
+    logic [31:0] status;
+    logic [31:0] count;
+    logic [31:0] value;
+    int target;
+    int bank;
+    string kind;
+    wait_diode(0, 40000);
+    if (junk_position < 10 || junk_position > 64)
+      fail($sformatf("diode_on fell at input sample %0d of a frame", junk_position));
+    target = junk_frame - 1 + param(P_BLANK) + param(P_ACCUM);
+    junk_gap_frame = target + 1;
+    junk_gap_position = 9;
+    junk_gap_left = -1;
+
+    read_status(status);
+    bank = int'(status[ACTIVE_BANK]);
+    if (status[ACCESS_REFUSED])
+      clear_sticky(32'h1 << ACCESS_REFUSED);
+    reg_read(A_PERIOD_COUNT, count);
+    for (int i = 0; i < 4; i++)
+      coef_read(coef_address(1, i / 2, i % 2, JOIN_CHANNEL), join_before[i]);
+
+    wait_junk(target + 1, 9, 40000);
+    @(posedge reg_clk);
+    fork
+      if (request) begin
+        repeat (JOIN_LEAD) @(posedge reg_clk);
+        reg_write(A_SWAP, 32'd1);
+      end
+      begin
+        repeat (delay) @(posedge clk);
+        @(negedge clk);
+        junk_gap_position = 10;
+        junk_gap_left = gap;
+      end
+    join
+
+    wait_diode(1, 40000);
+    poll_status(SWAP_PENDING, 0, 300, status);
+    if (status[SOLVER_BUSY] || status[ACTIVE_BANK] == bank[0])
+      fail($sformatf("STATUS %08h after a swap trial from bank %0d, expected one swap and an idle solver",
+                     status, bank));
+    reg_read(A_PERIOD_COUNT, value);
+    reg_read(A_SOLVE_LATENCY, latency);
+    latency = latency & 32'hFFF;
+    if (!request)
+      outcome = TRIAL_SOLVED;
+    else if (status[ACCESS_REFUSED])
+      outcome = TRIAL_REFUSED;
+    else if (value == count)
+      outcome = TRIAL_DROPPED;
+    else
+      outcome = TRIAL_JOINED;
+    if (outcome != TRIAL_DROPPED && value != count + 1)
+      fail($sformatf("PERIOD_COUNT went from %0d to %0d over a swap trial", count, value));
+    case (outcome)
+      TRIAL_SOLVED:  kind = "no request";
+      TRIAL_REFUSED: kind = "refused";
+      TRIAL_JOINED:  kind = "joined";
+      default:       kind = "period dropped";
+    endcase
+    $display("swap trial: delay %0d, gap %0d, %s, SOLVE_LATENCY %0d", delay, gap, kind, latency);
+  endtask
+
+  // The calibration trial has no request and a long gap, so the solver's swap
+  // takes the held frame's boundary, and the gap is then set to put that
+  // boundary in the cycle in which the solve ends. A bisection on the delay
+  // finds a request that joins the solve. The swap then lands while the solver
+  // has just written its last row, and the bank that became the shadow must
+  // still hold what was active.
+  task automatic swap_join_sweep();
+    logic [31:0] value;
+    int outcome;
+    int latency;
+    int gap;
+    int delay;
+    int low;
+    int high;
+    bit joined;
+    bit changed;
+    check_data = 0;
+    junk_framed = 1;
+    junk_position = 0;
+    junk_frame = 0;
+    tone_amplitude = 3;
+    junk_on = 1;
+    reg_write(A_CONTROL, OUT_EN | CORR_EN | SOLVER_EN);
+
+    gap = 1900;
+    swap_join_trial(0, gap, 0, outcome, latency);
+    if (latency <= 1816 || latency > 2048)
+      fail($sformatf("SOLVE_LATENCY %0d after a gap of %0d before the next frame", latency, gap));
+    gap = gap + 1816 - latency;
+
+    low = 0;
+    high = 64;
+    joined = 0;
+    while (!joined && high - low > 1) begin
+      delay = (low + high) / 2;
+      swap_join_trial(delay, gap, 1, outcome, latency);
+      if (outcome == TRIAL_REFUSED)
+        low = delay;
+      else if (outcome == TRIAL_DROPPED)
+        high = delay;
+      else
+        joined = 1;
+    end
+    if (!joined) begin
+      fail($sformatf("no swap request joined a solve, refused at delay %0d and dropping the period at %0d",
+                     low, high));
+    end else if (latency != 1816) begin
+      fail($sformatf("a joined swap took effect %0d clocks after the last pair, the frame boundary came 1816 clocks after it",
+                     latency));
+    end else begin
+      for (int i = 0; i < 4; i++)
+        expect_coef(coef_address(0, i / 2, i % 2, JOIN_CHANNEL), join_before[i],
+                    "shadow bank after a swap in the cycle in which the solve ended");
+      changed = 0;
+      for (int col = 0; col < 2; col++) begin
+        coef_read(coef_address(1, 1, col, JOIN_CHANNEL), value);
+        changed = changed || value != join_before[2 + col];
+      end
+      if (!changed)
+        fail($sformatf("the solve left channel %0d unchanged, so the joined swap shows nothing", JOIN_CHANNEL));
+    end
+    junk_on = 0;
+    junk_framed = 0;
+    junk_gap_left = 0;
+    tone_amplitude = 0;
+  endtask
+
   task automatic test_collisions();
     logic [31:0] status;
     logic [31:0] value;
@@ -835,7 +982,7 @@
     int watched;
     bit seen_busy;
     logic [31:0] latency;
-    watchdog_us = 1500.0;
+    watchdog_us = 4000.0;
     load_case("collisions");
     bring_up();
     start_traffic(100);
@@ -953,6 +1100,7 @@
     final_check(0);
     swap_drop_sweep(12);
     sticky_sweep();
+    swap_join_sweep();
   endtask
 
   // RUN 8: SOLVER
