@@ -1,4 +1,4 @@
-include = "signoff/rangpur_pfb.limits.toml"
+include = ["signoff/rangpur_pfb.limits.toml", "signoff/rangpur_pfb.power.toml"]
 design = "design.json"
 patience = 4
 
