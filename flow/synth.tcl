@@ -11,17 +11,26 @@ read_liberty -lib -overwrite $slow_lib {*}$macro_libs
 read_slang --keep-hierarchy --ignore-assertions --threads $threads --top $design {*}$::env(RTL_FILES)
 hierarchy -check -top $design
 
+# REGISTER ARRAYS
+# The frontend reads every unpacked array as a memory. Arrays are mapped to
+# flops one word at a time before synthesis, because the memory pass would
+# otherwise join the words of a delay line or a pipeline stage into a few wide
+# ones, and their flops would lose the RTL's names.
+yosys proc
+memory -nowiden
+
 # COARSE
-# Modules are uniquified, so constants and unused outputs can be propagated
-# across their boundaries.
-synth -top $design -booth -hieropt -run :fine
+# Optimization stays within each module. Across the boundaries it cuts the
+# output bits that the parent leaves unread, such as the low bits of the FFT
+# position counters, and the flops behind them lose their names.
+synth -top $design -booth -run :fine
 
 # FINE
-opt -fast -full -hier
+opt -fast -full
 memory_map
-opt -full -hier
+opt -full
 techmap -map +/techmap.v -map +/choices/kogge-stone.v
-opt -fast -hier
+opt -fast
 
 # Registers are named after the nets they drive, so the netlist and the
 # layout keep the RTL's register names.
