@@ -1,5 +1,7 @@
 include tb/bench.mk
 include flow/flow.mk
+include signoff.mk
+include flow/handoff.mk
 
 .DEFAULT_GOAL := place
 

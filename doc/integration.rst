@@ -62,7 +62,66 @@ In the functional mode both scan controls must be held at 0.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of each revision from the routed database:
-GDS, LEF, Liberty at the slow, typical and fast corners, the netlist, SPEF at
-each corner and the SDC of each mode. The SRAM macros are the kit's
-RM_IHPSG13 macros and are referenced, not copied.
+``make handoff`` writes the views into ``handoff/`` in the build folder, from
+the final database and layout of the routed build, and then checks that
+every view is present, is not empty and names the block ``rangpur_pfb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Corner
+   * - ``rangpur_pfb.gds``
+     - complete layout, with the kit's cell and SRAM layouts in it
+     -
+   * - ``rangpur_pfb.lef``
+     - abstract with the signal pins on Metal2 and Metal3, VDD and VSS as
+       pins on TopMetal1, and obstructions over the whole block on Metal1 to
+       TopMetal1
+     -
+   * - ``rangpur_pfb.v``
+     - final netlist without fill cells and without supply pins
+     -
+   * - ``rangpur_pfb_slow.spef``
+     - parasitics extracted with the kit's rules, capacitance +12%
+     - slow
+   * - ``rangpur_pfb_fast.spef``
+     - parasitics extracted with the kit's rules, capacitance -12%
+     - fast
+   * - ``rangpur_pfb_slow.lib``
+     - timing model of the functional mode
+     - slow (1.08 V, 125 C)
+   * - ``rangpur_pfb_fast.lib``
+     - timing model of the functional mode
+     - fast (1.32 V, -40 C)
+   * - ``rangpur_pfb.func.sdc``
+     - constraints of the functional mode with the clocks propagated
+     - both
+   * - ``rangpur_pfb.shift.sdc``
+     - constraints of the shift mode with the clocks propagated
+     - both
+
+The netlist has no supply pins because the kit's cell models have none, so
+it simulates with those models and times with either SPEF file, whose net
+names it shares. The supplies reach the chip through the TopMetal1 pins of
+the LEF and the GDS.
+
+Each timing model is written in a session that holds only its own corner's
+libraries and parasitics. With both corners loaded, the fast model took the
+slow clock-to-output delays, which would hide hold misses at the chip. The
+arcs count from the block's clock pins and include its clock tree, whose
+insertion delay the models give as the minimum and maximum clock tree path.
+The clock ports carry no driving cell in the models, because the chip's own
+tree drives them. The block's derates are left out of the models, so the
+chip applies its own.
+
+The constraints are written by the timing engine after it has read the final
+database, the parasitics of both corners and the block's own SDC, rather
+than copied. The block's SDC computes each port budget's reference from the
+routed clock tree with a library of the sign-off tools, which the chip does
+not have. The written files hold the result as plain SDC: both clocks
+propagated, each port delay referred to the clock pin of the register
+nearest the mean clock arrival (``-reference_pin``), and the exceptions of
+the crossings between ``clk`` and ``reg_clk`` on the final cell names. They
+apply with the netlist and SPEF when the block is timed flat in the chip.

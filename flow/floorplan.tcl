@@ -48,8 +48,11 @@ set a $aspect_ratio
 set m $core_margin
 set b [expr {2.0 * $m * ($a - 1.0)}]
 set core_height [expr {(-$b + sqrt($b * $b + 4.0 * $a * $core_area)) / (2.0 * $a)}]
-set die_height [expr {ceil(($core_height + 2.0 * $m) / 0.48) * 0.48}]
-set die_width [expr {$aspect_ratio * $die_height}]
+set derived_height [expr {ceil(($core_height + 2.0 * $m) / 0.48) * 0.48}]
+puts [format "outline derived from the scan netlist: %.2f x %.2f um" [expr {$aspect_ratio * $derived_height}] $derived_height]
+
+# The outline is frozen with the RTL, so later netlists keep it.
+lassign $frozen_die die_width die_height
 
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \

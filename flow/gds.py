@@ -15,8 +15,7 @@ layer_map = os.path.join(kit, "libs.tech/klayout/tech/sg13g2.map")
 # The SRAMs' own GDS leaves these bit-cell frame cells empty.
 empty_allowed = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr)(\$\d+)?$")
 
-# Drawn (0), pin (2) and label (25) datatypes of the routing layers, as the
-# kit's DRC and LVS decks read them
+# GDS layers of the routing layers and vias
 metals = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
 vias = {"Via1": 19, "Via2": 29, "Via3": 49, "Via4": 66, "TopVia1": 125}
 
@@ -29,7 +28,10 @@ def fail(message):
 # DEF WITH ITS LEF
 # The LEF files are named by absolute path. The kit's technology file names
 # them relative to the DEF's folder, and a GDS streamed with a LEF that was
-# not found has no vias, with only a warning.
+# not found has no vias, with only a warning. The kit's layer map puts each
+# pin on its drawing (0) and pin (2) datatypes and its name on datatype 25,
+# which the LVS decks read. Without the map, the reader numbers the layers
+# in the LEF's order (Metal2 on 9/0) and puts the names on datatype 1.
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
 config.map_file = layer_map
@@ -106,4 +108,4 @@ output = pya.Layout()
 output.dbu = layout.dbu
 output.create_cell(top).copy_tree(top_cell)
 output.write(gds_file)
-print(f"{gds_file}: {len(placed)} cells, {len(ports)} ports labelled, {pin_shapes} pin shapes")
+print(f"{gds_file}: {len(placed)} masters, {len(ports)} ports labelled, {pin_shapes} pin shapes")

@@ -12,15 +12,9 @@ read_constraints constraints/rangpur_pfb.func.sdc
 # The clock routes on the signal layers too. Nothing is routed above Metal5.
 set_routing_layers -signal $signal_layers -clock $signal_layers
 
-# Metal2 carries most pin access and the macros' pin edges, so it gets the
-# largest reduction. This halves the detailed router's time on this kit
-# against one flat adjustment. Metal5 is the only horizontal layer over the
-# macros and the least used, and at 0.15 the mouth of the Jones Y channel
-# overflowed on it.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.10
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 # Number of markers in a report of the router's checker or of overflowing gcells
 proc report_markers {file} {

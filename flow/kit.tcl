@@ -51,10 +51,39 @@ proc read_kit_timing {} {
 }
 
 # After the design is linked
+# The clock tree is built on placement estimates. Against the extraction of
+# route-1 at the fast corner, the trunk and the macro branches, which are
+# long wires on the upper layers, read 0.34 to 0.40 of the platform's clock
+# wire resistance and 0.65 to 0.79 of its capacitance, and the macro clock
+# lead came out 0.1 ns short on the longest branches. Clock wires are
+# estimated at 0.4 of that resistance and 0.75 of that capacitance. The
+# short leaf nets read 1.18 and 0.88, but their delay is mostly the buffers'.
 proc set_kit_rules {} {
   global dont_use_cells platform_dir
   set_dont_use $dont_use_cells
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -resistance [expr {2.48603E-03 * 0.4}] -capacitance [expr {1.44812E-04 * 0.75}]
+}
+
+# EXTRACTION
+# The kit's extraction rules with the technology LEF's cut resistances, which
+# the platform's RC script overrides. The slow corner takes the maximum-RC
+# capacitance (+12%) and the fast corner the minimum (-12%), as sign-off
+# does. Both SPEF files are read back for their corners.
+proc extract_corners {prefix} {
+  global kit_dir
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file [file dirname $kit_dir]/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef ${prefix}_slow.spef
+  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  write_spef ${prefix}_fast.spef
+  read_spef -corner slow ${prefix}_slow.spef
+  read_spef -corner fast ${prefix}_fast.spef
 }
 
 # A constraint whose pattern matches nothing stops the flow.

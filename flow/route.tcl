@@ -28,11 +28,15 @@ detailed_route {*}$route_options
 
 # ANTENNAS
 # The detailed router's wires can break a ratio that the global routes kept.
-# One more round of diodes and routing mends the few nets that do.
-if {[check_antennas -report_file $flow_out/reports/7_route_antennas_first.txt]} {
+# Each round mends those nets with jumpers or diodes and routes them again.
+# One round left a net into an SRAM address over the ratio, so up to three
+# are run.
+set round 0
+while {[check_antennas -report_file $flow_out/reports/7_route_antennas_$round.txt] && $round < 3} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   check_placement -verbose -report_file_name $flow_out/reports/7_route_legality.txt
   detailed_route {*}$route_options
+  incr round
 }
 set antenna_nets [check_antennas -report_file $flow_out/reports/7_route_antennas.txt]
 
@@ -41,6 +45,7 @@ set violations [report_markers $flow_out/reports/7_route_drc.rpt]
 set report $flow_out/reports/7_route.txt
 set file [open $report w]
 puts $file "router violations: $violations"
+puts $file "antenna repair rounds: $round"
 puts $file "nets over the antenna ratio: $antenna_nets"
 close $file
 if {![design_is_routed -verbose]} { error "the design has unrouted nets" }
@@ -49,11 +54,8 @@ write_db $flow_out/7_route.odb
 
 # TIMING
 # Extraction replaces the router's patches, so it runs after the database is
-# written. Its parasitics reach the timer only through a SPEF file.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_out/7_route.spef
-read_spef $flow_out/7_route.spef
+# written.
+extract_corners $flow_out/7_route
 set file [open $report a]
 puts $file "with extracted parasitics:"
 close $file

@@ -10,7 +10,6 @@ switch $corner {
   typ { set libs [lmap lib [dict get $corner_libs slow] { string map {slow_1p08V_125C typ_1p20V_25C} $lib }] }
   default { error "CLOCK_CORNER is slow, typ or fast, not $corner" }
 }
-set_thread_count $threads
 define_corners $corner
 foreach lib $libs { read_liberty -corner $corner $lib }
 read_db $::env(CLOCK_DB)

@@ -29,3 +29,22 @@ proc record_loop_slack {stage table inputs_file} {
   puts [format "CORDIC loop at %s: %.3f ns, %s to %s" $stage $slack $start $end]
   return $slack
 }
+
+# SIGN-OFF CHECK
+# Run as a script with LOOP_DB set, the file times the loop on that database
+# at the slow corner with the extracted parasitics of LOOP_SPEF, adds a row
+# to LOOP_TABLE, and fails on a negative slack.
+if {[info exists ::env(LOOP_DB)]} {
+  source flow/kit.tcl
+  define_corners slow
+  foreach lib [dict get $corner_libs slow] { read_liberty -corner slow $lib }
+  read_db $::env(LOOP_DB)
+  set ::clock_tree_built 1
+  read_constraints constraints/rangpur_pfb.func.sdc
+  read_spef $::env(LOOP_SPEF)
+
+  set stage [file rootname [file tail $::env(LOOP_DB)]]
+  set slack [record_loop_slack $stage $::env(LOOP_TABLE) $flow_out/hash/1_synth]
+  puts [format "%s cordic_loop %.3f ns at slow on %s" [expr {$slack < 0 ? "FAIL" : "PASS"}] $slack $stage]
+  exit [expr {$slack < 0 ? 1 : 0}]
+}

@@ -1,0 +1,146 @@
+source flow/kit.tcl
+source flow/settings.tcl
+source scripts/loop_slack.tcl
+
+read_kit_timing
+read_db $flow_out/7_route.odb
+set_kit_rules
+set ::clock_tree_built 1
+read_constraints constraints/rangpur_pfb.func.sdc
+set_routing_layers -signal $signal_layers -clock $signal_layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set block [ord::get_db_block]
+set report $flow_out/reports/7_1_repair.txt
+
+proc report_slack {title} {
+  global report
+  set file [open $report a]
+  puts $file $title
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts $file [format "  %-5s setup WNS %7.3f ns, TNS %9.3f ns, hold WNS %7.3f ns, TNS %8.3f ns" $corner \
+      [expr {1e9 * [sta::worst_slack_scene $scene max]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+      [expr {1e9 * [sta::worst_slack_scene $scene min]}] [expr {1e9 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  }
+  close $file
+}
+
+# Master, place and pins of every instance, to find what the repair touched
+proc snapshot {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set pins [lmap iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      expr {$net eq "NULL" ? "-" : [$net getName]}
+    }]
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $pins]
+  }
+  return $state
+}
+
+# EXTRACTED TIMING
+# The routing stage's extraction is read back. Extracting here would drop
+# the router's patches from this database, and the detailed router then
+# started from 393,000 violations and did not converge.
+file delete $report
+read_spef -corner slow $flow_out/7_route_slow.spef
+read_spef -corner fast $flow_out/7_route_fast.spef
+report_slack "routed, extracted:"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/7_1_repair_limits_before.txt
+
+# REPAIR
+# The resizer starts from the extracted parasitics and estimates a net that
+# it changes from its new global route. The clock nets are left alone. Hold
+# is repaired with scan enable free, as after the tree.
+set before [snapshot]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin 0.02
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+check_placement -verbose -report_file_name $flow_out/reports/7_1_repair_legality.txt
+
+# Nets of every new, resized, moved or removed instance lose their wires, on
+# both sides of the change, and the router connects them again. A buffer
+# that the repair inserts leaves the old net's wire ending on a pin that the
+# net no longer has.
+proc touch_nets {names} {
+  global touched
+  set block [ord::get_db_block]
+  foreach name $names {
+    if {$name eq "-"} continue
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set touched $name $net }
+  }
+}
+
+set after [snapshot]
+set touched [dict create]
+set changed 0
+set removed 0
+dict for {name state} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $state} continue
+  incr changed
+  touch_nets [lindex $state 2]
+  if {[dict exists $before $name]} { touch_nets [lindex [dict get $before $name] 2] }
+}
+dict for {name state} $before {
+  if {![dict exists $after $name]} {
+    incr removed
+    touch_nets [lindex $state 2]
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+set rerouted [dict size $touched]
+global_route -end_incremental -congestion_report_file $flow_out/reports/7_1_repair_congestion.rpt
+
+# DETAILED ROUTE
+set route_options [list -verbose 1 -output_drc $flow_out/reports/7_1_repair_drc.rpt -drc_report_iter_step 10]
+detailed_route {*}$route_options
+
+set round 0
+while {[check_antennas -report_file $flow_out/reports/7_1_repair_antennas_$round.txt] && $round < 3} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  check_placement -verbose -report_file_name $flow_out/reports/7_1_repair_legality.txt
+  detailed_route {*}$route_options
+  incr round
+}
+set antenna_nets [check_antennas -report_file $flow_out/reports/7_1_repair_antennas.txt]
+
+set violations 0
+set channel [open $flow_out/reports/7_1_repair_drc.rpt]
+while {[gets $channel line] >= 0} {
+  if {[string match "violation type:*" $line]} { incr violations }
+}
+close $channel
+
+set file [open $report a]
+puts $file "instances changed or added: $changed, removed: $removed, nets rerouted: $rerouted"
+puts $file "router violations: $violations"
+puts $file "antenna repair rounds: $round"
+puts $file "nets over the antenna ratio: $antenna_nets"
+close $file
+if {![design_is_routed -verbose]} { error "the design has unrouted nets" }
+
+write_db $flow_out/7_1_repair.odb
+
+# REPORTS
+extract_corners $flow_out/7_1_repair
+report_slack "repaired, extracted:"
+report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
+  -sort_by_slack -format end -digits 3 > $flow_out/reports/7_1_repair_endpoints.txt
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
+  -sort_by_slack -fields {slew cap fanout} -digits 3 > $flow_out/reports/7_1_repair_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
+  -sort_by_slack -fields {slew cap fanout} -digits 3 > $flow_out/reports/7_1_repair_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/7_1_repair_limits.txt
+
+record_loop_slack 7_1_repair runs/loop_slack.tsv $flow_out/hash/1_synth
