@@ -54,11 +54,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out
 # REPAIR
 # The resizer starts from the extracted parasitics and estimates a net that
 # it changes from its new global route. The clock nets are left alone. Hold
-# is repaired with scan enable free, as after the tree.
+# is repaired with scan enable free, as after the tree. Routing the changed
+# nets again cost up to 0.07 ns of setup on route-1, so the setup margin is
+# 0.15 ns.
 set before [snapshot]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]
