@@ -19,7 +19,10 @@ north and south edges.
 The block uses Metal1 to Metal5 for signals and Metal5 and TopMetal1 for its
 grid. Its supply pins are TopMetal1 stripes (VDD and VSS). TopMetal2 is left
 to the chip, which connects the block from it. Nothing of the block is drawn
-on TopMetal2.
+on TopMetal2. The block's static drop is judged with each TopMetal1 stripe
+fed only at its two ends on the north and south edges, so the chip must
+connect every stripe at least there. Any further connection along a stripe
+only lowers the drop.
 
 Clocks and resets
 -----------------

@@ -2,8 +2,13 @@ source flow/kit.tcl
 source flow/settings.tcl
 source scripts/loop_slack.tcl
 
+# Each round repairs the database of the one before it, on that database's
+# extraction.
+set source $::env(REPAIR_FROM)
+set stage $::env(REPAIR_TO)
+
 read_kit_timing
-read_db $flow_out/7_route.odb
+read_db $flow_out/${source}.odb
 set_kit_rules
 set ::clock_tree_built 1
 read_constraints constraints/rangpur_pfb.func.sdc
@@ -13,7 +18,7 @@ foreach {layer adjustment} $route_adjustments {
 }
 
 set block [ord::get_db_block]
-set report $flow_out/reports/7_1_repair.txt
+set report $flow_out/reports/${stage}.txt
 
 proc report_slack {title} {
   global report
@@ -42,30 +47,36 @@ proc snapshot {} {
 }
 
 # EXTRACTED TIMING
-# The routing stage's extraction is read back. Extracting here would drop
+# The previous stage's extraction is read back. Extracting here would drop
 # the router's patches from this database, and the detailed router then
 # started from 393,000 violations and did not converge.
 file delete $report
-read_spef -corner slow $flow_out/7_route_slow.spef
-read_spef -corner fast $flow_out/7_route_fast.spef
+read_spef -corner slow $flow_out/${source}_slow.spef
+read_spef -corner fast $flow_out/${source}_fast.spef
 report_slack "routed, extracted:"
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/7_1_repair_limits_before.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/${stage}_limits_before.txt
 
 # REPAIR
 # The resizer starts from the extracted parasitics and estimates a net that
-# it changes from its new global route. The clock nets are left alone. Hold
+# it changes from its new global route. The global-route estimate is made
+# first and the extraction read over it, because without an estimate the
+# resizer falls back to wire-load models (EST-0027) and cannot buffer a net
+# (RSZ-0075). The clock nets are left alone. Hold
 # is repaired with scan enable free, as after the tree. Routing the changed
 # nets again cost up to 0.07 ns of setup on route-1, so the setup margin is
 # 0.15 ns.
 set before [snapshot]
 global_route -start_incremental
+estimate_parasitics -global_routing
+read_spef -corner slow $flow_out/${source}_slow.spef
+read_spef -corner fast $flow_out/${source}_fast.spef
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.15 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
-check_placement -verbose -report_file_name $flow_out/reports/7_1_repair_legality.txt
+check_placement -verbose -report_file_name $flow_out/reports/${stage}_legality.txt
 
 # Nets of every new, resized, moved or removed instance lose their wires, on
 # both sides of the change, and the router connects them again. A buffer
@@ -102,23 +113,23 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 set rerouted [dict size $touched]
-global_route -end_incremental -congestion_report_file $flow_out/reports/7_1_repair_congestion.rpt
+global_route -end_incremental -congestion_report_file $flow_out/reports/${stage}_congestion.rpt
 
 # DETAILED ROUTE
-set route_options [list -verbose 1 -output_drc $flow_out/reports/7_1_repair_drc.rpt -drc_report_iter_step 10]
+set route_options [list -verbose 1 -output_drc $flow_out/reports/${stage}_drc.rpt -drc_report_iter_step 10]
 detailed_route {*}$route_options
 
 set round 0
-while {[check_antennas -report_file $flow_out/reports/7_1_repair_antennas_$round.txt] && $round < 3} {
+while {[check_antennas -report_file $flow_out/reports/${stage}_antennas_$round.txt] && $round < 3} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  check_placement -verbose -report_file_name $flow_out/reports/7_1_repair_legality.txt
+  check_placement -verbose -report_file_name $flow_out/reports/${stage}_legality.txt
   detailed_route {*}$route_options
   incr round
 }
-set antenna_nets [check_antennas -report_file $flow_out/reports/7_1_repair_antennas.txt]
+set antenna_nets [check_antennas -report_file $flow_out/reports/${stage}_antennas.txt]
 
 set violations 0
-set channel [open $flow_out/reports/7_1_repair_drc.rpt]
+set channel [open $flow_out/reports/${stage}_drc.rpt]
 while {[gets $channel line] >= 0} {
   if {[string match "violation type:*" $line]} { incr violations }
 }
@@ -132,17 +143,17 @@ puts $file "nets over the antenna ratio: $antenna_nets"
 close $file
 if {![design_is_routed -verbose]} { error "the design has unrouted nets" }
 
-write_db $flow_out/7_1_repair.odb
+write_db $flow_out/${stage}.odb
 
 # REPORTS
-extract_corners $flow_out/7_1_repair
+extract_corners $flow_out/${stage}
 report_slack "repaired, extracted:"
 report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 \
-  -sort_by_slack -format end -digits 3 > $flow_out/reports/7_1_repair_endpoints.txt
+  -sort_by_slack -format end -digits 3 > $flow_out/reports/${stage}_endpoints.txt
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
-  -sort_by_slack -fields {slew cap fanout} -digits 3 > $flow_out/reports/7_1_repair_paths.txt
+  -sort_by_slack -fields {slew cap fanout} -digits 3 > $flow_out/reports/${stage}_paths.txt
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
-  -sort_by_slack -fields {slew cap fanout} -digits 3 > $flow_out/reports/7_1_repair_hold_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/7_1_repair_limits.txt
+  -sort_by_slack -fields {slew cap fanout} -digits 3 > $flow_out/reports/${stage}_hold_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/${stage}_limits.txt
 
-record_loop_slack 7_1_repair runs/loop_slack.tsv $flow_out/hash/1_synth
+record_loop_slack $stage runs/loop_slack.tsv $flow_out/hash/1_synth
