@@ -57,7 +57,7 @@ signoff:
 
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_LOG))
-	@status=0; signoff run $(SIGNOFF_CONFIG) > $(SIGNOFF_LOG) 2>&1 || status=$$?; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_OUT) > $(SIGNOFF_LOG) 2>&1 || status=$$?; \
 	tail -n 1 $(SIGNOFF_LOG); echo "output in $(SIGNOFF_LOG)"; exit $$status
 
 # Each check's bad input must make it fail.

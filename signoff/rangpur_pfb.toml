@@ -2,10 +2,14 @@ include = ["signoff/rangpur_pfb.limits.toml", "signoff/rangpur_pfb.power.toml"]
 design = "design.json"
 patience = 4
 
+# The flow's output folder; make signoff passes its own with -D build=...
+[vars]
+build = "build/rangpur_pfb"
+
 [files]
-synth = "build/rangpur_pfb/1_synth.v"
-odb = "build/rangpur_pfb/8_final.odb"
-gds = "build/rangpur_pfb/8_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/8_final.odb"
+gds = "$build/8_final.gds"
 
 # MACROS
 [[macro]]
