@@ -583,8 +583,19 @@ The macros take 0.741 mm2.
 
 The outline is set from the placed cell area and 52% utilization, counted as
 standard cells and macros over the core, in a rectangle twice as wide as
-tall. The trial placement records the cell area, and the outline is fixed at
-RTL freeze.
+tall. The floorplan derives it from the scan netlist's cell area with an
+allowance of 18% for the clock tree and repair, which the trial placement
+measured. The outline is frozen with the RTL at 2574.72 x 1287.36 um (die
+3.315 mm2, core 2554.56 x 1262.52 um inside a 10 um margin). The routed
+design of run-5 fills 51.7% of that core (0.928 mm2 of standard cells
+without fill, and 0.741 mm2 of macros).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen as it stands after commit 35a5a25, the last change to
+``rtl/``. From then on an RTL change needs a reason from a report, a review
+or a failing test, which its commit and the run records give.
 
 Arrangement
 ~~~~~~~~~~~
