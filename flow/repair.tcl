@@ -2,8 +2,10 @@ source flow/kit.tcl
 source flow/settings.tcl
 source scripts/loop_slack.tcl
 
-# Each round repairs the database of the one before it, on that database's
-# extraction.
+# The stage reads a routed database and its extraction and writes a repaired
+# one. The flow runs it once, on the routing stage's output. A second round
+# on its own output stopped in repair_design on RSZ-0074 (a global route that
+# reaches one of a net's two pins), also with the global routes made afresh.
 set source $::env(REPAIR_FROM)
 set stage $::env(REPAIR_TO)
 
@@ -61,14 +63,11 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out
 # it changes from its new global route. The global-route estimate is made
 # first and the extraction read over it, because without an estimate the
 # resizer falls back to wire-load models (EST-0027) and cannot buffer a net
-# (RSZ-0075). The global routes are made afresh, because the guides that a
-# repaired database keeps miss the pins of cells that legalization moved, and
-# the second round then stopped on RSZ-0074. The clock nets are left alone. Hold
+# (RSZ-0075). The clock nets are left alone. Hold
 # is repaired with scan enable free, as after the tree. Routing the changed
 # nets again cost up to 0.07 ns of setup on route-1, so the setup margin is
 # 0.15 ns.
 set before [snapshot]
-global_route
 global_route -start_incremental
 estimate_parasitics -global_routing
 read_spef -corner slow $flow_out/${source}_slow.spef

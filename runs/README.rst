@@ -80,6 +80,46 @@ area of the stage without the macros (0.741 mm2).
      - not run
      - 0.931
      - `signoff-1.rst`
+   * - so-2
+     - 12a934b, 814841b
+     - sign-off checks that so-1 left out, on the route-1 layout
+     -
+     -
+     -
+     -
+     - 0 (drc)
+     -
+     - `signoff-2.rst`
+   * - rep-1 to rep-4
+     - 697df15
+     - post-route repair tries on the route-1 database
+     - -0.016 (rep-4)
+     - -0.031
+     - +0.019
+     - 0
+     - 0 (router)
+     -
+     - `post-route-repair.rst`
+   * - run-5
+     - 9e38d40
+     - new synthesis, tree, route; one repair round without buffering
+     - -1.976 (-2.367 routed)
+     - -3.89 (-109.5 routed)
+     - +0.021 (fast)
+     - 0
+     - 0 (router)
+     - 0.928
+     - `signoff-3.rst`
+   * - so-3
+     - 9e38d40
+     - every sign-off check, both modes, every corner, on run-5
+     - -1.801
+     -
+     - +0.040
+     -
+     - 0 (drc)
+     - 0.928
+     - `signoff-3.rst`
 
 The CORDIC loop's worst slack at every stage of every run is in
 ``loop_slack.tsv``, which the flow appends to. The mutant runs on the RTL bench
