@@ -1,6 +1,7 @@
 $(if $(FLOW_OUT),,$(error signoff.mk takes FLOW_OUT from flow/flow.mk, so it is included after it))
 
 SIGNOFF_LOG   := build/signoff-run.log
+SIGNOFF_FLAGS ?=               # --record renews runs/signoff.csv
 CHECKS_OUT    ?= $(FLOW_OUT)/checks
 CHECK_THREADS ?= 4
 CHECK_OPENROAD := openroad -no_init -threads $(CHECK_THREADS) -exit
@@ -57,7 +58,7 @@ signoff:
 
 signoff-run:
 	@mkdir -p $(dir $(SIGNOFF_LOG))
-	@status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_OUT) > $(SIGNOFF_LOG) 2>&1 || status=$$?; \
+	@status=0; signoff run $(SIGNOFF_CONFIG) -D build=$(FLOW_OUT) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOG) 2>&1 || status=$$?; \
 	tail -n 1 $(SIGNOFF_LOG); echo "output in $(SIGNOFF_LOG)"; exit $$status
 
 # Each check's bad input must make it fail.
