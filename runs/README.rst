@@ -120,6 +120,17 @@ area of the stage without the macros (0.741 mm2).
      - 0 (drc)
      - 0.928
      - `signoff-3.rst`
+   * - so-4
+     - 5113326
+     - repair round with buffering on run-5; every sign-off check and make
+       signoff's own checks
+     - -0.378 (-0.498 flow)
+     - -0.674
+     - +0.039
+     - 0
+     - 0 (drc)
+     - 0.929
+     - `signoff-4.rst`
 
 The CORDIC loop's worst slack at every stage of every run is in
 ``loop_slack.tsv``, which the flow appends to. The mutant runs on the RTL bench

@@ -12,55 +12,58 @@ at the slow corner.
 
 ![Placed layout](runs/rangpur_pfb_place.png)
 
-Placed layout of run place-2 (commit 5a719b3): FIR red, FFT green, Jones
-blue, output orange, correlator purple, solver cyan, register file magenta,
-macros grey.
+Placed layout of run-5 (commit 9e38d40, the placement that so-4 signs off): FIR red, FFT green, Jones blue,
+output orange, correlator purple, solver cyan, register file magenta, macros
+grey.
 
 ## Status
 
-The block is **not signed off**. The RTL, its testbench, the constraints and
-the flow are complete at full size, and a first routed layout and GDS exist
-(run route-1). Sign-off's checks on that layout (run so-1) pass placement,
-grid, macros, routing, clocks and constraints, and miss setup by 2.08 ns,
-hold by 0.105 ns, slew and capacitance in the Jones stage, and one antenna
-ratio; these misses stand in `signoff/pending` with their figures. DRC, LVS,
-power and drop have not been run.
+The block is **not signed off**. The RTL is frozen (after commit 35a5a25)
+and so is the outline. The whole flow runs from synthesis to GDS, and every
+sign-off check has run on the routed layout in both modes at every corner
+(run so-4, commit 5113326, and before it so-3). DRC, LVS, equivalence, the
+RTL proof, gate-level benches, crossings, power and drop pass. Setup at the
+slow corner (-0.378 ns, 11 endpoints) and the slew and capacitance limits
+miss after one post-route repair round; these misses stand in
+`signoff/pending` with their figures, as does the macro clock lead of the
+Jones Y pair at the slow corner, which the project's own clock report
+fails. `make signoff` on run-5 gave FAIL: the sign-off command's FAIL and
+the clock report; the other own checks pass.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Clock `clk`, slow corner, after routing | 7.1428 ns | WNS -2.081 ns, 58 endpoints (sign-off); -1.359 ns (flow's extraction) | so-1 and route-1, 12a934b |
-| Clock `clk`, slow corner, after the tree | 7.1428 ns | WNS +0.043 ns, TNS 0 | cts-1, 12a934b |
-| Hold, slow and fast, after the tree | positive | +0.031 ns | cts-1, 12a934b |
-| Hold after routing | positive | -0.105 ns slow, -0.075 ns fast (sign-off) | so-1, 12a934b |
-| Insertion delay | 3.0 ns | 2.50 / 1.88 / 1.50 ns (slow, typ, fast) | cts-1, 12a934b |
-| Skew over `clk` registers | 0.6 ns | 0.40 ns | cts-1, 12a934b |
-| Macro clock lead at the fast corner | 0.2 to 0.3 ns | 0.26 to 0.28 ns | cts-1, 12a934b |
-| CORDIC loop slack | positive | +0.184 ns after the tree | cts-1, 12a934b |
-| Throughput | at most 2.0 cycles per pair | 2.0 | bench workload, 5a719b3 |
-| Swap latency | at most 2,048 cycles | 1,914 | bench workload, 5a719b3 |
-| Outline | 2:1, 52% utilization | 2574.72 x 1287.36 um, 51.6% after the tree | cts-1, 12a934b |
-| Bench on RTL | every run passes | 11 of 11 | sign-off `bench`, 12a934b |
-| Coverage | 90% lines and branches | 99.1% and 99.1% | sign-off `coverage`, 3726b3d |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | sign-off `mutants`, 3726b3d |
-| Scan shift, eight chains | every chain shifts | 8 of 8 | cts-1, 12a934b |
-| Router violations | 0 | 0 | route-1, 12a934b |
-| TopMetal2 | no shape | none | route-1, 12a934b |
-| Static IR drop | 2% a rail | 1.13% (own estimate at 0.30 W, not the workload) | place-2, 5a719b3 |
-| Slew and capacitance | Liberty's limits | 58 and 49 pins over at slow, in the Jones stage | so-1, 12a934b |
-| Antennas | none | 1 net, at a macro input | so-1, 12a934b |
-| Placement, grid, macros, routing, clocks, constraints | pass | pass | so-1, 12a934b |
-| DRC, LVS, power, drop on the workload | clean | not run yet | open |
+| Clock `clk`, slow corner, after routing | 7.1428 ns | WNS -0.378 ns, 11 of 10,130 endpoints, TNS -0.674 ns (sign-off) | so-4, 5113326 |
+| Hold, slow and fast, after routing | positive | +0.039 ns | so-4, 5113326 |
+| Insertion delay | 3.0 ns | 2.25 / 1.58 / 1.05 ns (slow, typ, fast) | so-4, 5113326 |
+| Skew over `clk` registers | 0.6 ns | 0.52 ns (sign-off), 0.518 ns (own check) | so-4, 5113326 |
+| Macro clock lead at the fast corner | 0.2 to 0.3 ns | 0.233 to 0.289 ns at fast; Jones Y 0.626 ns at slow, over the own check's 0.6 ns | so-4, 5113326 |
+| CORDIC loop slack | positive | +0.386 ns | so-4, 5113326 |
+| Throughput | at most 2.0 cycles per pair | 2.0 | sign-off `goals`, so-4 |
+| Swap latency | at most 2,048 cycles | 1,914 | sign-off `goals`, so-4 |
+| Outline | 2:1, 52% utilization | 2574.72 x 1287.36 um, 51.8% | so-4, 5113326 |
+| Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | so-4, 5113326 |
+| Coverage | 90% lines and branches | 99.16% and 99.09% | so-4, 5113326 |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 17 of 20 | so-4, 5113326 |
+| Scan shift, eight chains | every chain shifts | 8 of 8 | so-4, 5113326 |
+| Four-state simulation | no unknown control output after reset | pass on RTL and final netlist | so-4, 5113326 |
+| DRC, LVS | clean | 0 markers; LVS 12 of 12 | so-4, 5113326 |
+| Antennas | none | 0 nets | so-4, 5113326 |
+| TopMetal2 | no shape | none | so-4, 5113326 |
+| Power on the workload | | 112.4 mW at 140 MHz, typical corner | so-4, 5113326 |
+| Static IR drop | 2% a rail | 0.28% (3.37 mV), fed at both ends of each TopMetal1 stripe | so-4, 5113326 |
+| Slew and capacitance | Liberty's limits | slow: 11 pins over slew, 39 over capacitance; fast: one SRAM address slew, one SRAM output load | so-4, 5113326 |
 
 Closed: specification, interface and review table; reference model; RTL of
-every unit; the self-checking bench with eleven runs; coverage and mutants
-on the RTL; constraints for both modes; synthesis, floorplan, grid,
-placement, scan stitching, clock tree, routing and the GDS as scripted
-stages.
+every unit, frozen; the self-checking bench with eleven runs; coverage and
+mutants; constraints for both modes; synthesis, floorplan, grid,
+placement, scan stitching, clock tree, routing, post-route repair and the
+GDS as scripted stages; `make signoff` and `make handoff`.
 
-Open: setup and hold after routing (`runs/first-route.rst` gives the paths
-and the next steps), the full `signoff run` with DRC and LVS, the RTL freeze
-and the ECO revision. The figures in this table come from the runs named,
-recorded in `runs/`.
+Open: setup and the electrical limits after routing (the remaining paths
+are in the correlator's products, see `runs/signoff-4.rst`), a second
+post-route repair round, which stops on a resizer error (RSZ-0074), and the
+ECO revision. The figures in this table come from the runs named, recorded
+in `runs/`.
 
 ## Layout of the repository
 
@@ -69,12 +72,12 @@ recorded in `runs/`.
 | `doc/` | specification, interface, review table, integration notes |
 | `rtl/` | SystemVerilog, one module per file; top `rangpur_pfb` |
 | `model/` | reference model and the generators of the ROMs and bench cases |
-| `tb/` | the self-checking top-level bench |
+| `tb/` | the self-checking top-level bench and the four-state bench |
 | `tests/` | generated bench cases, a bad floorplan case, unit tests |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, feed points and the locked limits |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
@@ -82,16 +85,20 @@ recorded in `runs/`.
 The project needs the `signoff` command installed on the machine, which is
 the project's sign-off, together with Yosys (with `read_slang`), OpenROAD,
 OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 with NumPy, and the
-IHP SG13G2 kit in `$PDK_ROOT`.
+IHP SG13G2 kit in `$PDK_ROOT`. Only SIGNOFF PASS from `signoff` counts as
+signed off.
 
 ## Use
 
     make cases          # regenerate the bench cases from the model
     make place          # synthesis, floorplan, grid and placement
-    make early          # sign-off's early checks on the placed database
+    make gds            # the whole flow to the GDS
+    make signoff        # the flow, signoff run and the project's own checks
+    make handoff        # GDS, LEF, netlist, SPEF, Liberty and SDC views
     make ci             # the test command that CI runs
 
 `make ci` runs `signoff run signoff/rangpur_pfb.toml --only
 lock,design,bench,mutants,coverage`, the flow through placement, the early
 sign-off and the floorplan check, and ends with a line of passed and failed
-steps.
+steps. `make signoff-self-tests` shows each own check failing on a bad
+input.
