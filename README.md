@@ -57,7 +57,8 @@ Closed: specification, interface and review table; reference model; RTL of
 every unit, frozen; the self-checking bench with eleven runs; coverage and
 mutants; constraints for both modes; synthesis, floorplan, grid,
 placement, scan stitching, clock tree, routing, post-route repair and the
-GDS as scripted stages; `make signoff` and `make handoff`.
+GDS as scripted stages; `make signoff` and `make handoff`, both run on the
+run-5 build.
 
 Open: setup and the electrical limits after routing (the remaining paths
 are in the correlator's products, see `runs/signoff-4.rst`), a second
