@@ -79,9 +79,18 @@ between the correlator's products and its operand registers:
    ...
    -0.498 slack (flow's extraction), -0.378 ns at sign-off
 
-The design holds 66 ``rebuffer`` cells in such chains. Removing them with
-``remove_buffers`` in a scratch session on the repaired database stopped on
-GRT-0703 (no routing segment at a pin), so it is not in the flow yet. The
+The design holds 66 ``rebuffer`` cells in such chains after the repair
+round, 41 of them already after the global-route stage. We tried removing
+them in scratch sessions, none of which is in the flow:
+
+* on the repaired database, in a session with incremental global routing,
+  ``remove_buffers`` stopped on GRT-0703 (no routing segment at a pin);
+* on the global-route database, after the stage's own repair, it crashed
+  (signal 11 in ``grt::GlobalRouter::removeNet``);
+* on the global-route database in a fresh session, it ran, and a new
+  global route then read setup -0.740 ns and hold -0.033 ns against
+  -0.390 ns and +0.030 ns with the chains, so removal needs a repair pass
+  after it. The
 ``access_rdata`` paths of the register file miss by up to 0.23 ns on wires
 from the Jones and correlator read multiplexers, which lie across the die
 from the register file.
