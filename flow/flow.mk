@@ -25,9 +25,10 @@ place: $(FLOW_OUT)/4_place.odb
 # CONTENT HASHES
 # A stage's hash file is rewritten only when the content of its inputs
 # changes, so make reruns a stage for a changed input and never for a date.
+# Only the contents count, not the paths, so a build folder can be moved.
 define content_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new
+	@{ sha256sum $(1) | cut -d ' ' -f 1 && echo '$(2)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 
