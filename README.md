@@ -62,8 +62,12 @@ run-5 build.
 
 Open: setup and the electrical limits after routing (the remaining paths
 are in the correlator's products, see `runs/signoff-4.rst`), a second
-post-route repair round, which stops on a resizer error (RSZ-0074), and the
-ECO revision. The figures in this table come from the runs named, recorded
+post-route repair round, which stops on a resizer error (RSZ-0074), the
+wording of the window in which a register swap joins the solver's swap
+(the specification says the two cycles after a period's last pair, the
+interface specification the cycle of the last pair or the cycle after; the
+bench classifies each trial by its outcome, so it does not rest on either),
+and the ECO revision. The figures in this table come from the runs named, recorded
 in `runs/`.
 
 ## Layout of the repository
