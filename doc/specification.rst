@@ -704,7 +704,12 @@ Clocking
 The ``clk`` tree starts at the southwest corner. Its farthest sinks, in the
 correlator, lie about 3.4 mm away by Manhattan distance. A buffered trunk
 runs toward the centre of the sinks with a balanced tree below it, and no
-buffer drives more than eight sinks. Insertion delay to every sink stays
+buffer drives more than eight sinks. No wire crosses a macro northward,
+because the SRAMs block Metal2 to Metal4 and Metal5 runs east and west, so
+the registers in each channel between two stacked macros hang on a tree of
+their own under a buffer at the channel's open end. Rows of buffers from the
+trunk's end feed these trees, and the rows and a short delay ahead of the
+main tree bring every tree to the same mean arrival. Insertion delay to every sink stays
 under 3.0 ns at each corner, and skew over the registers of ``clk`` under
 0.6 ns. Port budgets count from the mean clock arrival at the registers,
 because the chip balances this block's insertion delay against the

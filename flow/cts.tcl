@@ -22,14 +22,33 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# A point on the way from one place to another, first up or down, then
-# across
-proc along {from to length} {
+# The corners of a path from one place to another, first up or down and
+# then across, or the other way round
+proc corners {from to first} {
   lassign $from x0 y0
   lassign $to x1 y1
-  set rise [expr {abs($y1 - $y0)}]
-  if {$length <= $rise} { return [list $x0 [expr {$y0 + ($y1 < $y0 ? -$length : $length)}]] }
-  return [list [expr {$x0 + ($x1 < $x0 ? -1 : 1) * ($length - $rise)}] $y1]
+  if {$first eq "vertical"} { return [list $from [list $x0 $y1] $to] }
+  return [list $from [list $x1 $y0] $to]
+}
+
+proc path_length {points} {
+  set length 0.0
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] { set length [expr {$length + [distance $a $b]}] }
+  return $length
+}
+
+# The point at a distance along a path
+proc along {points length} {
+  foreach a [lrange $points 0 end-1] b [lrange $points 1 end] {
+    set step [distance $a $b]
+    if {$length <= $step && $step > 0} {
+      set share [expr {$length / $step}]
+      return [list [expr {[lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0])}] \
+        [expr {[lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1])}]]
+    }
+    set length [expr {$length - $step}]
+  }
+  return [lindex $points end]
 }
 
 proc new_cell {master name place} {
@@ -45,13 +64,13 @@ proc new_cell {master name place} {
   return $inst
 }
 
-# A row of clock buffers from a net to a place, the first at the start and
-# the last at the end. Returns the net of the last one.
-proc buffer_row {net from to count name} {
+# A row of clock buffers from a net along a path, the first at the start
+# and the last at the end. Returns the net of the last one.
+proc buffer_row {net points count name} {
   set block [ord::get_db_block]
-  set length [distance $from $to]
+  set length [path_length $points]
   for {set index 0} {$index < $count} {incr index} {
-    set place [along $from $to [expr {$count > 1 ? $index * $length / ($count - 1) : $length}]]
+    set place [along $points [expr {$count > 1 ? $index * $length / ($count - 1) : $length}]]
     set buffer [new_cell sg13g2_buf_16 clkbuf_${name}_$index $place]
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block clknet_${name}_$index]
@@ -85,12 +104,74 @@ set pin_box [[$block findBTerm clk] getBBox]
 set pin [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
 
 set trunk_count [expr {int(ceil([distance $pin $centre] / $trunk_step)) + 1}]
-set trunk_net [buffer_row $clock_net $pin $centre $trunk_count trunk]
+set trunk_net [buffer_row $clock_net [corners $pin $centre vertical] $trunk_count trunk]
 foreach iterm $sinks {
   $iterm disconnect
   $iterm connect $trunk_net
 }
 puts [format "clock trunk: %d buffers over %.0f um to (%.0f, %.0f)" $trunk_count [distance $pin $centre] {*}$centre]
+
+# CHANNELS
+# The SRAMs block Metal2 to Metal4 and Metal5 runs east and west, so no wire
+# crosses a macro northward. On so-5 the tree builder joined registers on
+# both sides of the Jones macros, and the router took such nets round the
+# column's end: clknet_5_23_0 ran 1,175 um for a span of 281 um, and the
+# registers behind it were clocked up to 0.6 ns later than estimated. Each
+# channel between two stacked macros therefore gets a tree of its own under
+# a buffer at its open end. That buffer hangs on the main tree while the
+# trees are built, and is then fed from the trunk's end by a row of its own.
+set core [$block getCoreArea]
+set macro_boxes [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { $inst getBBox } else continue }]
+set channels {}
+foreach lower $macro_boxes {
+  set upper ""
+  foreach box $macro_boxes {
+    if {[$box yMin] < [$lower yMax]} continue
+    set overlap [expr {min([$lower xMax], [$box xMax]) - max([$lower xMin], [$box xMin])}]
+    if {$overlap < 0.8 * min([$lower getDX], [$box getDX])} continue
+    if {$upper eq "" || [$box yMin] < [$upper yMin]} { set upper $box }
+  }
+  if {$upper eq "" || [$upper yMin] - [$lower yMax] < $min_channel * $dbu} continue
+  lappend channels [lmap value [list [expr {max([$lower xMin], [$upper xMin])}] [$lower yMax] \
+    [expr {min([$lower xMax], [$upper xMax])}] [$upper yMin]] { expr {$value / double($dbu)} }]
+}
+
+# The mouth is the open end nearer the trunk's end.
+set channel_sinks [dict create]
+set mouths {}
+set mouth_places {}
+set channel_ends {}
+foreach channel $channels {
+  lassign $channel x0 y0 x1 y1
+  set west_open [expr {$x0 - [$core xMin] / double($dbu) >= $min_channel}]
+  set east_open [expr {[$core xMax] / double($dbu) - $x1 >= $min_channel}]
+  if {!$west_open && !$east_open} { error "the channel at ($x0, $y0) to ($x1, $y1) is closed at both ends" }
+  set west [expr {$west_open && (!$east_open || abs([lindex $centre 0] - $x0) <= abs([lindex $centre 0] - $x1))}]
+  lappend channel_ends [list $x0 $y0 $x1 $y1 [expr {$west ? $x0 - 30.0 : $x1 + 30.0}]]
+  set inside [lmap iterm [$trunk_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [xy $iterm] x y
+    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+    set iterm
+  }]
+  if {![llength $inside]} continue
+  set index [llength $mouths]
+  set place [list [expr {$west ? $x0 - 30.0 : $x1 + 30.0}] [expr {($y0 + $y1) / 2.0}]]
+  set mouth [new_cell sg13g2_buf_16 clkbuf_mouth_$index $place]
+  lappend mouth_places $place
+  set net [odb::dbNet_create $block clknet_mouth_$index]
+  $net setSigType CLOCK
+  [$mouth findITerm X] connect $net
+  [$mouth findITerm A] connect $trunk_net
+  foreach iterm $inside {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend mouths $mouth
+  dict set channel_sinks $mouth $inside
+  puts [format "clock channel %d: (%.0f, %.0f) to (%.0f, %.0f), %d sinks, mouth at the %s end" \
+    $index $x0 $y0 $x1 $y1 [llength $inside] [expr {$west ? "west" : "east"}]]
+}
 global_connect
 detailed_placement
 
@@ -107,7 +188,7 @@ set register_clock_net [[$block findBTerm reg_clk] getNet]
 # balance the gated trees against the others, and warns once for each sink.
 # Those trees come out within 0.1 ns of the others all the same.
 suppress_message CTS 179
-clock_tree_synthesis -clk_nets [lmap net [list $trunk_net {*}$gated_nets $register_clock_net] { $net getName }] \
+clock_tree_synthesis -clk_nets [lmap net [list $trunk_net {*}[lmap mouth $mouths { [$mouth findITerm X] getNet }] {*}$gated_nets $register_clock_net] { $net getName }] \
   -buf_list {sg13g2_buf_8 sg13g2_buf_16} \
   -root_buf sg13g2_buf_16 \
   -sink_clustering_enable \
@@ -118,6 +199,99 @@ clock_tree_synthesis -clk_nets [lmap net [list $trunk_net {*}$gated_nets $regist
   -dont_use_dummy_load
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
+
+# CHANNEL FEEDS
+# The tree builder moves each mouth to the middle of its channel, so it goes
+# back to the open end. It leaves the leaf that the builder gave it and is
+# fed by a row of buffers from the trunk's end, for now as few as the
+# distance needs. The row turns where no leg of it runs north or south over
+# a macro. A leaf left without loads goes, with any buffer above it that
+# only fed it.
+proc crosses {from to first} {
+  global macro_boxes macro_halo
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set x [expr {$first eq "vertical" ? $x0 : $x1}]
+  set low [expr {min($y0, $y1)}]
+  set high [expr {max($y0, $y1)}]
+  set count 0
+  foreach box $macro_boxes {
+    if {$x > [$box xMin] / double($dbu) - $macro_halo && $x < [$box xMax] / double($dbu) + $macro_halo
+        && $high > [$box yMin] / double($dbu) && $low < [$box yMax] / double($dbu)} { incr count }
+  }
+  return $count
+}
+
+proc prune {net} {
+  global trunk_net
+  while {$net ne $trunk_net && [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+proc remove_row {name} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf_${name}_* [$inst getName]]} {
+      set net [[$inst findITerm X] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+}
+
+proc build_feed {index count} {
+  global trunk_net mouths
+  set input [[lindex $mouths $index] findITerm A]
+  set old [$input getNet]
+  $input disconnect
+  if {![string match clknet_feed_* [$old getName]]} { prune $old }
+  remove_row feed_$index
+  $input connect [row_from_trunk [xy $input] $count feed_$index]
+}
+
+# A row from the trunk's end turns where no leg of it runs north or south
+# over a macro. To a place inside a channel it runs to the channel's mouth
+# and then along the channel.
+proc row_from_trunk {end count name} {
+  global trunk_net channel_ends
+  set start [xy [$trunk_net getFirstOutput]]
+  lassign $end x y
+  foreach channel $channel_ends {
+    lassign $channel x0 y0 x1 y1 mouth
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      set points [lrange [clear_corners $start [list $mouth $y]] 0 end-1]
+      return [buffer_row $trunk_net [list {*}$points [list $mouth $y] $end] $count $name]
+    }
+  }
+  return [buffer_row $trunk_net [clear_corners $start $end] $count $name]
+}
+
+proc clear_corners {start end} {
+  set first [expr {[crosses $start $end vertical] <= [crosses $start $end horizontal] ? "vertical" : "horizontal"}]
+  if {[crosses $start $end $first]} { puts "Warning: a clock row from ($start) to ($end) runs over a macro" }
+  return [corners $start $end $first]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach mouth $mouths place $mouth_places {
+  lassign $place x y
+  $mouth setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+}
+set main_roots [lmap iterm [$trunk_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+set feed_step 400.0
+set feeds [dict create]
+foreach mouth $mouths {
+  set index [dict size $feeds]
+  dict set feeds $index [expr {int(ceil([distance [xy [$trunk_net getFirstOutput]] [xy [$mouth findITerm A]]] / $feed_step)) + 1}]
+  build_feed $index [dict get $feeds $index]
+}
 
 # LEAVES
 # The clk tree runs from the port through buffers. The gated trees and the
@@ -219,51 +393,55 @@ puts "leaf sinks: $moved_early moved off nets that drive buffers, $moved_eco mov
 # clocks too. Such a net's loads are split by position into groups of eight
 # or fewer, each behind a buffer of its own.
 set split_nets 0
-foreach tree $trees {
-  foreach net $tree {
-    set sinks [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-    if {[llength $sinks] <= 8} continue
-    set groups [expr {int(ceil([llength $sinks] / 8.0))}]
-    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
-    set sinks [lsort -real -index 0 [lmap iterm $sinks { list [lindex [xy $iterm] 0] $iterm }]]
-    for {set group 0} {$group < $groups} {incr group} {
-      set members [lmap entry [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] { lindex $entry 1 }]
-      set centre [list [expr {[tcl::mathop::+ {*}[lmap iterm $members { lindex [xy $iterm] 0 }]] / [llength $members]}] \
-        [expr {[tcl::mathop::+ {*}[lmap iterm $members { lindex [xy $iterm] 1 }]] / [llength $members]}]]
-      set name "clkbuf_split_[incr split_nets]"
-      set buffer [new_cell sg13g2_buf_16 $name $centre]
-      [$buffer findITerm A] connect $net
-      set branch [odb::dbNet_create $block clknet_split_$split_nets]
-      $branch setSigType CLOCK
-      [$buffer findITerm X] connect $branch
-      foreach iterm $members {
-        $iterm disconnect
-        $iterm connect $branch
-      }
+proc split_loads {net} {
+  global split_nets
+  set block [ord::get_db_block]
+  set sinks [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $sinks] <= 8} return
+  set groups [expr {int(ceil([llength $sinks] / 8.0))}]
+  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+  set sinks [lsort -real -index 0 [lmap iterm $sinks { list [lindex [xy $iterm] 0] $iterm }]]
+  for {set group 0} {$group < $groups} {incr group} {
+    set members [lmap entry [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] { lindex $entry 1 }]
+    set centre [list [expr {[tcl::mathop::+ {*}[lmap iterm $members { lindex [xy $iterm] 0 }]] / [llength $members]}] \
+      [expr {[tcl::mathop::+ {*}[lmap iterm $members { lindex [xy $iterm] 1 }]] / [llength $members]}]]
+    set buffer [new_cell sg13g2_buf_16 clkbuf_split_[incr split_nets] $centre]
+    [$buffer findITerm A] connect $net
+    set branch [odb::dbNet_create $block clknet_split_$split_nets]
+    $branch setSigType CLOCK
+    [$buffer findITerm X] connect $branch
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $branch
     }
-    puts "clock net [$net getName]: [llength $sinks] loads split into $groups groups"
   }
+  puts "clock net [$net getName]: [llength $sinks] loads split into $groups groups"
+}
+
+foreach tree $trees {
+  foreach net $tree { split_loads $net }
 }
 set trees [list [tree_nets $clock_net] [tree_nets $register_clock_net]]
 foreach net $gated_nets { lappend trees [tree_nets $net] }
 
-# MACRO CLOCKS
-# Each macro pair gets a branch of its own from the end of the trunk, a row
-# of buffers to the middle of the pair's channel between the two macros'
-# clock pins. The tree nets near the macros are either too late or too far
-# away for the schedule. A buffer every 400 um or so gives the fastest
-# branch, and each added buffer delays it by 20 to 40 ps. Buffers are added
-# until the macros see the clock 0.25 ns ahead of the mean register arrival
-# at the fast corner, where the SRAM inputs need their hold margin, and the
-# count nearer that target is kept. Early arrivals carry the 5% derate, so
-# the target is scaled by it. The lead at the slow corner is about 2.2 times
-# that at the fast one, and routing added up to 0.05 ns at the fast corner
-# on run-5, where the Jones Y pair came out 0.626 ns ahead at the slow corner
-# against the clock report's 0.6 ns. A branch whose slow-corner lead exceeds
-# 0.5 ns at this stage therefore gets one more buffer too.
-set branch_step 400.0
-set macro_target [expr {0.25 * 0.95}]
-set macro_slow_limit [expr {0.50 * 1.05}]
+# CHANNEL BALANCE
+# The east channels are the farthest sinks from the trunk's end. The latest
+# branch at the slow corner, with the fewest feed buffers, sets the target
+# for the mean register arrival. The main tree is delayed towards it by
+# buffers between the trunk's end and its root, each channel by buffers
+# added to its feed, and each keeps the count nearer the target.
+set register_pins {}
+foreach tree [lreplace $trees 1 1] {
+  foreach net $tree {
+    if {[leaf $net]} { lappend register_pins {*}[lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] }
+  }
+}
+set in_channel [dict create]
+dict for {mouth inside} $channel_sinks {
+  foreach iterm $inside { dict set in_channel $iterm $mouth }
+}
+set branch_pins [dict create main [lmap iterm $register_pins { if {[dict exists $in_channel $iterm]} continue; set iterm }]]
+foreach mouth $mouths index [dict keys $feeds] { dict set branch_pins $index [dict get $channel_sinks $mouth] }
 
 proc early {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_min_rise]
@@ -273,72 +451,159 @@ proc late {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
 
-proc build_branch {pair count pins} {
+proc mean_late {pins} {
+  return [expr {[tcl::mathop::+ {*}[lmap iterm $pins { late $iterm }]] / [llength $pins]}]
+}
+
+proc build_delay {count} {
+  global trunk_net main_roots
+  remove_row delay
+  set net $trunk_net
+  if {$count} {
+    set place [xy [$trunk_net getFirstOutput]]
+    set net [buffer_row $trunk_net [list $place $place] $count delay]
+  }
+  foreach iterm $main_roots {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+proc build_branch_row {branch count} {
+  if {$branch eq "main"} { build_delay $count } else { build_feed $branch $count }
+}
+
+estimate_parasitics -placement
+set counts [dict merge [dict create main 0] $feeds]
+set target [tcl::mathfunc::max {*}[lmap {branch pins} $branch_pins { mean_late $pins }]]
+set previous [dict create]
+set open [dict keys $counts]
+while {[llength $open]} {
+  set still_open {}
+  foreach branch $open {
+    set offset [expr {$target - [mean_late [dict get $branch_pins $branch]]}]
+    set count [dict get $counts $branch]
+    puts [format "clock branch %-4s %2d buffers, %.3f ns ahead of the target at the slow corner" $branch $count $offset]
+    if {$offset > 0.0} {
+      if {$count == 20} { error "clock branch $branch is still early with $count buffers" }
+      dict set previous $branch $offset
+      dict incr counts $branch
+      build_branch_row $branch [dict get $counts $branch]
+      lappend still_open $branch
+    } elseif {[dict exists $previous $branch] && [dict get $previous $branch] < -$offset} {
+      dict incr counts $branch -1
+      build_branch_row $branch [dict get $counts $branch]
+    }
+  }
+  set open $still_open
+  estimate_parasitics -placement
+}
+puts [format "clock branches: target %.3f ns at the slow corner, %s" $target [join [lmap {branch count} $counts { string cat "$branch $count" }] ", "]]
+set trees [list [tree_nets $clock_net] [tree_nets $register_clock_net]]
+foreach net $gated_nets { lappend trees [tree_nets $net] }
+
+# MACRO CLOCKS
+# Each macro pair gets a branch of its own from the end of the trunk, a row
+# of buffers to the middle of the pair's channel between the two macros'
+# clock pins. The tree nets near the macros are either too late or too far
+# away for the schedule. The clock report wants the macros 0.2 to 0.3 ns
+# ahead of the mean register arrival at the fast corner, where the SRAM
+# inputs need their hold margin, and at most 0.6 ns ahead at the slow
+# corner, where the lead is 2.4 to 2.7 times larger. That leaves a window
+# of about 30 ps at the fast corner, and a whole buffer moves the lead by
+# 35 ps there, so the last buffer of a row may be a weaker one. On the
+# routed layouts of run-8 the fast lead read 0.006 to 0.023 ns more than
+# this stage's estimate, whose early arrivals carry the 5% derate, and the
+# slow lead, measured here from the earliest pin, from 0.057 ns less to
+# 0.004 ns more. The fast bounds are judged on the estimate moved by the
+# middle of its drift, and the slow bound on the estimate itself. Rows are
+# tried from the fastest, a buffer every 400 um, and each pair keeps the
+# row with the widest margin to the three bounds.
+set branch_step 400.0
+set macro_fast_window {0.2 0.3}
+set macro_slow_limit 0.6
+set macro_fast_drift 0.015
+set macro_slow_drift 0.0
+set last_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+
+proc build_branch {pair count pins {last sg13g2_buf_16}} {
   global trunk_net
   set block [ord::get_db_block]
   foreach iterm $pins { $iterm disconnect }
-  foreach inst [$block getInsts] {
-    if {[string match clkbuf_macro_${pair}_* [$inst getName]]} {
-      set net [[$inst findITerm X] getNet]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
-    }
-  }
+  remove_row macro_$pair
   set channel [list [expr {[tcl::mathop::+ {*}[lmap iterm $pins { lindex [xy $iterm] 0 }]] / [llength $pins]}] \
     [expr {[tcl::mathop::+ {*}[lmap iterm $pins { lindex [xy $iterm] 1 }]] / [llength $pins]}]]
-  set net [buffer_row $trunk_net [xy [$trunk_net getFirstOutput]] $channel $count macro_$pair]
+  set net [row_from_trunk $channel $count macro_$pair]
+  if {$last ne "sg13g2_buf_16"} { [[$net getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster $last] }
   foreach iterm $pins { $iterm connect $net }
   return [distance [xy [$trunk_net getFirstOutput]] $channel]
-}
-
-set register_pins {}
-foreach tree [lreplace $trees 1 1] {
-  foreach net $tree {
-    if {[leaf $net]} { lappend register_pins {*}[lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] }
-  }
 }
 
 set pairs [dict create]
 foreach iterm $macro_pins {
   dict lappend pairs [regsub {\d+$} [lindex [split [[$iterm getInst] getName] .] 1] ""] $iterm
 }
-set stages [dict create]
-set previous [dict create]
+
+# Candidate rows of each pair in order of delay: a count of buffers and the
+# master of the last one
+set candidates [dict create]
 dict for {pair pins} $pairs {
-  dict set stages $pair [expr {int(ceil([build_branch $pair 1 $pins] / $branch_step)) + 1}]
+  set fewest [expr {int(ceil([build_branch $pair 1 $pins] / $branch_step)) + 1}]
+  set rows {}
+  for {set count $fewest} {$count < 20} {incr count} {
+    foreach master $last_buffers { lappend rows [list $count $master] }
+  }
+  dict set candidates $pair $rows
 }
+
+set tried [dict create]
+set next [dict create]
+dict for {pair pins} $pairs { dict set next $pair 0 }
 set open [dict keys $pairs]
 while {[llength $open]} {
-  dict for {pair pins} $pairs { build_branch $pair [dict get $stages $pair] $pins }
+  foreach pair $open {
+    lassign [lindex [dict get $candidates $pair] [dict get $next $pair]] count master
+    build_branch $pair $count [dict get $pairs $pair] $master
+  }
   estimate_parasitics -placement
   set mean [expr {[tcl::mathop::+ {*}[lmap iterm $register_pins { early $iterm }]] / [llength $register_pins]}]
   set mean_late [expr {[tcl::mathop::+ {*}[lmap iterm $register_pins { late $iterm }]] / [llength $register_pins]}]
   set still_open {}
   foreach pair $open {
     set pins [dict get $pairs $pair]
-    set count [dict get $stages $pair]
-    set offset [expr {$mean - [tcl::mathop::+ {*}[lmap iterm $pins { early $iterm }]] / [llength $pins]}]
-    set slow_offset [expr {$mean_late - [tcl::mathfunc::min {*}[lmap iterm $pins { late $iterm }]]}]
-    puts [format "%-8s %d buffers, %.3f ns ahead at the fast corner (early), earliest pin %.3f ns at the slow corner (late)" \
-      $pair $count $offset $slow_offset]
-    if {$slow_offset > $macro_slow_limit} {
-      if {$count == 20} { error "the clock branch to $pair is still early with $count buffers" }
-      dict unset previous $pair
-      dict incr stages $pair
+    set row [lindex [dict get $candidates $pair] [dict get $next $pair]]
+    set fast [expr {$mean - [tcl::mathop::+ {*}[lmap iterm $pins { early $iterm }]] / [llength $pins]}]
+    set slow [expr {$mean_late - [tcl::mathfunc::min {*}[lmap iterm $pins { late $iterm }]]}]
+    lassign $macro_fast_window lowest highest
+    set margin [tcl::mathfunc::min [expr {$fast + $macro_fast_drift - $lowest}] [expr {$highest - $fast - $macro_fast_drift}] \
+      [expr {$macro_slow_limit - $slow - $macro_slow_drift}]]
+    puts [format "%-8s %2d buffers, last %-13s %.3f ns ahead at the fast corner (early), earliest pin %.3f ns at the slow corner (late), margin %6.3f ns" \
+      $pair {*}$row $fast $slow $margin]
+    dict lappend tried $pair [list $margin $row]
+    if {$fast + $macro_fast_drift >= $lowest - 0.05} {
+      if {[dict get $next $pair] + 1 == [llength [dict get $candidates $pair]]} { error "the clock branch to $pair is still early with 20 buffers" }
+      dict incr next $pair
       lappend still_open $pair
-    } elseif {$offset > $macro_target} {
-      if {$count == 20} { error "the clock branch to $pair is still early with $count buffers" }
-      dict set previous $pair $offset
-      dict incr stages $pair
-      lappend still_open $pair
-    } elseif {[dict exists $previous $pair] && [dict get $previous $pair] - $macro_target < $macro_target - $offset} {
-      dict incr stages $pair -1
     }
   }
   set open $still_open
-  if {![llength $open]} { dict for {pair pins} $pairs { build_branch $pair [dict get $stages $pair] $pins } }
 }
-puts "macro clock branches: [join [lmap {pair count} $stages { string cat "$pair $count" }] ", "] buffers"
+dict for {pair pins} $pairs {
+  set best [lindex [lsort -real -decreasing -index 0 [dict get $tried $pair]] 0]
+  if {[lindex $best 0] < 0} { puts [format "Warning: the clock branch to %s misses a bound by %.3f ns at this stage" $pair [expr {-[lindex $best 0]}]] }
+  lassign [lindex $best 1] count master
+  build_branch $pair $count $pins $master
+  dict set chosen $pair [lindex $best 1]
+}
+puts "macro clock branches: [join [lmap {pair row} $chosen { string cat "$pair [lindex $row 0] ([lindex $row 1] last)" }] ", "]"
+
+# TRUNK END
+# The feeds, the main tree's delay row and the macro branches all start at
+# the trunk's end, more loads than the kit's fanout limit allows. Splitting
+# them adds the same buffer to every branch.
+split_loads $trunk_net
+set trees [list [tree_nets $clock_net] [tree_nets $register_clock_net]]
+foreach net $gated_nets { lappend trees [tree_nets $net] }
 
 # TIMING WITH THE TREE
 # Port budgets follow the mean register arrival, so the constraints are read

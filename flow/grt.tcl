@@ -77,6 +77,61 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_out/reports/6_grt_congestion_timing.rpt
 
+# CHAINED BUFFERS
+# The repairs at the tree and here string rebuffer cells in series on side
+# paths (on so-5, six buf_1 cells within 8 um, 0.6 ns of a path with 0.13 ns
+# of slack). Every rebuffer cell that drives another or is driven by one is
+# removed, and timing is repaired again. The removal runs on placement
+# parasitics and the design is then routed again in full, because after a
+# setup repair on global-route parasitics remove_buffers crashed the router,
+# and an incremental route left the merged nets without wires. An empty list
+# must never reach remove_buffers, which would then remove every buffer,
+# the clock tree's too.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    foreach other [$net getITerms] {
+      if {[$other getIoType] ne [$iterm getIoType] && [string match rebuffer* [[$other getInst] getName]]} {
+        lappend chained [$inst getName]
+      }
+    }
+  }
+}
+set chained [lsort -unique $chained]
+set file [open $report a]
+puts $file "chained rebuffer cells removed: [llength $chained]"
+close $file
+if {[llength $chained]} {
+  if {[llength [get_cells -quiet $chained]] != [llength $chained]} { error "chained buffers missing from the netlist" }
+  estimate_parasitics -placement
+  remove_buffers {*}$chained
+  detailed_placement
+  set congestion_report $flow_out/reports/6_grt_congestion_chains.rpt
+  file delete $congestion_report
+  global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $congestion_report
+  set overflow_cells [report_markers $congestion_report]
+  if {$overflow_cells} { error "global routing overflows in $overflow_cells gcells, listed in $congestion_report" }
+
+  # Without the chains, weak gates drove long nets again: on run-8 an
+  # o21ai_1 drove 0.17 pF with a 2.6 ns slew, which met timing on the global
+  # routes and missed by 0.96 ns once extracted. Slew and capacitance are
+  # therefore repaired before timing.
+  estimate_parasitics -global_routing
+  repair_design -slew_margin 20 -cap_margin 20
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow_out/reports/6_grt_congestion_chains_design.rpt
+
+  estimate_parasitics -global_routing
+  repair_timing -setup -hold -hold_margin 0.03 -repair_tns 100
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $flow_out/reports/6_grt_congestion_chains_timing.rpt
+}
+
 estimate_parasitics -global_routing
 set file [open $report a]
 puts $file "after repair:"
@@ -112,6 +167,25 @@ report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
   -sort_by_slack -fields {slew cap fanout} -digits 3 > $flow_out/reports/6_grt_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/6_grt_limits.txt
+
+# CLOCK SKEW
+# The tree is balanced on placement estimates, which do not see a clock net
+# routed round a macro. The spread of the late clock arrival at the clk
+# registers on the global routes shows such a net before detailed routing.
+set arrivals {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [string match sg13g2_*lgcp* [$master getName]]} continue
+  set pin [get_pins [$inst getName]/CLK]
+  if {[lmap clock [get_property $pin clocks] { get_name $clock }] ne "clk"} continue
+  lappend arrivals [list [get_property $pin arrival_max_rise] [$inst getName]]
+}
+set arrivals [lsort -real -index 0 $arrivals]
+set file [open $report a]
+puts $file [format "clk registers at the slow corner: %d, arrival %.3f ns (%s) to %.3f ns (%s), spread %.3f ns" \
+  [llength $arrivals] {*}[lindex $arrivals 0] {*}[lindex $arrivals end] \
+  [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
+close $file
 
 record_loop_slack 6_grt runs/loop_slack.tsv $flow_out/hash/1_synth
 
