@@ -101,13 +101,41 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 set chained [lsort -unique $chained]
+
+# Removing a buffer hands its loads to its driver. On run-8 that left a
+# driver with twelve loads, over the kit's fanout limit of eight, which
+# repair_design then only moved onto a new buffer. A cell goes only where
+# the merged net keeps within eight loads, counted as the cells before it
+# in the list go.
+proc load_count {net} {
+  return [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
+}
+
+set merged_into [dict create]
+set loads [dict create]
+set removable {}
+foreach name $chained {
+  set inst [[ord::get_db_block] findInst $name]
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {[llength [$input getBTerms]] || [llength [$output getBTerms]]} continue
+  while {[dict exists $merged_into $input]} { set input [dict get $merged_into $input] }
+  foreach net [list $input $output] {
+    if {![dict exists $loads $net]} { dict set loads $net [load_count $net] }
+  }
+  set total [expr {[dict get $loads $input] - 1 + [dict get $loads $output]}]
+  if {$total > 8} continue
+  dict set loads $input $total
+  dict set merged_into $output $input
+  lappend removable $name
+}
 set file [open $report a]
-puts $file "chained rebuffer cells removed: [llength $chained]"
+puts $file "chained rebuffer cells: [llength $chained], removed [llength $removable]"
 close $file
-if {[llength $chained]} {
-  if {[llength [get_cells -quiet $chained]] != [llength $chained]} { error "chained buffers missing from the netlist" }
+if {[llength $removable]} {
+  if {[llength [get_cells -quiet $removable]] != [llength $removable]} { error "chained buffers missing from the netlist" }
   estimate_parasitics -placement
-  remove_buffers {*}$chained
+  remove_buffers {*}$removable
   detailed_placement
   set congestion_report $flow_out/reports/6_grt_congestion_chains.rpt
   file delete $congestion_report

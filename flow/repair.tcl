@@ -75,10 +75,44 @@ estimate_parasitics -placement
 read_spef -corner slow $flow_out/${source}_slow.spef
 read_spef -corner fast $flow_out/${source}_fast.spef
 repair_design -slew_margin 10 -cap_margin 10
+
+# FANOUT
+# On run-8 repair_design met drivers over the kit's fanout limit of eight
+# and moved all their loads onto a new buffer, which was then over the limit
+# in turn. Such a net's loads are split by position into groups of eight or
+# fewer, each behind a buffer of its own, and the timing repair that
+# follows removes no buffer, so that no driver gains loads again.
+proc split_fanout {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [string match *tie* [[[$driver getInst] getMaster] getName]]} continue
+    set sinks [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $sinks] <= 8} continue
+    set groups [expr {int(ceil([llength $sinks] / 8.0))}]
+    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
+    set sinks [lsort -integer -index 0 [lmap iterm $sinks { list [lindex [$iterm getAvgXY] 1] $iterm }]]
+    for {set group 0} {$group < $groups} {incr group} {
+      set members [lmap entry [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] { lindex $entry 1 }]
+      set x [expr {[tcl::mathop::+ {*}[lmap iterm $members { lindex [$iterm getAvgXY] 1 }]] / double([llength $members] * $dbu)}]
+      set y [expr {[tcl::mathop::+ {*}[lmap iterm $members { lindex [$iterm getAvgXY] 2 }]] / double([llength $members] * $dbu)}]
+      incr split
+      insert_buffer -buffer_cell sg13g2_buf_4 -location [list $x $y] -buffer_name fanout_split_$split \
+        -net_name net_fanout_split_$split \
+        -load_pins [lmap iterm $members { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    }
+  }
+  return $split
+}
+set fanout_buffers [split_fanout]
+
 if {$repair_round == 1} {
-  repair_timing -setup -setup_margin 0.15 -repair_tns 100
+  repair_timing -setup -setup_margin 0.15 -repair_tns 100 -skip_buffer_removal
 } else {
-  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering
+  repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_buffer_removal
 }
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.02
@@ -158,6 +192,7 @@ close $channel
 
 set file [open $report a]
 puts $file "instances changed or added: $changed, removed: $removed, nets rerouted: $rerouted"
+puts $file "buffers splitting a fanout over eight: $fanout_buffers"
 puts $file "router violations: $violations"
 puts $file "antenna repair rounds: $round"
 puts $file "nets over the antenna ratio: $antenna_nets"
