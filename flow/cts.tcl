@@ -524,6 +524,12 @@ set macro_fast_window {0.2 0.3}
 set macro_slow_limit 0.6
 set macro_fast_drift 0.015
 set macro_slow_drift 0.0
+
+# The clock report holds every clock pin to 150 ps at every corner. A buf_4
+# at the end of the FIR row gave the macros 202 ps at the slow corner on
+# this stage's estimate and 150.4 ps once routed, so a weaker last buffer
+# is taken only where the estimate keeps within that limit.
+set macro_slew_limit 0.150
 set last_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 
 proc build_branch {pair count pins {last sg13g2_buf_16}} {
@@ -577,8 +583,10 @@ while {[llength $open]} {
     lassign $macro_fast_window lowest highest
     set margin [tcl::mathfunc::min [expr {$fast + $macro_fast_drift - $lowest}] [expr {$highest - $fast - $macro_fast_drift}] \
       [expr {$macro_slow_limit - $slow - $macro_slow_drift}]]
-    puts [format "%-8s %2d buffers, last %-13s %.3f ns ahead at the fast corner (early), earliest pin %.3f ns at the slow corner (late), margin %6.3f ns" \
-      $pair {*}$row $fast $slow $margin]
+    set slew [tcl::mathfunc::max {*}[lmap iterm $pins { get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max }]]
+    if {$slew > $macro_slew_limit} { set margin -1.0 }
+    puts [format "%-8s %2d buffers, last %-13s %.3f ns ahead at the fast corner (early), earliest pin %.3f ns at the slow corner (late), slew %.0f ps, margin %6.3f ns" \
+      $pair {*}$row $fast $slow [expr {1000 * $slew}] $margin]
     dict lappend tried $pair [list $margin $row]
     if {$fast + $macro_fast_drift >= $lowest - 0.05} {
       if {[dict get $next $pair] + 1 == [llength [dict get $candidates $pair]]} { error "the clock branch to $pair is still early with 20 buffers" }
