@@ -46,8 +46,8 @@ Clocks and resets
        - Insertion delay, slow / typical / fast (ns)
        - Mean register arrival, slow / typical / fast (ns)
      * - ``clk``
-       - 2.39 / 1.69 / 1.15 (latest sink)
-       - 1.88 / 1.26 / 0.84
+       - 2.29 / 1.54 / 1.05 (latest sink)
+       - 2.05 / 1.35 / 0.91
      * - ``reg_clk``
        - 0.57 / 0.37 / 0.24 (latest sink)
        -

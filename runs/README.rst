@@ -174,6 +174,49 @@ area of the stage without the macros (0.741 mm2).
      - 0 (drc)
      - 0.945
      - `eco-1.rst`
+   * - run-8a
+     - working copy after 528ce86
+     - tree per macro channel, whole-buffer macro rows; routed, own clock
+       report (skew 0.434 ns at slow)
+     - -0.155
+     - -0.155
+     - -0.011
+     - 0
+     - 0 (router)
+     -
+     - `run-8.rst`
+   * - run-8b
+     - working copy before 3c53a42
+     - macro rows by margin, chained rebuffer cells removed; both repair
+       rounds (skew 0.414 ns at slow after the first)
+     - +0.150
+     - 0
+     - +0.021 (fast)
+     - 0
+     - 0 (router)
+     -
+     - `run-8.rst`
+   * - so-6
+     - a794118
+     - release build of the base revision: one make signoff in a clean
+       clone, every sign-off check and own check
+     - +0.275 (sign-off)
+     - 0
+     - +0.053
+     - 0
+     - 0 (drc)
+     - 0.946
+     - `signoff-6.rst`
+   * - eco-2
+     - a794118
+     - ECO revision on the so-6 database, in the same make signoff
+     - +0.275 (sign-off)
+     - 0
+     - +0.053
+     - 0
+     - 0 (drc)
+     - 0.947
+     - `eco-2.rst`
 
 The CORDIC loop's worst slack at every stage of every run is in
 ``loop_slack.tsv``, which the flow appends to, and ``cordic-loop.rst``

@@ -84,13 +84,33 @@ hash of its synthesis inputs in the file.
      - +0.336 (both tries)
      -
      - +0.336
+   * - release, base (so-6)
+     - 752d53548f3c
+     - -0.220
+     - +0.285
+     - +0.110
+     - +0.044
+     - +0.379
+     - +0.368, +0.376
+     - +0.376
+   * - release, ECO (eco-2)
+     - 27eee12c1aa5
+     -
+     -
+     -
+     -
+     - +0.372
+     -
+     - +0.372
 
 The floorplan's figure has no wires and no clock tree, and its -0.220 ns
 is the step's cells at the slow corner with ideal clocks; placement's
 repair sizes them up. The loop closes at every routed stage since run-5,
-with about 0.34 to 0.40 ns to spare. The global-route estimate reads it
+with about 0.34 to 0.40 ns to spare. so-6's channel trees cut its margin
+at the tree stage (+0.110 ns against +0.237 ns) but not once routed. The global-route estimate reads it
 within 0.02 ns of zero in every run, and the fitted wire values of run-6
 onwards did not change that, because the loop's nets are short and the
 estimate's gcell lengths read them high. The ECO revision leaves the
-solver untouched, and its loop slack stays within 3 ps of the base's (+0.336 against +0.339 ns on
-the final databases).
+solver untouched, and its loop slack stays within 4 ps of the base's on
+the final databases (+0.336 against +0.339 ns in release 1.0, +0.372
+against +0.376 ns in release 1.1).

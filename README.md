@@ -15,51 +15,46 @@ layout.
 
 ![Final layout](runs/rangpur_pfb_final.png)
 
-Final database of the base revision's release build (run so-5), cells by
+Final database of the base revision's release build (run so-6), cells by
 unit: FIR red, FFT green, Jones blue, output orange, correlator purple,
 solver cyan, register file magenta, input brown, other cells olive, macros
 grey.
 
 ## Status
 
-Release 1.0 is the state of main at commit 1a2752d (flow, ECO, checks and
-records); the commits after it change only documents, records and the
-mutant proofs. Its figures come from one `make signoff` in a clean clone of
-main (runs so-5 and eco-1, recorded in `runs/signoff-5.rst` and
-`runs/eco-1.rst`). The clone was pulled to later commits while it ran, each
-time before the stage that the fix touched, and two own checks were run
-again on the same databases after fixes to their counting, as the records
-say.
+Release 1.1 is the state of main at commit a794118 (flow, ECO, checks and
+records); the commits after it change only documents and records. Its
+figures come from one `make signoff SIGNOFF_FLAGS=--record` in a clean
+clone of main at that commit, run once from synthesis to the ECO level's
+sign-off without a change to the clone (runs so-6 and eco-2, recorded in
+`runs/signoff-6.rst` and `runs/eco-2.rst`). Release 1.0 (commit 1a2752d,
+runs so-5 and eco-1) had left the clock report's register skew at slow
+open; release 1.1 closes it with a clock tree for each macro channel
+(`runs/run-8.rst`).
 
 * `rangpur_pfb` is **signed off**: SIGNOFF PASS, 28 checks in both modes at
-  every corner. Of the project's own checks, the scan shift, the four-state
-  simulations, TopMetal2 and the CORDIC loop pass in the release run. The
-  floorplan check failed there on an antenna diode that it counted as a
-  clock sink; after that fix it passes 14 of 14 on the same database. The
-  clock report fails one item, the skew between `clk` registers at the slow
-  corner (0.657 ns against its 0.6 ns), which stands open in
-  `signoff/pending` with its cause.
+  every corner. Every own check passes in the release run: the scan shift,
+  the four-state simulations of the RTL and the final netlist, the clock
+  report at every corner, the floorplan check, TopMetal2 and the CORDIC
+  loop.
 * `rangpur_pfb_eco` is **signed off**: SIGNOFF PASS, 29 checks, the frozen
-  outline, pins and clock tree included. It was built by the scripted ECO
-  on the base's final database with 89 cells changed. Its own checks pass
-  but for the same clock skew at slow, which it inherits with the tree. Its
-  floorplan check failed in the release run on the ECO sites' free room,
-  which the ECO had used; it now skips those items on the ECO level and
-  passes 11 of 11 on the same database.
+  outline, pins and clock tree included. It was built in the same make run
+  by the scripted ECO on the base's final database, with 86 cells changed,
+  and every own check passes, the cell count included.
 
-| Target | Limit | Base (so-5) | ECO (eco-1) |
+| Target | Limit | Base (so-6) | ECO (eco-2) |
 |---|---|---|---|
-| Clock `clk`, slow corner, after routing | 7.1428 ns | setup +0.325 ns (sign-off) | setup +0.314 ns (sign-off) |
-| Hold, every corner | positive | +0.030 ns (fast) | +0.030 ns (fast) |
+| Clock `clk`, slow corner, after routing | 7.1428 ns | setup +0.275 ns (sign-off) | setup +0.275 ns (sign-off) |
+| Hold, every corner | positive | +0.053 ns (fast) | +0.053 ns (fast) |
 | Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over at any corner | no pin over at any corner |
-| Insertion delay (own clock report) | 3.0 ns | 2.39 / 1.69 / 1.15 ns (slow, typ, fast) | same tree: 2.39 / 1.69 / 1.15 ns |
-| Skew over `clk` registers (own clock report) | 0.6 ns | 0.657 ns at slow (open), 0.549 typ, 0.391 fast | 0.657 ns at slow (open), 0.549 typ, 0.391 fast |
-| Port skew (sign-off) | 0.5 ns | 0.359 ns | 0.359 ns |
-| Macro clock lead (own clock report) | 0.2 to 0.3 ns at fast, at most 0.6 ns elsewhere | 0.219 to 0.255 ns at fast, at most 0.381 ns at slow | same as the base |
-| CORDIC loop slack | positive | +0.339 ns | +0.336 ns |
+| Insertion delay (own clock report) | 3.0 ns | 2.29 / 1.54 / 1.05 ns (slow, typ, fast) | same tree: 2.29 / 1.54 / 1.05 ns |
+| Skew over `clk` registers (own clock report) | 0.6 ns | 0.435 ns at slow, 0.324 typ, 0.234 fast | 0.434 ns at slow, 0.322 typ, 0.232 fast |
+| Port skew (sign-off) | 0.5 ns | 0.145 ns | 0.142 ns |
+| Macro clock lead (own clock report) | 0.2 to 0.3 ns at fast, at most 0.6 ns elsewhere | 0.215 to 0.257 ns at fast, at most 0.583 ns at slow | 0.216 to 0.258 ns at fast, at most 0.583 ns at slow |
+| CORDIC loop slack | positive | +0.376 ns | +0.372 ns |
 | Throughput | at most 2.0 cycles per pair | 2.0 | 2.0 |
 | Swap latency | at most 2,048 cycles | 1,914 | 1,914 |
-| Outline | 2574.72 x 1287.36 um, 3.31 to 3.32 mm2 | 3.3146 mm2, 52.2% used | same outline, 52.3% used |
+| Outline | 2574.72 x 1287.36 um, 3.31 to 3.32 mm2 | 3.3146 mm2, 52.3% used | same outline, 52.3% used |
 | Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 12 of 12 (flags run added); gatesim 24 of 24 |
 | Coverage | 90% lines and branches | 99.16% and 99.09% | 99.17% and 99.10% |
 | Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 29 of 30, 17 of 20 |
@@ -68,9 +63,9 @@ say.
 | Four-state simulation | no unknown control output after reset | pass on RTL and final netlist | pass on RTL and final netlist |
 | DRC, LVS | clean | 0 markers; 12 of 12 | 0 markers; 12 of 12 |
 | TopMetal2 | no shape | none | none |
-| Power on the workload | | 113.6 mW at 140 MHz, typical corner | 113.7 mW |
-| Static IR drop | 2% a rail | 0.29% (3.51 mV) | 0.29% (3.51 mV) |
-| ECO cells added, removed, moved or resized | at most 150 | | 89 (71 added, 18 removed, none moved or resized) |
+| Power on the workload | | 114.9 mW at 140 MHz, typical corner | 115.0 mW |
+| Static IR drop | 2% a rail | 0.31% (3.74 mV) | 0.31% (3.75 mV) |
+| ECO cells added, removed, moved or resized | at most 150 | | 86 (68 added, 18 removed, none moved or resized) |
 
 Closed: specification, interface and review table, with the ECO revision's
 behavior; reference model; RTL of every unit, frozen, with one change after
@@ -78,21 +73,14 @@ the freeze whose reason is in the specification (RTL freeze); the
 self-checking bench with eleven runs and the ECO bench with twelve; coverage
 and mutants at both levels, with proofs for the survivors that change no
 port (`make formal-mutants`); constraints for both modes; synthesis,
-floorplan, grid, placement, scan stitching, clock tree, routing, two
+floorplan, grid, placement, scan stitching, the clock tree with a tree for
+each macro channel, routing with the chained rebuffer cells removed, two
 post-route repair rounds and the GDS as scripted stages; the ECO as a
 scripted stage on the base's final database; `make signoff` and
 `make handoff` for both levels.
 
 Open:
 
-* The clock report's skew between `clk` registers at the slow corner,
-  0.657 ns against 0.6 ns (`signoff/pending`, `runs/signoff-5.rst`). The
-  tree stage balanced to 0.206 ns on wire estimates, and the routed branch
-  to the Jones channels, between the east column's macros, came out
-  0.6 ns slower than estimated. The miss first appeared in this build
-  (run-5 had 0.518 ns). The tree builder's `-obstruction_aware` is obsolete
-  in this OpenROAD and built the same tree; a rebalance of the leaves after
-  routing is the next step and was not run.
 * The ECO draw left mutant 13 (`u_input.flag_event` never reset). It
   changes the input stage's `flag_event` in the cycle in which `rst_n`
   falls, so the proof over every cycle fails (`make formal-mutants`: 16
@@ -103,8 +91,16 @@ Open:
 * Two configuration-handshake mutants of the base survive without a proof
   or a catching test, because no port shows them at the clock ratios that
   the specification allows (`runs/mutants.rst`).
-* Chains of `rebuffer` cells remain (44 cells driven by another, up to six
-  in a row on run-7); timing met without removing them.
+* The post-route rounds split every driver with more than eight input
+  pins, counting antenna diodes and constant nets, which the sign-off
+  command and OpenSTA leave aside. In so-6 that added 12 buffers on three
+  FFT nets held constant by a tie cell. The rule was not narrowed
+  (`runs/run-8.rst`).
+* 22 `rebuffer` cells remain in chains of at most two (so-5: 74, up to
+  six); the repair after the chain removal strings them again.
+* Two macro clock leads keep little margin in so-6: the FIR pair at slow
+  (0.583 ns against 0.6) and the correlator pair at fast (0.215 ns against
+  0.2).
 
 ## Layout of the repository
 
