@@ -3,7 +3,8 @@ Sign-off of the release build, base revision (so-6)
 
 Run so-6 is ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone of
 main at commit a794118, run once from synthesis to the ECO level's
-sign-off with no change to the clone. It carries the clock tree of
+sign-off. Nothing in the clone changed while it ran but the files that the
+run itself writes. It carries the clock tree of
 ``run-8.rst`` (a tree per macro channel) and the removal of chained
 ``rebuffer`` cells. The flow took 3,385 s to the GDS with eight threads,
 and the sign-off command 1,953 s, DRC most of it.

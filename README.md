@@ -26,7 +26,7 @@ Release 1.1 is the state of main at commit a794118 (flow, ECO, checks and
 records); the commits after it change only documents and records. Its
 figures come from one `make signoff SIGNOFF_FLAGS=--record` in a clean
 clone of main at that commit, run once from synthesis to the ECO level's
-sign-off without a change to the clone (runs so-6 and eco-2, recorded in
+sign-off with nothing changed in the clone while it ran (runs so-6 and eco-2, recorded in
 `runs/signoff-6.rst` and `runs/eco-2.rst`). Release 1.0 (commit 1a2752d,
 runs so-5 and eco-1) had left the clock report's register skew at slow
 open; release 1.1 closes it with a clock tree for each macro channel
@@ -92,10 +92,10 @@ Open:
   or a catching test, because no port shows them at the clock ratios that
   the specification allows (`runs/mutants.rst`).
 * The post-route rounds split every driver with more than eight input
-  pins, counting antenna diodes and constant nets, which the sign-off
-  command and OpenSTA leave aside. In so-6 that added 12 buffers on three
-  FFT nets held constant by a tie cell. The rule was not narrowed
-  (`runs/run-8.rst`).
+  pins. They count antenna diodes, which the sign-off command leaves out
+  of the fanout, and nets held constant, which neither it nor OpenSTA
+  judges. In so-6 that added 12 buffers on three FFT nets held constant by
+  a tie cell. The rule was not narrowed (`runs/run-8.rst`).
 * 22 `rebuffer` cells remain in chains of at most two (so-5: 74, up to
   six); the repair after the chain removal strings them again.
 * Two macro clock leads keep little margin in so-6: the FIR pair at slow
