@@ -11,7 +11,7 @@ and the sign-off command 1,953 s, DRC most of it.
 
 Three earlier starts in clean clones were stopped and their builds set
 aside. The start at 3c53a42 was stopped in placement, once the trial 8b
-had shown the slews and fanout that 8b39c0d mends. The start at 8b39c0d
+had shown the drivers over the fanout limit that 8b39c0d addresses. The start at 8b39c0d
 was stopped after routing, on the FIR macros' clock-pin slew of 150.4 ps
 at slow that a794118 mends (``run-8.rst``). A start at a794118 without
 ``SIGNOFF_FLAGS=--record`` was stopped in synthesis and made again with it.
