@@ -89,3 +89,8 @@ max = 2048
 figure = "die_area_um2"
 min = 3310000
 max = 3320000
+
+# POWER ON THE WORKLOAD, TYPICAL CORNER
+[[goal]]
+figure = "power_mw"
+max = 95.0
