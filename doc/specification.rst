@@ -726,6 +726,106 @@ tree holds one window at every corner, and at the typical and slow corners
 the macros only have to lead, by at most 0.6 ns.
 ``reg_clk`` has its own small tree at the register file.
 
+Power
+-----
+
+The block is carried eight times on the chip, so its power on the workload
+must stay at or below 95 mW at the typical corner, at both levels. Release
+1.1 drew 114.95 mW. The table gives where it went, from the sign-off's
+power of each instance on the workload, summed by kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cells
+     - Internal (mW)
+     - Switching (mW)
+     - Total (mW)
+   * - registers
+     - 4,726
+     - 32.11
+     - 2.93
+     - 35.04
+   * - SRAM macros
+     - 10
+     - 32.02
+     - 0.04
+     - 32.06
+   * - clock tree buffers
+     - 1,000
+     - 19.05
+     - 9.57
+     - 28.63
+   * - other logic
+     - 67,403
+     - 6.47
+     - 12.72
+     - 19.20
+   * - clock gates
+     - 2
+     - 0.01
+     - 0.01
+     - 0.01
+
+By unit, the FFT takes 39.0 mW (registers 16.7, macros 14.7), the Jones
+stage 16.6, the FIR 15.9, the solver 4.7, the correlator 4.1 and the
+register file 1.2. 996 of the tree's buffers were ``sg13g2_buf_16``, which
+takes about 21 uW at 140 MHz on its own, where a ``sg13g2_buf_4`` takes 5.3.
+A register of ``clk`` takes about 5 uW when its data holds, almost all of it
+in its clock pin, and about 1 uW behind a closed gate. Of the 4,726
+registers, 1,664 change their output in fewer than 2% of the workload's
+cycles: 506 in the solver, 467 in the Jones stage, 261 in the correlator and
+405 in the register file, about 250 of them on ``reg_clk``.
+
+The recovery is planned as follows, each figure an estimate from the table
+above, to be replaced by the run that measures it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Estimated saving (mW)
+   * - every tree buffer sized for its load, leaves mostly ``sg13g2_buf_4``
+     - 13
+   * - clock gates on the idle register groups of ``clk``, with their leaves
+     - 6 to 8
+   * - no SRAM access whose data nothing uses
+     - 0 to 2
+   * - cells with slack made smaller after routing
+     - 0.5 to 1
+   * - total, from 114.95 mW
+     - about 93
+
+Tree buffers are sized on the built tree from the leaves up. Each takes the
+smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose edge at its
+loads stays within 120 ps (leaves) or 150 ps (other buffers) on the
+placement estimate at the slow corner, so that every clock pin keeps within
+the 150 ps that the clock report allows once routed. The trunk, the channel
+mouths, the feed and delay rows and the macro rows keep the largest size,
+because they drive long wires and set the balance, and leaves at ECO sites
+keep it so that the flag ECO can add sinks. The tree's structure stays: a
+tree for each macro channel, balanced feeds, the macro leads and the port
+budgets that count from the mean register arrival.
+
+A clock gate (``sg13g2_slgcp_1`` through ``pfb_clock_gate``) serves a group
+of registers that sit in one place, so that its tree stays on one side of
+the macros: a group never spans two channels, or a channel and the area
+outside it. Its enable is true in every cycle in which any register of the
+group can load a new value, and every register keeps its own load
+condition, so a gated register loads exactly what it loaded before in
+every cycle. The gate's test enable is ``scan_en``, so every gate is open
+in the shift mode. Its enable comes from a flop or a small OR of flops,
+because the gate sits at the root of its group's tree, where the clock is
+about 1 ns earlier than at the registers, and the enable must meet the
+gate's setup check at the slow corner. A group is gated only where it has
+at least 16 registers and is idle in most cycles.
+
+Each step is judged on the clock tree's database, with the activity that
+the workload gives on that database's netlist and the placement estimate of
+the wires. On release 1.1 that estimate read 116.2 mW on the database after
+the tree, against the sign-off's 114.95 mW on the routed one.
+
 Scan
 ----
 
