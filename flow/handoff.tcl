@@ -14,10 +14,10 @@ if {$step eq "views"} {
   read_db $flow_out/8_final.odb
 
   # The typical view takes the extraction rules' nominal capacitance, between
-  # the slow corner's +12% and the fast corner's -12%, which the session
-  # holds last.
+  # the slow corner's +12% and the fast corner's -12%. An adjustment scales
+  # the extracted values, not the one before it.
   extract_corners $handoff_dir/$design
-  adjust_rc -cc_factor [expr {1.0 / 0.88}] -gndc_factor [expr {1.0 / 0.88}]
+  adjust_rc -cc_factor 1.0 -gndc_factor 1.0
   write_spef $handoff_dir/${design}_typ.spef
 
   write_abstract_lef -bloat_occupied_layers $handoff_dir/$design.lef
@@ -58,9 +58,9 @@ if {$step eq "model"} {
   set_thread_count $threads
   define_corners $corner
   if {$corner eq "typ"} {
-    set libs [lmap lib [dict get $corner_libs slow] { string map {slow_1p08V_125C typ_1p20V_25C} $lib }]
+    set libs [lmap lib [timing_libs slow] { string map {slow_1p08V_125C typ_1p20V_25C} $lib }]
   } else {
-    set libs [dict get $corner_libs $corner]
+    set libs [timing_libs $corner]
   }
   foreach lib $libs {
     read_liberty -corner $corner $lib

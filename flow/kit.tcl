@@ -41,12 +41,27 @@ proc read_kit_views {} {
   foreach lef $macro_lefs { read_lef $lef }
 }
 
+# Timing reads the platform's standard-cell views, which sign-off reads too.
+# The kit's own views give every input pin a capacitance range, whose upper
+# end the timer takes on late paths and lower end on early ones. On release
+# 1.1's final database that read 0.03 to 0.33 ns less setup slack than
+# sign-off on the paths under 1 ns (runs/correlation.rst). Synthesis keeps
+# the kit's views.
+set timing_cell_libs [dict create \
+  slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+
+proc timing_libs {corner} {
+  global corner_libs timing_cell_libs
+  return [lreplace [dict get $corner_libs $corner] 0 0 [dict get $timing_cell_libs $corner]]
+}
+
 proc read_kit_timing {} {
   global corner_libs threads
   set_thread_count $threads
   define_corners {*}[dict keys $corner_libs]
-  dict for {corner libs} $corner_libs {
-    foreach lib $libs { read_liberty -corner $corner $lib }
+  foreach corner [dict keys $corner_libs] {
+    foreach lib [timing_libs $corner] { read_liberty -corner $corner $lib }
   }
 }
 
@@ -108,7 +123,8 @@ proc extract_corners {prefix} {
   extract_parasitics -ext_model_file [file dirname $kit_dir]/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
   adjust_rc -cc_factor 1.12 -gndc_factor 1.12
   write_spef ${prefix}_slow.spef
-  adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+  # Each adjustment scales the extracted values, not the previous adjustment.
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
   write_spef ${prefix}_fast.spef
   read_spef -corner slow ${prefix}_slow.spef
   read_spef -corner fast ${prefix}_fast.spef

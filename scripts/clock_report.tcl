@@ -6,8 +6,8 @@ source flow/settings.tcl
 # CLOCK_SPEF, where given, holds extracted parasitics for that corner.
 set corner $::env(CLOCK_CORNER)
 switch $corner {
-  slow - fast { set libs [dict get $corner_libs $corner] }
-  typ { set libs [lmap lib [dict get $corner_libs slow] { string map {slow_1p08V_125C typ_1p20V_25C} $lib }] }
+  slow - fast { set libs [timing_libs $corner] }
+  typ { set libs [lmap lib [timing_libs slow] { string map {slow_1p08V_125C typ_1p20V_25C} $lib }] }
   default { error "CLOCK_CORNER is slow, typ or fast, not $corner" }
 }
 define_corners $corner

@@ -37,7 +37,7 @@ proc record_loop_slack {stage table inputs_file} {
 if {[info exists ::env(LOOP_DB)]} {
   source flow/kit.tcl
   define_corners slow
-  foreach lib [dict get $corner_libs slow] { read_liberty -corner slow $lib }
+  foreach lib [timing_libs slow] { read_liberty -corner slow $lib }
   read_db $::env(LOOP_DB)
   set ::clock_tree_built 1
   read_constraints constraints/rangpur_pfb.func.sdc
