@@ -3,6 +3,7 @@ include flow/flow.mk
 include signoff.mk
 include flow/handoff.mk
 include eco/eco.mk
+include tests/gating/gating.mk
 
 .DEFAULT_GOAL := place
 
@@ -48,7 +49,7 @@ layout-picture: $(FLOW_OUT)/8_final.odb
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := ci-signoff place early check-floorplan check-floorplan-bad eco-ci-signoff eco-early
+CI_STEPS := ci-signoff check-ties-bad place early check-floorplan check-floorplan-bad eco-ci-signoff eco-early
 
 ECO_SIGNOFF_CONFIG := signoff/rangpur_pfb_eco.toml
 ECO_SIGNOFF_ONLY ?= lock,design,bench,mutants

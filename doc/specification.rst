@@ -611,6 +611,25 @@ word before it leaves, and a coefficient or sum read completes one ``clk``
 cycle later. The access latency stays far inside the 16 ``reg_clk`` cycles
 that the interface allows, and the testbench passes unchanged.
 
+A second change followed from the power report of release 1.1 (run so-6),
+which read 114.95 mW on the workload against the 95 mW that the block may
+draw. Registers took 35.0 mW and the clock tree 28.6 mW, and about 1,700
+registers changed in fewer than 2% of the cycles. 1,537 registers of the
+``clk`` domain now sit behind 18 clock gates of their own: the solver and
+its update (609 registers), the Jones coefficient capture, row-write and
+register-access registers (426), the correlator's pin, held, input and
+count registers (356) and the ``clk`` side of the register file (146). Each
+gate is the clock-gate wrapper with its test enable on ``scan_en``. Its
+enable comes from a flop or a small OR of flops and is high in every cycle
+in which its group can load, and registers that loaded on every clock take
+an enable flop that is forced high while ``rst_n`` is low. Each group lies
+within one Jones channel, within the correlator channel, or outside the
+channels, so that each gate drives a tree of its own. In the same change
+the correlator's input registers take only accumulated pairs, so the
+requantization and the products hold still through blanked frames. Apart
+from those input registers, every register loads the same values in the
+same cycles as before, and the testbench passes unchanged.
+
 Arrangement
 ~~~~~~~~~~~
 

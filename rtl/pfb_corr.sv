@@ -2,6 +2,7 @@
 module pfb_corr (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
   input  logic        corr_en,
   input  logic        solver_en,
@@ -47,6 +48,7 @@ module pfb_corr (
   // SEQUENCER
   logic       frame_start;
   logic       frame_end;
+  logic       frame_edge;
   logic       accum_frame_next;
   logic       sums_fresh;
   logic [3:0] shift_amount;
@@ -55,10 +57,12 @@ module pfb_corr (
 
   assign frame_start = jon_valid && jon_first;
   assign frame_end   = jon_valid && (jon_chan == 6'd63);
+  assign frame_edge  = jon_first || (jon_chan == 6'd63);
 
   pfb_corr_sequencer u_sequencer (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .restart          (restart),
     .corr_en          (corr_en),
     .hold             (hold),
@@ -67,6 +71,7 @@ module pfb_corr (
     .req_shift        (req_shift),
     .frame_start      (frame_start),
     .frame_end        (frame_end),
+    .frame_edge       (frame_edge),
     .accum_enable     (accum_enable),
     .rmw_busy         (rmw_busy),
     .sol_busy         (sol_busy),
@@ -103,10 +108,28 @@ module pfb_corr (
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage0_chan <= jon_chan;
-    stage0_x    <= jon_x;
-    stage0_y    <= jon_y;
+  // Only an accumulated pair is taken, so that the requantization and the
+  // products hold still through blanked and idle frames. A pair is accumulated
+  // only within an accumulated frame or on a frame's first pair, which gives
+  // the gate an enable from two flops.
+  logic stage0_enable;
+  logic stage0_clk;
+
+  assign stage0_enable = accum_enable || jon_first;
+
+  pfb_clock_gate u_stage0_gate (
+    .clk         (clk),
+    .enable      (stage0_enable),
+    .test_enable (scan_en),
+    .gclk        (stage0_clk)
+  );
+
+  always_ff @(posedge stage0_clk) begin
+    if (pair_accumulated) begin
+      stage0_chan <= jon_chan;
+      stage0_x    <= jon_x;
+      stage0_y    <= jon_y;
+    end
   end
 
   // STAGE 0: REQUANTIZATION AND FIRST READ
@@ -241,9 +264,35 @@ module pfb_corr (
     end
   end
 
+  // CLOCK GATE
+  // The capture and write registers at the pins change only in the two cycles
+  // after a port B read, which covers every accumulated pair. The enable is
+  // set while rst_n is low, so that they settle through a reset as before.
+  logic read_enable;
+  logic read_last;
+  logic pins_enable;
+  logic pins_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_last   <= 1'b1;
+      pins_enable <= 1'b1;
+    end else begin
+      read_last   <= read_enable;
+      pins_enable <= read_enable || read_last;
+    end
+  end
+
+  pfb_clock_gate u_pins_gate (
+    .clk         (clk),
+    .enable      (pins_enable),
+    .test_enable (scan_en),
+    .gclk        (pins_clk)
+  );
+
   // Read data is held by the macro until its next read, so the capture
   // registers at the pins load on every clock.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pins_clk) begin
     capture_c0 <= read_c0;
     capture_c1 <= read_c1;
   end
@@ -263,7 +312,7 @@ module pfb_corr (
   logic [31:0] write_c1;
   logic [5:0]  write_chan;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pins_clk) begin
     write_c0 <= update(capture_c0, operand_c0, stage2_replace, stage2_subtract);
     write_c1 <= update(capture_c1, operand_c1, stage2_replace, stage2_subtract);
     if (stage2_valid) begin
@@ -324,8 +373,19 @@ module pfb_corr (
   // stays in the capture registers.
   logic [31:0] held_c0;
   logic [31:0] held_c1;
+  logic        held_enable;
+  logic        held_clk;
 
-  always_ff @(posedge clk) begin
+  assign held_enable = solver_stage || register_stage2 || register_stage3;
+
+  pfb_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_enable),
+    .test_enable (scan_en),
+    .gclk        (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
     if (solver_stage || register_stage2) begin
       held_c0 <= capture_c0;
       held_c1 <= capture_c1;
@@ -339,14 +399,13 @@ module pfb_corr (
 
   // The register file lies across the die, so the selected sum is
   // registered here and the read completes a cycle later.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge held_clk) begin
     if (register_stage3) begin
       sum_rdata <= register_addr[7] ? held_c1 : held_c0;
     end
   end
 
   // PORT B
-  logic       read_enable;
   logic [6:0] read_addr;
 
   assign read_enable = stage0_valid || stage1_valid || sum_rd_en || solver_second || register_issue;

@@ -2,6 +2,7 @@
 module pfb_corr_sequencer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        restart,
   input  logic        corr_en,
   input  logic        hold,
@@ -11,6 +12,7 @@ module pfb_corr_sequencer (
 
   input  logic        frame_start,       // first pair of a frame at the correlator input
   input  logic        frame_end,         // last pair of a frame
+  input  logic        frame_edge,        // a frame's first or last pair is at the input, valid or not
   input  logic        accum_enable,      // the frame in progress is accumulated
   input  logic        rmw_busy,          // sum writes still in flight
 
@@ -90,16 +92,12 @@ module pfb_corr_sequencer (
       seq_state     <= SEQ_IDLE;
       off_half      <= 1'b0;
       accumulating  <= 1'b0;
-      frames_left   <= 16'd0;
-      blank_length  <= 8'd0;
-      accum_length  <= 16'd0;
       shift_amount  <= 4'd0;
       diode_on      <= 1'b0;
       sums_fresh    <= 1'b0;
       csr_swap_seen <= 1'b0;
       idle_seen     <= 1'b0;
       period_done   <= 1'b0;
-      period_count  <= 16'd0;
     end else begin
       period_done <= period_closes;
       idle_seen   <= (seq_state == SEQ_WAIT) && solve_idle;
@@ -122,9 +120,6 @@ module pfb_corr_sequencer (
               seq_state    <= SEQ_RUN;
               off_half     <= 1'b0;
               accumulating <= 1'b0;
-              frames_left  <= 16'(blank_frames);
-              blank_length <= blank_frames;
-              accum_length <= accum_frames;
               shift_amount <= req_shift;
               sums_fresh   <= 1'b1;
               diode_on     <= 1'b1;
@@ -132,20 +127,15 @@ module pfb_corr_sequencer (
               seq_state <= SEQ_IDLE;
               diode_on  <= 1'b0;
             end
-          end else if (frame_counted) begin
-            if (!phase_last) begin
-              frames_left <= frames_left - 16'd1;
-            end else if (!accumulating) begin
+          end else if (frame_counted && phase_last) begin
+            if (!accumulating) begin
               accumulating <= 1'b1;
-              frames_left  <= accum_length;
             end else if (!off_half) begin
               off_half     <= 1'b1;
               accumulating <= 1'b0;
-              frames_left  <= 16'(blank_length);
             end else if (swap_next) begin
               seq_state <= SEQ_IDLE;
             end else begin
-              period_count <= period_count + 16'd1;
               if (hold) begin
                 seq_state <= SEQ_WAIT;
               end else begin
@@ -167,6 +157,45 @@ module pfb_corr_sequencer (
           end
         end
       endcase
+    end
+  end
+
+  // FRAME COUNTS
+  // The counts and lengths load only at a boundary or at a frame's last pair,
+  // so they run on a clock that frame_edge gates.
+  logic count_clk;
+
+  pfb_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (frame_edge),
+    .test_enable (scan_en),
+    .gclk        (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frames_left  <= 16'd0;
+      blank_length <= 8'd0;
+      accum_length <= 16'd0;
+      period_count <= 16'd0;
+    end else if (seq_state == SEQ_IDLE || seq_state == SEQ_RUN) begin
+      if (boundary) begin
+        if (!period_continues && period_starts) begin
+          frames_left  <= 16'(blank_frames);
+          blank_length <= blank_frames;
+          accum_length <= accum_frames;
+        end
+      end else if (frame_counted) begin
+        if (!phase_last) begin
+          frames_left <= frames_left - 16'd1;
+        end else if (!accumulating) begin
+          frames_left <= accum_length;
+        end else if (!off_half) begin
+          frames_left <= 16'(blank_length);
+        end else if (!swap_next) begin
+          period_count <= period_count + 16'd1;
+        end
+      end
     end
   end
 

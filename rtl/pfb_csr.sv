@@ -11,6 +11,7 @@ module pfb_csr (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clk_ready,
 
   output logic        cfg_out_en,
@@ -136,6 +137,7 @@ module pfb_csr (
   pfb_csr_clk_side #(.CONFIG_RESET(CONFIG_RESET)) u_clk_side (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .clk_ready        (clk_ready),
     .access_req_sync  (access_req_sync),
     .access_we        (access_we),

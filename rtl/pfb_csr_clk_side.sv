@@ -4,6 +4,7 @@ module pfb_csr_clk_side #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        clk_ready,
 
   input  logic        access_req_sync,
@@ -64,6 +65,45 @@ module pfb_csr_clk_side #(
   localparam logic [4:0] REG_SUM_DATA      = 5'h13;
   localparam logic [4:0] REG_SWAP          = 5'h14;
 
+  // CLOCK GATES
+  // Both enables come from the synchronized request levels and the service
+  // state, which are high in every cycle that can take a word. Both gates
+  // also open while rst_n is low, so that their registers see clock edges
+  // during a reset as they did before.
+  logic serve_decide;
+  logic serve_wait;
+  logic reset_open;
+  logic config_enable;
+  logic config_clk;
+  logic access_enable;
+  logic access_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_open <= 1'b1;
+    end else begin
+      reset_open <= 1'b0;
+    end
+  end
+
+  assign config_enable = config_req_sync || reset_open;
+
+  pfb_clock_gate u_config_gate (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
+  assign access_enable = access_req_sync || serve_decide || serve_wait || reset_open;
+
+  pfb_clock_gate u_access_gate (
+    .clk         (clk),
+    .enable      (access_enable),
+    .test_enable (scan_en),
+    .gclk        (access_clk)
+  );
+
   // CONFIGURATION CAPTURE
   logic config_take;
 
@@ -79,7 +119,7 @@ module pfb_csr_clk_side #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       {cfg_solver_min, cfg_mu_shift, cfg_req_shift, cfg_accum_frames, cfg_blank_frames,
        cfg_hold, cfg_solver_en, cfg_corr_en, cfg_out_en} <= CONFIG_RESET;
@@ -92,8 +132,6 @@ module pfb_csr_clk_side #(
   // ACCESS SEQUENCE
   // take, decide, wait for the unit when one is asked, acknowledge
   logic access_take;
-  logic serve_decide;
-  logic serve_wait;
 
   assign access_take = clk_ready && access_req_sync && !serve_decide && !serve_wait && !access_ack;
 
@@ -101,7 +139,7 @@ module pfb_csr_clk_side #(
   logic       request_we;
   logic [4:0] request_reg;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge access_clk or negedge rst_n) begin
     if (!rst_n) begin
       request_we  <= 1'b0;
       request_reg <= 5'h0;
@@ -115,7 +153,7 @@ module pfb_csr_clk_side #(
   logic [8:0]  request_addr;
   logic [31:0] request_wdata;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (access_take) begin
       request_addr  <= access_addr;
       request_wdata <= access_wdata;
@@ -247,7 +285,7 @@ module pfb_csr_clk_side #(
   end
 
   // No reset, so that a rst_n cannot change the word while the reg_clk side takes it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge access_clk) begin
     if (serve_decide && !unit_go) begin
       access_rdata <= read_value;
     end else if (serve_wait && coef_done) begin

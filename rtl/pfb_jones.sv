@@ -2,6 +2,7 @@
 module pfb_jones (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   output logic        init_done,
 
   input  logic        fft_valid,
@@ -161,10 +162,48 @@ module pfb_jones (
     end
   end
 
+  // The X row changes only after a row read, and the Y row only while the
+  // solver is busy. Both enables are set while rst_n is low, so that these
+  // registers follow the solver's rows through a reset as before.
+  logic row_x_changed;
+  logic row_y_changed;
+  logic row_write_x_clk;
+  logic row_write_y_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_x_changed <= 1'b1;
+      row_y_changed <= 1'b1;
+    end else begin
+      row_x_changed <= row_rd_ack;
+      row_y_changed <= sol_busy;
+    end
+  end
+
+  pfb_clock_gate u_row_write_x_gate (
+    .clk         (clk),
+    .enable      (row_x_changed),
+    .test_enable (scan_en),
+    .gclk        (row_write_x_clk)
+  );
+
+  pfb_clock_gate u_row_write_y_gate (
+    .clk         (clk),
+    .enable      (row_y_changed),
+    .test_enable (scan_en),
+    .gclk        (row_write_y_clk)
+  );
+
   always_ff @(posedge clk) begin
     row_write_chan <= row_wr_chan;
-    row_write_x    <= row_wr_x;
-    row_write_y    <= row_wr_y;
+  end
+
+  always_ff @(posedge row_write_x_clk) begin
+    row_write_x <= row_wr_x;
+  end
+
+  always_ff @(posedge row_write_y_clk) begin
+    row_write_y <= row_wr_y;
   end
 
   // MEMORY REQUESTS
@@ -201,10 +240,22 @@ module pfb_jones (
     end
   end
 
+  logic coef_request_clk;
+
+  pfb_clock_gate u_coef_request_gate (
+    .clk         (clk),
+    .enable      (coef_req),
+    .test_enable (scan_en),
+    .gclk        (coef_request_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (row_rd_req) begin
       row_chan <= row_rd_chan;
     end
+  end
+
+  always_ff @(posedge coef_request_clk) begin
     if (coef_req) begin
       coef_write       <= coef_we;
       coef_bank_active <= coef_addr[8];
@@ -348,12 +399,49 @@ module pfb_jones (
   // At most one read is made a cycle, so one register pair at the macro pins
   // takes the read data of whichever bank was read.
   logic        read_bank;
+  logic        read_bank_next;
   logic [63:0] capture_x;
   logic [63:0] capture_y;
 
+  assign read_bank_next = (coef_read_issue && !coef_bank_active) ? !active_bank : active_bank;
+
   always_ff @(posedge clk) begin
-    read_bank <= (coef_read_issue && !coef_bank_active) ? !active_bank : active_bank;
+    read_bank <= read_bank_next;
+  end
+
+  // The capture registers change only after a read or a change of read_bank.
+  // The enable is set while rst_n is low, because the reset moves read_bank.
+  logic capture_enable;
+  logic capture_x_clk;
+  logic capture_y_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      capture_enable <= 1'b1;
+    end else begin
+      capture_enable <= jones_read || row_issue || coef_read_issue || (read_bank_next != read_bank);
+    end
+  end
+
+  pfb_clock_gate u_capture_x_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gclk        (capture_x_clk)
+  );
+
+  pfb_clock_gate u_capture_y_gate (
+    .clk         (clk),
+    .enable      (capture_enable),
+    .test_enable (scan_en),
+    .gclk        (capture_y_clk)
+  );
+
+  always_ff @(posedge capture_x_clk) begin
     capture_x <= read_bank ? rdata_x1 : rdata_x0;
+  end
+
+  always_ff @(posedge capture_y_clk) begin
     capture_y <= read_bank ? rdata_y1 : rdata_y0;
   end
 
@@ -383,7 +471,16 @@ module pfb_jones (
 
   // The register file lies across the die, so the selected word is
   // registered here and the read completes a cycle later.
-  always_ff @(posedge clk) begin
+  logic coef_read_clk;
+
+  pfb_clock_gate u_coef_read_gate (
+    .clk         (clk),
+    .enable      (coef_read_select),
+    .test_enable (scan_en),
+    .gclk        (coef_read_clk)
+  );
+
+  always_ff @(posedge coef_read_clk) begin
     if (coef_read_select) begin
       case ({coef_row, coef_column})
         2'b00:   coef_rdata <= capture_x[63:32];
@@ -419,14 +516,52 @@ module pfb_jones (
     end
   end
 
-  // The multipliers take the upper 12 bits of each 16-bit part.
+  // The coefficient enable is x_arrives taken a stage early, and it is set
+  // while rst_n is low like the other enables.
+  logic x_arriving;
+  logic coef_x_clk;
+  logic coef_y_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_arriving <= 1'b1;
+    end else begin
+      x_arriving <= stage_b_valid && !stage_b_pol;
+    end
+  end
+
+  pfb_clock_gate u_coef_x_gate (
+    .clk         (clk),
+    .enable      (x_arriving),
+    .test_enable (scan_en),
+    .gclk        (coef_x_clk)
+  );
+
+  pfb_clock_gate u_coef_y_gate (
+    .clk         (clk),
+    .enable      (x_arriving),
+    .test_enable (scan_en),
+    .gclk        (coef_y_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (x_arrives) begin
       x_hold  <= stage_c_data;
       x_chan  <= stage_c_chan;
       x_first <= stage_c_first;
+    end
+  end
+
+  // The multipliers take the upper 12 bits of each 16-bit part.
+  always_ff @(posedge coef_x_clk) begin
+    if (x_arrives) begin
       coef_11 <= {capture_x[63:52], capture_x[47:36]};
       coef_12 <= {capture_x[31:20], capture_x[15:4]};
+    end
+  end
+
+  always_ff @(posedge coef_y_clk) begin
+    if (x_arrives) begin
       coef_21 <= {capture_y[63:52], capture_y[47:36]};
       coef_22 <= {capture_y[31:20], capture_y[15:4]};
     end

@@ -104,11 +104,52 @@ module pfb_solver (
     end
   end
 
+  // CLOCK GATE
+  // solve_active covers busy and the cycle after it, in which the update's
+  // multiplier takes its last operands. It is set while rst_n is low, so that
+  // the registers that load on every clock settle through a reset as before.
+  // The parameters and counts load at launch, while busy is still low, which
+  // start covers.
+  logic solve_active;
+  logic solve_enable;
+  logic solve_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      solve_active <= 1'b1;
+    end else begin
+      solve_active <= next_busy || busy;
+    end
+  end
+
+  assign solve_enable = solve_active || start;
+
+  // The update's multiplier pipeline runs two cycles past solve_active.
+  logic [1:0] update_tail;
+  logic       update_active;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_tail <= 2'b11;
+    end else begin
+      update_tail <= {update_tail[0], solve_active};
+    end
+  end
+
+  assign update_active = solve_active || (|update_tail);
+
+  pfb_clock_gate u_solve_gate (
+    .clk         (clk),
+    .enable      (solve_enable),
+    .test_enable (scan_en),
+    .gclk        (solve_clk)
+  );
+
   // SOLVE PARAMETERS
   logic [3:0]  mu;
   logic [30:0] minimum;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge solve_clk or negedge rst_n) begin
     if (!rst_n) begin
       mu      <= '0;
       minimum <= '0;
@@ -155,7 +196,7 @@ module pfb_solver (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge solve_clk or negedge rst_n) begin
     if (!rst_n) begin
       op_shift        <= 1'b0;
       op_fold         <= 1'b0;
@@ -192,7 +233,7 @@ module pfb_solver (
   logic [31:0] sxy_re;
   logic [31:0] sxy_im;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge solve_clk or negedge rst_n) begin
     if (!rst_n) begin
       sum_rd_en   <= 1'b0;
       sum_rd_chan <= '0;
@@ -204,7 +245,7 @@ module pfb_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solve_clk) begin
     if (sum_rd_valid) begin
       sxx    <= sum_xx;
       syy    <= sum_yy;
@@ -233,7 +274,7 @@ module pfb_solver (
                      || $signed(sxx) < $signed({1'b0, minimum})
                      || $signed(syy) < $signed({1'b0, minimum});
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solve_clk) begin
     if (op_shift) begin
       skip <= skip_channel;
     end
@@ -323,7 +364,7 @@ module pfb_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solve_clk) begin
     cordic_x  <= x_next;
     cordic_y  <= y_next;
     cordic_z  <= z_next;
@@ -332,7 +373,7 @@ module pfb_solver (
 
   // SyyK goes to the update's multiplier as operands in normalize 1 and is
   // taken two cycles later, well before linear vectoring needs it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solve_clk) begin
     if (op_shift) begin
       syy_scaled <= 18'($signed(syy_norm));
     end else if (op_syy_k) begin
@@ -340,7 +381,7 @@ module pfb_solver (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge solve_clk) begin
     if (op_linear_start) begin
       phi_shifted <= mu_shifted;
     end
@@ -349,7 +390,7 @@ module pfb_solver (
   // ROW READS
   // Channel n's rows are read in cycle 20 of slot n + 1, after the previous
   // channel's shadow write, and held until its own write.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge solve_clk or negedge rst_n) begin
     if (!rst_n) begin
       row_rd_req  <= 1'b0;
       row_rd_chan <= '0;
@@ -370,6 +411,8 @@ module pfb_solver (
 
   pfb_solver_update u_update (
     .clk          (clk),
+    .scan_en      (scan_en),
+    .enable       (update_active),
     .capture      (update_slot && slot_cycle == 5'd0),
     .step         (slot_cycle[3:0]),
     .active       (update_slot),
@@ -394,7 +437,7 @@ module pfb_solver (
   // row_wr_en leaves in cycle 14 of the update, one cycle before the macros
   // write, because the Jones stage registers it beside the macros. The rows
   // are complete from cycle 13.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge solve_clk or negedge rst_n) begin
     if (!rst_n) begin
       row_wr_en      <= 1'b0;
       coef_saturated <= 1'b0;

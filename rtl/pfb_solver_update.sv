@@ -1,6 +1,8 @@
 // Y row times the CORDIC result c, and SyyK, on one shared 16x20 multiplier.
 module pfb_solver_update (
   input  logic        clk,
+  input  logic        scan_en,
+  input  logic        enable,         // a solve is running, or ended up to three cycles ago
   input  logic        capture,        // update cycle 0: take c and the skip flag
   input  logic [3:0]  step,           // update cycle, 0 to 15
   input  logic        active,         // within an update
@@ -21,6 +23,34 @@ module pfb_solver_update (
 
   logic [19:0] c_re;
   logic [19:0] c_im;
+
+  // CLOCK GATES
+  // The factor side sits with the solver, and the Y row side with the
+  // multiplier in the Jones Y channel. The X row loads only on row_load.
+  logic factor_clk;
+  logic row_y_clk;
+  logic row_x_clk;
+
+  pfb_clock_gate u_factor_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gclk        (factor_clk)
+  );
+
+  pfb_clock_gate u_row_y_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (scan_en),
+    .gclk        (row_y_clk)
+  );
+
+  pfb_clock_gate u_row_x_gate (
+    .clk         (clk),
+    .enable      (row_load),
+    .test_enable (scan_en),
+    .gclk        (row_x_clk)
+  );
 
   // OPERAND SELECTION
   // Cycles 2 to 9 select J21.re c.re, J21.im c.im, J21.re c.im, J21.im c.re and
@@ -67,9 +97,12 @@ module pfb_solver_update (
   logic        operand_valid;
   logic [2:0]  operand_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge factor_clk) begin
+    operand_factor <= factor;
+  end
+
+  always_ff @(posedge row_y_clk) begin
     operand_coefficient <= coefficient;
-    operand_factor      <= factor;
     operand_valid       <= multiply;
     operand_index       <= multiply_index;
   end
@@ -79,7 +112,7 @@ module pfb_solver_update (
   logic               product_valid;
   logic [2:0]         product_index;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_y_clk) begin
     product       <= 36'($signed(operand_coefficient) * $signed(operand_factor));
     product_valid <= operand_valid;
     product_index <= operand_index;
@@ -99,13 +132,13 @@ module pfb_solver_update (
 
   assign total = product_index[1] ? accumulator + 37'(product) : accumulator - 37'(product);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_y_clk) begin
     if (product_valid) begin
       accumulator <= product_index[0] ? total : 37'(product) + 37'sd32768;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_y_clk) begin
     result_valid <= product_valid && product_index[0];
     result_part  <= product_index[2:1];
   end
@@ -119,7 +152,7 @@ module pfb_solver_update (
   assign clamped = clamp ? {accumulator[36], {15{~accumulator[36]}}} : accumulator[31:16];
 
   // ROWS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge factor_clk) begin
     if (capture) begin
       c_re      <= c_re_in;
       c_im      <= c_im_in;
@@ -130,13 +163,13 @@ module pfb_solver_update (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_x_clk) begin
     if (row_load) begin
       row_x <= row_x_in;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge row_y_clk) begin
     if (row_load) begin
       row_y <= row_y_in;
     end else if (result_valid && !skipped) begin

@@ -182,6 +182,7 @@ module rangpur_pfb (
   pfb_jones u_jones (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .scan_en       (scan_en),
     .init_done     (clk_ready),
     .fft_valid     (fft_valid),
     .fft_data      (fft_data),
@@ -235,6 +236,7 @@ module rangpur_pfb (
   pfb_corr u_corr (
     .clk           (clk),
     .rst_n         (clk_rst_n),
+    .scan_en       (scan_en),
     .restart       (smp_restart),
     .corr_en       (cfg_corr_en),
     .solver_en     (cfg_solver_en),
@@ -315,6 +317,7 @@ module rangpur_pfb (
     .csr_rdata        (csr_rdata),
     .clk              (clk),
     .rst_n            (clk_rst_n),
+    .scan_en          (scan_en),
     .clk_ready        (clk_ready),
     .cfg_out_en       (cfg_out_en),
     .cfg_corr_en      (cfg_corr_en),
