@@ -43,11 +43,14 @@ endef
 FINAL_FROM ?= 7_2_repair
 
 # STAGES
+# The ECO level synthesizes its patched copy in its own rules (eco/eco.mk).
+ifeq ($(FINAL_FROM),7_2_repair)
 $(FLOW_OUT)/hash/1_synth: FORCE
 	$(call content_hash,flow/kit.tcl flow/synth.tcl flow/abc.script $(RTL_FILES),$(RTL_FILES) $(THREADS))
 
 $(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/hash/1_synth
 	$(call timed,yosys -c flow/synth.tcl > $(FLOW_OUT)/logs/1_synth.log 2>&1,1_synth)
+endif
 
 $(FLOW_OUT)/hash/2_floorplan: $(FLOW_OUT)/1_synth.v FORCE
 	$(call content_hash,$(STAGE_TCL) flow/floorplan.tcl scripts/loop_slack.tcl \
@@ -179,6 +182,17 @@ $(FLOW_OUT)/8_final.gds: $(FLOW_OUT)/hash/8_gds
 	python3 scripts/check_topmetal2.py $@ --top $(DESIGN)
 
 # CHECKS
+# A netlist in which tie cells drive an inverter and a buffer must fail the
+# tie check of the synthesis stage.
+.PHONY: check-ties-bad
+check-ties-bad:
+	@mkdir -p $(FLOW_OUT)/tests
+	@if FLOW_OUT=$(FLOW_OUT)/tests CHECK_NETLIST=tests/cases/synth_tie_loads.v yosys -c flow/synth.tcl \
+	    > $(FLOW_OUT)/tests/synth_ties_bad.log 2>&1; then \
+	  echo "the tie check passed a netlist with tie cells on an inverter and a buffer"; exit 1; fi
+	@grep -q "driven by a tie cell: 2" $(FLOW_OUT)/tests/reports/synth_ties.txt || { echo "the tie check missed a cell"; exit 1; }
+	@echo "the tie check fails the netlist with tie cells on an inverter and a buffer"
+
 check-topmetal2: $(FLOW_OUT)/8_final.gds
 	python3 scripts/check_topmetal2.py $< --top $(DESIGN)
 

@@ -87,20 +87,22 @@ global_route -end_incremental -congestion_report_file $flow_out/reports/6_grt_co
 # and an incremental route left the merged nets without wires. An empty list
 # must never reach remove_buffers, which would then remove every buffer,
 # the clock tree's too.
-set chained {}
-foreach inst [[ord::get_db_block] getInsts] {
-  if {![string match rebuffer* [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    foreach other [$net getITerms] {
-      if {[$other getIoType] ne [$iterm getIoType] && [string match rebuffer* [[$other getInst] getName]]} {
-        lappend chained [$inst getName]
+proc chained_rebuffers {} {
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      foreach other [$net getITerms] {
+        if {[$other getIoType] ne [$iterm getIoType] && [string match rebuffer* [[$other getInst] getName]]} {
+          lappend chained [$inst getName]
+        }
       }
     }
   }
+  return [lsort -unique $chained]
 }
-set chained [lsort -unique $chained]
 
 # Removing a buffer hands its loads to its driver. On run-8 that left a
 # driver with twelve loads, over the kit's fanout limit of eight, which
@@ -111,33 +113,43 @@ proc load_count {net} {
   return [llength [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
 }
 
-set merged_into [dict create]
-set loads [dict create]
-set removable {}
-foreach name $chained {
-  set inst [[ord::get_db_block] findInst $name]
-  set input [[$inst findITerm A] getNet]
-  set output [[$inst findITerm X] getNet]
-  if {[llength [$input getBTerms]] || [llength [$output getBTerms]]} continue
-  while {[dict exists $merged_into $input]} { set input [dict get $merged_into $input] }
-  foreach net [list $input $output] {
-    if {![dict exists $loads $net]} { dict set loads $net [load_count $net] }
+# Each timing repair after a removal strings new pairs, a buf_2 that drives
+# the critical loads and a buf_1 for the others (22 cells on release 1.1,
+# then 17). The removal is therefore repeated, and the timing repair of the
+# last pass only sizes, swaps and clones, so that it adds no rebuffer cell.
+# From release 1.1's tree, two passes ended at -0.13 ns of setup, three at
+# -0.09 ns and four at -0.10 ns.
+set passes 3
+for {set pass 1} {$pass <= $passes} {incr pass} {
+  set chained [chained_rebuffers]
+  set merged_into [dict create]
+  set loads [dict create]
+  set removable {}
+  foreach name $chained {
+    set inst [[ord::get_db_block] findInst $name]
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    if {[llength [$input getBTerms]] || [llength [$output getBTerms]]} continue
+    while {[dict exists $merged_into $input]} { set input [dict get $merged_into $input] }
+    foreach net [list $input $output] {
+      if {![dict exists $loads $net]} { dict set loads $net [load_count $net] }
+    }
+    set total [expr {[dict get $loads $input] - 1 + [dict get $loads $output]}]
+    if {$total > 8} continue
+    dict set loads $input $total
+    dict set merged_into $output $input
+    lappend removable $name
   }
-  set total [expr {[dict get $loads $input] - 1 + [dict get $loads $output]}]
-  if {$total > 8} continue
-  dict set loads $input $total
-  dict set merged_into $output $input
-  lappend removable $name
-}
-set file [open $report a]
-puts $file "chained rebuffer cells: [llength $chained], removed [llength $removable]"
-close $file
-if {[llength $removable]} {
+  set file [open $report a]
+  puts $file "chained rebuffer cells, pass $pass: [llength $chained], removed [llength $removable]"
+  close $file
+  if {![llength $removable]} break
+
   if {[llength [get_cells -quiet $removable]] != [llength $removable]} { error "chained buffers missing from the netlist" }
   estimate_parasitics -placement
   remove_buffers {*}$removable
   detailed_placement
-  set congestion_report $flow_out/reports/6_grt_congestion_chains.rpt
+  set congestion_report $flow_out/reports/6_grt_congestion_chains_$pass.rpt
   file delete $congestion_report
   global_route -allow_congestion -congestion_iterations 100 -congestion_report_file $congestion_report
   set overflow_cells [report_markers $congestion_report]
@@ -151,14 +163,22 @@ if {[llength $removable]} {
   repair_design -slew_margin 20 -cap_margin 20
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $flow_out/reports/6_grt_congestion_chains_design.rpt
+  global_route -end_incremental -congestion_report_file $flow_out/reports/6_grt_congestion_chains_${pass}_design.rpt
 
   estimate_parasitics -global_routing
-  repair_timing -setup -hold -hold_margin 0.03 -repair_tns 100
+  if {$pass < $passes} {
+    repair_timing -setup -hold -hold_margin 0.03 -repair_tns 100
+  } else {
+    repair_timing -setup -hold -hold_margin 0.03 -repair_tns 100 -skip_buffering
+  }
   global_route -start_incremental
   detailed_placement
-  global_route -end_incremental -congestion_report_file $flow_out/reports/6_grt_congestion_chains_timing.rpt
+  global_route -end_incremental -congestion_report_file $flow_out/reports/6_grt_congestion_chains_${pass}_timing.rpt
 }
+
+set file [open $report a]
+puts $file "chained rebuffer cells after repair: [llength [chained_rebuffers]]"
+close $file
 
 estimate_parasitics -global_routing
 set file [open $report a]

@@ -6,6 +6,46 @@ set slow_lib [lindex [dict get $corner_libs slow] 0]
 set macro_libs [lrange [dict get $corner_libs slow] 1 end]
 set dont_use [concat {*}[lmap cell $dont_use_cells { list -dont_use $cell }]]
 
+# Names of the selected cells, by way of a file
+proc select_cells {selection file} {
+  tee -q -o $file select -list {*}$selection
+  set channel [open $file]
+  set cells [lsearch -all -inline -not [split [read $channel] "\n"] {}]
+  close $channel
+  return $cells
+}
+set tie_loads {t:sg13g2_tie* %co2 t:sg13g2_inv_* t:sg13g2_buf_* %u %i}
+
+# TIE CELL CHECK
+# Every constant must reach its loads from a tie cell, which the placement
+# copies beside each load. The written netlist is read back, and the stage
+# fails on an inverter or buffer that a tie cell drives. With CHECK_NETLIST
+# set, only this check runs, on that netlist.
+proc check_tie_loads {netlist} {
+  global slow_lib macro_libs flow_out tie_loads
+  design -reset
+  read_liberty -lib -overwrite $slow_lib {*}$macro_libs
+  read_verilog $netlist
+  hierarchy -auto-top
+  file mkdir $flow_out/reports
+  set ties [select_cells t:sg13g2_tie* $flow_out/selection.txt]
+  set loads [select_cells $tie_loads $flow_out/selection.txt]
+  set report [open $flow_out/reports/synth_ties.txt w]
+  puts $report "netlist: $netlist"
+  puts $report "tie cells: [llength $ties]"
+  puts $report "inverters and buffers driven by a tie cell: [llength $loads]"
+  foreach cell $loads { puts $report "  $cell" }
+  close $report
+  if {[llength $loads]} {
+    error "[llength $loads] inverters or buffers in $netlist are driven by a tie cell, listed in $flow_out/reports/synth_ties.txt"
+  }
+}
+
+if {[info exists ::env(CHECK_NETLIST)]} {
+  check_tie_loads $::env(CHECK_NETLIST)
+  exit
+}
+
 # READ
 read_liberty -lib -overwrite $slow_lib {*}$macro_libs
 read_slang --keep-hierarchy --ignore-assertions --threads $threads --top $design {*}$::env(RTL_FILES)
@@ -127,6 +167,50 @@ close $report
 yosys rename -enumerate t:*
 flatten
 opt_clean -purge
+
+# CONSTANTS ACROSS UNITS
+# Each unit is optimized alone, so an input that its parent ties off is
+# still logic inside it. On release 1.1 one tie cell in the FFT drove three
+# inv_16 cells, whose 27 loads each were constant but not on a tie net, so
+# the placement gave them no tie cells and the post-route fanout split
+# buffered them. Such a tie cell is turned back into a constant, each
+# inverter or buffer on it is folded into the constant, and hilomap gives
+# the new constants tie cells again, until no tie cell drives either.
+set constants $flow_out/constants.v
+set file [open $constants w]
+puts $file "module sg13g2_tielo (output L_LO); assign L_LO = 1'b0; endmodule"
+puts $file "module sg13g2_tiehi (output L_HI); assign L_HI = 1'b1; endmodule"
+close $file
+
+# A cell whose input is not constant fails its template and stays.
+set fold $flow_out/fold.v
+set file [open $fold w]
+foreach {cell output function} {inv Y ! buf X {}} {
+  set types [lmap size {1 2 4 8 16} { string cat sg13g2_${cell}_ $size }]
+  puts $file "(* techmap_celltype = \"$types\" *)"
+  puts $file "module fold_$cell (input A, output $output);"
+  puts $file "  parameter _TECHMAP_CONSTMSK_A_ = 0;"
+  puts $file "  parameter _TECHMAP_CONSTVAL_A_ = 0;"
+  puts $file "  wire _TECHMAP_FAIL_ = !_TECHMAP_CONSTMSK_A_;"
+  puts $file "  assign $output = ${function}_TECHMAP_CONSTVAL_A_;"
+  puts $file "endmodule"
+}
+close $file
+
+set folded 0
+for {set round 1} {[llength [set loads [select_cells $tie_loads $flow_out/selection.txt]]]} {incr round} {
+  if {$round > 8} { error "tie cells still drive [llength $loads] inverters or buffers after $folded were folded" }
+  techmap -map $constants t:sg13g2_inv_* t:sg13g2_buf_* %u %ci2 t:sg13g2_tie* %i
+  techmap -map $fold t:sg13g2_inv_* t:sg13g2_buf_*
+  opt_clean -purge
+  hilomap -singleton -hicell sg13g2_tiehi L_HI -locell sg13g2_tielo L_LO
+  incr folded [llength $loads]
+}
+puts "inverters and buffers folded into constants: $folded"
+yosys rename -enumerate t:sg13g2_tie*
+
 tee -o $flow_out/reports/synth_check.txt check -assert -mapped
 tee -q -o $flow_out/reports/synth_stat.txt stat -liberty $slow_lib
 write_verilog -noattr -noexpr -nohex -nodec $flow_out/1_synth.v
+
+check_tie_loads $flow_out/1_synth.v
