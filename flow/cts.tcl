@@ -66,12 +66,12 @@ proc new_cell {master name place} {
 
 # A row of clock buffers from a net along a path, the first at the start
 # and the last at the end. Returns the net of the last one.
-proc buffer_row {net points count name} {
+proc buffer_row {net points count name {master sg13g2_buf_16}} {
   set block [ord::get_db_block]
   set length [path_length $points]
   for {set index 0} {$index < $count} {incr index} {
     set place [along $points [expr {$count > 1 ? $index * $length / ($count - 1) : $length}]]
-    set buffer [new_cell sg13g2_buf_16 clkbuf_${name}_$index $place]
+    set buffer [new_cell $master clkbuf_${name}_$index $place]
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block clknet_${name}_$index]
     $net setSigType CLOCK
@@ -136,8 +136,31 @@ foreach lower $macro_boxes {
     [expr {min([$lower xMax], [$upper xMax])}] [$upper yMin]] { expr {$value / double($dbu)} }]
 }
 
+# CLOCK GATES IN CHANNELS
+# A clock gate whose registers lie mostly inside a channel is the root of
+# their tree, so it moves to the channel's mouth beside the mouth buffer and
+# is fed by the same row. Left inside the channel, the tree builder hung it
+# under the mouth's tree, and its registers came 0.4 ns later than the rest
+# of the channel at the slow corner.
+proc inside_box {iterm box} {
+  lassign [xy $iterm] x y
+  lassign $box x0 y0 x1 y1
+  return [expr {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1}]
+}
+
+set gate_channel [dict create]
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+  set registers [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  foreach channel $channels {
+    set count [llength [lmap iterm $registers { if {[inside_box $iterm $channel]} { set iterm } else continue }]]
+    if {2 * $count > [llength $registers]} { dict set gate_channel $inst $channel }
+  }
+}
+
 # The mouth is the open end nearer the trunk's end.
 set channel_sinks [dict create]
+set channel_gates [dict create]
 set mouths {}
 set mouth_places {}
 set channel_ends {}
@@ -149,9 +172,8 @@ foreach channel $channels {
   set west [expr {$west_open && (!$east_open || abs([lindex $centre 0] - $x0) <= abs([lindex $centre 0] - $x1))}]
   lappend channel_ends [list $x0 $y0 $x1 $y1 [expr {$west ? $x0 - 30.0 : $x1 + 30.0}]]
   set inside [lmap iterm [$trunk_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [xy $iterm] x y
-    if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} continue
+    if {![$iterm isInputSignal] || [string match sg13g2_*lgcp* [[[$iterm getInst] getMaster] getName]]} continue
+    if {![inside_box $iterm $channel]} continue
     set iterm
   }]
   if {![llength $inside]} continue
@@ -159,6 +181,13 @@ foreach channel $channels {
   set place [list [expr {$west ? $x0 - 30.0 : $x1 + 30.0}] [expr {($y0 + $y1) / 2.0}]]
   set mouth [new_cell sg13g2_buf_16 clkbuf_mouth_$index $place]
   lappend mouth_places $place
+  set gates {}
+  dict for {gate box} $gate_channel {
+    if {$box ne $channel} continue
+    lappend gates $gate
+    $gate setLocation [expr {round([lindex $place 0] * $dbu)}] [expr {round(([lindex $place 1] + 6.0 * [llength $gates]) * $dbu)}]
+  }
+  dict set channel_gates $index $gates
   set net [odb::dbNet_create $block clknet_mouth_$index]
   $net setSigType CLOCK
   [$mouth findITerm X] connect $net
@@ -169,8 +198,8 @@ foreach channel $channels {
   }
   lappend mouths $mouth
   dict set channel_sinks $mouth $inside
-  puts [format "clock channel %d: (%.0f, %.0f) to (%.0f, %.0f), %d sinks, mouth at the %s end" \
-    $index $x0 $y0 $x1 $y1 [llength $inside] [expr {$west ? "west" : "east"}]]
+  puts [format "clock channel %d: (%.0f, %.0f) to (%.0f, %.0f), %d sinks and %d clock gates, mouth at the %s end" \
+    $index $x0 $y0 $x1 $y1 [llength $inside] [llength $gates] [expr {$west ? "west" : "east"}]]
 }
 global_connect
 detailed_placement
@@ -202,11 +231,11 @@ set_propagated_clock [all_clocks]
 
 # CHANNEL FEEDS
 # The tree builder moves each mouth to the middle of its channel, so it goes
-# back to the open end. It leaves the leaf that the builder gave it and is
-# fed by a row of buffers from the trunk's end, for now as few as the
-# distance needs. The row turns where no leg of it runs north or south over
-# a macro. A leaf left without loads goes, with any buffer above it that
-# only fed it.
+# back to the open end, and the channel's clock gates go back beside it.
+# They leave the leaves that the builder gave them and are fed by a row of
+# buffers from the trunk's end, as few as the distance needs. The row turns
+# where no leg of it runs north or south over a macro. A leaf left without
+# loads goes, with any buffer above it that only fed it.
 proc crosses {from to first} {
   global macro_boxes macro_halo
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -246,20 +275,46 @@ proc remove_row {name} {
   }
 }
 
+proc detach {iterm} {
+  set old [$iterm getNet]
+  $iterm disconnect
+  if {$old ne "NULL" && ![regexp {^clknet_(feed|chain|gate)_} [$old getName]]} { prune $old }
+}
+
 proc build_feed {index count} {
-  global trunk_net mouths
-  set input [[lindex $mouths $index] findITerm A]
-  set old [$input getNet]
-  $input disconnect
-  if {![string match clknet_feed_* [$old getName]]} { prune $old }
+  global mouths channel_gates
+  set roots [list [[lindex $mouths $index] findITerm A] {*}[lmap gate [dict get $channel_gates $index] { $gate findITerm CLK }]]
+  foreach iterm $roots { detach $iterm }
   remove_row feed_$index
-  $input connect [row_from_trunk [xy $input] $count feed_$index]
+  set net [row_from_trunk [xy [lindex $roots 0]] $count feed_$index]
+  foreach iterm $roots { $iterm connect $net }
+  if {[llength $roots] > 8} { error "the feed of channel $index has [llength $roots] roots, over the fanout limit" }
+}
+
+# A chain of weak buffers at a root, between its channel's feed and the root
+proc build_chain {name iterm feed count} {
+  detach $iterm
+  remove_row chain_$name
+  set net $feed
+  if {$count} {
+    set place [xy $iterm]
+    set net [buffer_row $feed [list $place $place] $count chain_$name sg13g2_buf_4]
+  }
+  $iterm connect $net
+}
+
+# A clock gate outside the channels hangs on a row of its own from the
+# trunk's end.
+proc build_gate_row {name iterm count} {
+  detach $iterm
+  remove_row gate_$name
+  $iterm connect [row_from_trunk [xy $iterm] $count gate_$name sg13g2_buf_8]
 }
 
 # A row from the trunk's end turns where no leg of it runs north or south
 # over a macro. To a place inside a channel it runs to the channel's mouth
 # and then along the channel.
-proc row_from_trunk {end count name} {
+proc row_from_trunk {end count name {master sg13g2_buf_16}} {
   global trunk_net channel_ends
   set start [xy [$trunk_net getFirstOutput]]
   lassign $end x y
@@ -267,10 +322,10 @@ proc row_from_trunk {end count name} {
     lassign $channel x0 y0 x1 y1 mouth
     if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
       set points [lrange [clear_corners $start [list $mouth $y]] 0 end-1]
-      return [buffer_row $trunk_net [list {*}$points [list $mouth $y] $end] $count $name]
+      return [buffer_row $trunk_net [list {*}$points [list $mouth $y] $end] $count $name $master]
     }
   }
-  return [buffer_row $trunk_net [clear_corners $start $end] $count $name]
+  return [buffer_row $trunk_net [clear_corners $start $end] $count $name $master]
 }
 
 proc clear_corners {start end} {
@@ -280,11 +335,14 @@ proc clear_corners {start end} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-foreach mouth $mouths place $mouth_places {
+foreach mouth $mouths place $mouth_places index [dict keys $channel_gates] {
   lassign $place x y
   $mouth setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  set offset 0
+  foreach gate [dict get $channel_gates $index] {
+    $gate setLocation [expr {round($x * $dbu)}] [expr {round(($y + [incr offset 6]) * $dbu)}]
+  }
 }
-set main_roots [lmap iterm [$trunk_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
 set feed_step 400.0
 set feeds [dict create]
 foreach mouth $mouths {
@@ -292,6 +350,34 @@ foreach mouth $mouths {
   dict set feeds $index [expr {int(ceil([distance [xy [$trunk_net getFirstOutput]] [xy [$mouth findITerm A]]] / $feed_step)) + 1}]
   build_feed $index [dict get $feeds $index]
 }
+
+# GATE ROOTS
+# The tree builder hung the clock gates outside the channels on its leaves,
+# so that their registers came 0.3 to 0.6 ns after the rest. Each gets a
+# row of its own from the trunk's end instead. A gate's tree starts at one
+# buffer beside the gate: the gates are the kit's weakest drive, and where
+# that buffer stood in the middle of a channel the gate's own edge took
+# up to 0.46 ns.
+set free_gates {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+  set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+  if {[llength $loads] == 1 && [string match clkbuf_* [[[lindex $loads 0] getInst] getName]]} {
+    set box [$inst getBBox]
+    [[lindex $loads 0] getInst] setLocation [$box xMax] [$box yMin]
+  }
+  if {$inst ni [concat {*}[dict values $channel_gates]]} { lappend free_gates $inst }
+}
+set gate_rows [dict create]
+foreach gate $free_gates {
+  set index [dict size $gate_rows]
+  dict set gate_rows $index [expr {int(ceil([distance [xy [$trunk_net getFirstOutput]] [xy [$gate findITerm CLK]]] / $feed_step)) + 1}]
+  build_gate_row $index [$gate findITerm CLK] [dict get $gate_rows $index]
+}
+set main_roots [lmap iterm [$trunk_net getITerms] {
+  if {![$iterm isInputSignal] || [regexp {^clkbuf_(feed|gate)_} [[$iterm getInst] getName]]} continue
+  set iterm
+}]
 
 # LEAVES
 # The clk tree runs from the port through buffers. The gated trees and the
@@ -424,24 +510,112 @@ foreach tree $trees {
 set trees [list [tree_nets $clock_net] [tree_nets $register_clock_net]]
 foreach net $gated_nets { lappend trees [tree_nets $net] }
 
-# CHANNEL BALANCE
-# The east channels are the farthest sinks from the trunk's end. The latest
-# branch at the slow corner, with the fewest feed buffers, sets the target
-# for the mean register arrival. The main tree is delayed towards it by
-# buffers between the trunk's end and its root, each channel by buffers
-# added to its feed, and each keeps the count nearer the target.
-set register_pins {}
-foreach tree [lreplace $trees 1 1] {
+# BUFFER SIZES
+# The tree builder made every buffer the kit's largest, down to leaves that
+# drive two flops, and in release 1.1 those buffers drew a quarter of the
+# block's power. Each buffer of the built tree now takes the smallest size
+# whose edge at its loads stays within the target at the slow corner. The
+# trees are walked from the leaves up, so that each level sees the input
+# pins of the level below, and the walk is repeated until no size changes,
+# since a weaker driver also slows the edge into the level below it. The
+# trunk, the channel mouths and the rows built later keep the largest size.
+# Leaves at ECO sites keep it too, because the flag ECO adds sinks to them.
+set leaf_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set branch_sizes {sg13g2_buf_8 sg13g2_buf_16}
+set slew_target 0.100
+
+proc load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+set leaf_masters [lmap name $leaf_sizes { [ord::get_db] findMaster $name }]
+set branch_masters [lmap name $branch_sizes { [ord::get_db] findMaster $name }]
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set changed 0
+  foreach tree $trees {
+    foreach net [lreverse $tree] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {![string match clkbuf_* [$inst getName]] || [regexp {^clkbuf_(mouth|trunk|feed|gate|chain|delay)_} [$inst getName]]
+          || [eco_leaf $net]} continue
+      set before [[$inst getMaster] getName]
+      foreach master [expr {[leaf $net] ? $leaf_masters : $branch_masters}] {
+        $inst swapMaster $master
+        if {[load_slew $net] <= $slew_target} break
+      }
+      if {[[$inst getMaster] getName] ne $before} { incr changed }
+    }
+  }
+  puts "clock buffer sizes, pass $pass: $changed changed"
+  if {!$changed} break
+}
+set size_counts [dict create]
+foreach tree $trees {
   foreach net $tree {
-    if {[leaf $net]} { lappend register_pins {*}[lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} { dict incr size_counts [[[$driver getInst] getMaster] getName] }
   }
 }
-set in_channel [dict create]
-dict for {mouth inside} $channel_sinks {
-  foreach iterm $inside { dict set in_channel $iterm $mouth }
+puts "clock buffer sizes: [join [lmap {master count} [lsort -stride 2 $size_counts] { string cat "$count $master" }] ", "]"
+
+# CHANNEL BALANCE
+# A branch is the main tree, the plain tree of a channel under its mouth, a
+# clock gate in a channel, or a clock gate outside the channels with its
+# own row. The latest branch at the slow corner, with the fewest buffers,
+# sets the target for the mean register arrival. The main tree is delayed
+# towards it by buffers between the trunk's end and its root, a gate
+# outside the channels by buffers added to its row, and a channel's mouth
+# and gates each by a chain of weak buffers between the feed and the root.
+# Each keeps the count nearer the target. A branch's registers are found
+# below its root through buffers and clock gates.
+proc register_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[string match sg13g2_buf_* [$master getName]]} {
+      lappend sinks {*}[register_sinks [[$inst findITerm X] getNet]]
+    } elseif {[string match sg13g2_*lgcp* [$master getName]]} {
+      lappend sinks {*}[register_sinks [[$inst findITerm GCLK] getNet]]
+    } elseif {[$master findMTerm SCD] ne "NULL"} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
 }
-set branch_pins [dict create main [lmap iterm $register_pins { if {[dict exists $in_channel $iterm]} continue; set iterm }]]
-foreach mouth $mouths index [dict keys $feeds] { dict set branch_pins $index [dict get $channel_sinks $mouth] }
+
+set register_pins [register_sinks $clock_net]
+set in_branch [dict create]
+set branch_pins [dict create]
+set branch_roots [dict create]
+foreach mouth $mouths index [dict keys $feeds] {
+  set feed [[$mouth findITerm A] getNet]
+  foreach root [list $mouth {*}[dict get $channel_gates $index]] {
+    set iterm [expr {$root eq $mouth ? [$mouth findITerm A] : [$root findITerm CLK]}]
+    set net [expr {$root eq $mouth ? [$mouth findITerm X] : [$root findITerm GCLK]}]
+    set branch "c$index.[llength [dict keys $branch_roots c$index.*]]"
+    dict set branch_roots $branch [list chain $iterm $feed]
+    dict set branch_pins $branch [register_sinks [$net getNet]]
+  }
+}
+foreach gate $free_gates index [dict keys $gate_rows] {
+  dict set branch_roots g$index [list row [$gate findITerm CLK]]
+  dict set branch_pins g$index [register_sinks [[$gate findITerm GCLK] getNet]]
+}
+dict for {branch pins} $branch_pins {
+  if {![llength $pins]} { error "clock branch $branch has no registers" }
+  foreach iterm $pins { dict set in_branch $iterm $branch }
+}
+dict set branch_pins main [lmap iterm $register_pins { if {[dict exists $in_branch $iterm]} continue; set iterm }]
 
 proc early {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_min_rise]
@@ -470,11 +644,21 @@ proc build_delay {count} {
 }
 
 proc build_branch_row {branch count} {
-  if {$branch eq "main"} { build_delay $count } else { build_feed $branch $count }
+  global branch_roots
+  if {$branch eq "main"} { build_delay $count; return }
+  lassign [dict get $branch_roots $branch] kind iterm feed
+  if {$kind eq "chain"} {
+    build_chain [string map {. _} $branch] $iterm $feed $count
+  } else {
+    build_gate_row [string range $branch 1 end] $iterm $count
+  }
 }
 
 estimate_parasitics -placement
-set counts [dict merge [dict create main 0] $feeds]
+set counts [dict create main 0]
+foreach branch [dict keys $branch_roots] {
+  dict set counts $branch [expr {[string match g* $branch] ? [dict get $gate_rows [string range $branch 1 end]] : 0}]
+}
 set target [tcl::mathfunc::max {*}[lmap {branch pins} $branch_pins { mean_late $pins }]]
 set previous [dict create]
 set open [dict keys $counts]
