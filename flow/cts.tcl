@@ -714,17 +714,23 @@ set macro_slow_drift 0.0
 # this stage's estimate and 150.4 ps once routed, so a weaker last buffer
 # is taken only where the estimate keeps within that limit.
 set macro_slew_limit 0.150
-set last_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+set last_buffers {sg13g2_buf_8 sg13g2_buf_4}
 
-proc build_branch {pair count pins {last sg13g2_buf_16}} {
-  global trunk_net
+# The rows are of buf_8. With the register tree sized for its loads, rows of
+# buf_16, whose delay is mostly wire, grew 2.25 times from the fast to the
+# slow corner against the registers' 2.36, so a lead of 0.2 ns at the fast
+# corner became 0.55 ns at the slow one and left no room between the bounds.
+set macro_row_master sg13g2_buf_8
+
+proc build_branch {pair count pins {last sg13g2_buf_8}} {
+  global trunk_net macro_row_master
   set block [ord::get_db_block]
   foreach iterm $pins { $iterm disconnect }
   remove_row macro_$pair
   set channel [list [expr {[tcl::mathop::+ {*}[lmap iterm $pins { lindex [xy $iterm] 0 }]] / [llength $pins]}] \
     [expr {[tcl::mathop::+ {*}[lmap iterm $pins { lindex [xy $iterm] 1 }]] / [llength $pins]}]]
-  set net [row_from_trunk $channel $count macro_$pair]
-  if {$last ne "sg13g2_buf_16"} { [[$net getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster $last] }
+  set net [row_from_trunk $channel $count macro_$pair $macro_row_master]
+  if {$last ne $macro_row_master} { [[$net getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster $last] }
   foreach iterm $pins { $iterm connect $net }
   return [distance [xy [$trunk_net getFirstOutput]] $channel]
 }
@@ -806,6 +812,12 @@ set ::clock_tree_built 1
 read_constraints constraints/rangpur_pfb.func.sdc
 check_constrained $flow_out/reports/5_cts_unconstrained.txt
 estimate_parasitics -placement
+
+# The scan controls are held by case analysis, which hides their nets from
+# the slew repair, so they are freed for it.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 # REPAIR
 # The functional constraints hold scan enable low, which hides the shift
