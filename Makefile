@@ -49,7 +49,7 @@ layout-picture: $(FLOW_OUT)/8_final.odb
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := ci-signoff check-ties-bad place early check-floorplan check-floorplan-bad eco-ci-signoff eco-early
+CI_STEPS := ci-signoff gate-check gate-check-bad check-ties-bad place early check-floorplan check-floorplan-bad eco-ci-signoff eco-early
 
 ECO_SIGNOFF_CONFIG := signoff/rangpur_pfb_eco.toml
 ECO_SIGNOFF_ONLY ?= lock,design,bench,mutants

@@ -33,6 +33,11 @@ set_load 0.050 [get_ports diode_on]
 set_load 0.010 [get_ports {csr_ack csr_rdata[*]}]
 set_load 0.010 [get_ports {scan_out[*]}]
 
+# DATA SLEW
+# The specification's slew limit for data, set on the whole design. The
+# clock pins stay far below it.
+set_max_transition 0.70 [current_design]
+
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
 set clk_outside [at_mean_arrival clk]

@@ -817,15 +817,20 @@ above, to be replaced by the run that measures it.
      - about 93
 
 Tree buffers are sized on the built tree from the leaves up. Each takes the
-smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose edge at its
-loads stays within 120 ps (leaves) or 150 ps (other buffers) on the
-placement estimate at the slow corner, so that every clock pin keeps within
-the 150 ps that the clock report allows once routed. The trunk, the channel
-mouths, the feed and delay rows and the macro rows keep the largest size,
-because they drive long wires and set the balance, and leaves at ECO sites
-keep it so that the flag ECO can add sinks. The tree's structure stays: a
-tree for each macro channel, balanced feeds, the macro leads and the port
-budgets that count from the mean register arrival.
+smallest size whose edge at its loads stays within 100 ps on the placement
+estimate at the slow corner: ``sg13g2_buf_4``, ``_8`` or ``_16`` for a
+leaf, ``_8`` or ``_16`` for a buffer that drives buffers. Smaller sizes and
+a looser edge were tried first and rejected. With ``sg13g2_buf_2`` allowed
+and edges of 120 to 150 ps, the mean register arrival at the slow corner
+rose by 0.87 ns, and the register tree's delay grew three times from the
+fast to the slow corner, so no macro row met both lead bounds. The trunk,
+the channel mouths and the feeds keep the largest size, because they drive
+long wires, and leaves at ECO sites keep it so that the flag ECO can add
+sinks. The macro rows are of ``sg13g2_buf_8``, so that their delay grows
+from the fast to the slow corner about as the sized register tree's does.
+The tree's structure stays: a tree for each macro channel, balanced
+branches, the macro leads and the port budgets that count from the mean
+register arrival.
 
 A clock gate (``sg13g2_slgcp_1`` through ``pfb_clock_gate``) serves a group
 of registers that sit in one place, so that its tree stays on one side of
@@ -838,12 +843,46 @@ in the shift mode. Its enable comes from a flop or a small OR of flops,
 because the gate sits at the root of its group's tree, where the clock is
 about 1 ns earlier than at the registers, and the enable must meet the
 gate's setup check at the slow corner. A group is gated only where it has
-at least 16 registers and is idle in most cycles.
+at least 16 registers and is idle in most cycles. The synchronizers and
+reset synchronizers, the ``reg_clk`` domain, the registers at the ECO sites
+(the input stage, the correlator's accumulate enable and the status bits)
+and the port registers stay on the free clock.
+
+Each gate is the root of its group's tree, and its registers must arrive
+with the rest. A gate whose registers lie mostly in a channel is placed
+beside the channel's mouth and fed by the channel's row. Every other gate
+is fed by a row of its own from the trunk's end. The gate drives a single
+buffer beside it, because the gate cell has the kit's weakest drive. The
+balance then treats the main tree, each channel's plain tree and each gate
+as a branch of its own.
 
 Each step is judged on the clock tree's database, with the activity that
 the workload gives on that database's netlist and the placement estimate of
 the wires. On release 1.1 that estimate read 116.2 mW on the database after
 the tree, against the sign-off's 114.95 mW on the routed one.
+
+Electrical limits
+~~~~~~~~~~~~~~~~~
+
+Every data edge is held to 0.70 ns at every corner, about a tenth of the
+``clk`` period. The kit's default of 2.5 ns is only the last point of its
+Liberty tables, which are characterized at input edges of 0.019, 0.097,
+0.174, 0.329, 0.641, 1.263 and 2.507 ns, so above 0.64 ns the timer
+interpolates across wide steps. At the slow corner slow edges cost time
+and power. An ``sg13g2_inv_1`` driving 23 fF takes 0.29 ns at a 0.33 ns
+input edge, 0.39 ns at 0.64 ns, 0.53 ns at 1.26 ns and 0.72 ns at 2.51 ns,
+and its energy per transition is flat up to 0.64 ns but rises by 19% at
+1.26 ns and by 94% at 2.51 ns, the short-circuit current. The setup time
+of a flop grows from 0.19 ns at a sharp edge to about 0.8 ns at 2.51 ns.
+The limit therefore sits just above the 0.64 ns table point. An X1 output
+reaches it at about 110 fF and an X2 at about 220 fF. Both modes' constraints
+set it on the whole design, and every stage repairs to it with a margin of
+20% before routing and 10% after. The clock pins are held to 150 ps by the
+clock report.
+
+The resets leave their synchronizers on sized buffer trees of equal depth,
+built at placement, with at most eight loads a buffer and an edge under
+0.4 ns at the slow corner on the placement estimate.
 
 Scan
 ----

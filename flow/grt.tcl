@@ -66,7 +66,9 @@ report_worst_slack -min -digits 3 >> $report
 # Routed nets run longer than the placement's estimates, so slew,
 # capacitance, setup and hold are repaired again on the global routes. Each
 # repair is legalized and its nets routed again.
+unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $flow_out/reports/6_grt_congestion_design.rpt
@@ -160,7 +162,9 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
   # routes and missed by 0.96 ns once extracted. Slew and capacitance are
   # therefore repaired before timing.
   estimate_parasitics -global_routing
+  unset_case_analysis [get_ports {scan_mode scan_en}]
   repair_design -slew_margin 20 -cap_margin 20
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $flow_out/reports/6_grt_congestion_chains_${pass}_design.rpt

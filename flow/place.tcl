@@ -35,7 +35,149 @@ foreach port {scan_mode scan_en} {
   }
 }
 
+# RESET TREES
+# Left to repair_design, a reset net became a chain of small buffers up to
+# eight deep, with loads hanging at every level. Each synchronizer's output
+# drives a tree instead: the loads are split by position into groups of at
+# most eight, each under a buffer at its centre, and those buffers are
+# grouped again until one buffer beside the synchronizer drives them all.
+# Every load then sits at the same depth. A buffer is the smallest whose
+# load, pins and estimated wire, keeps its edge under 0.4 ns at the slow
+# corner (0.21 of the cell's largest table load).
+set reset_buffers {sg13g2_buf_1 0.062 sg13g2_buf_2 0.123 sg13g2_buf_4 0.246 sg13g2_buf_8 0.49 sg13g2_buf_16 0.98}  ;# pF
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc split_groups {items groups} {
+  if {$groups <= 1} { return [list $items] }
+  set xs [lmap item $items { lindex $item 0 }]
+  set ys [lmap item $items { lindex $item 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set items [lsort -real -index $axis $items]
+  set first [expr {$groups / 2}]
+  set cut [expr {[llength $items] * $first / $groups}]
+  return [concat [split_groups [lrange $items 0 [expr {$cut - 1}]] $first] \
+    [split_groups [lrange $items $cut end] [expr {$groups - $first}]]]
+}
+
+proc pin_load {iterm} {
+  set pins [get_lib_pins -quiet */[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]]
+  return [expr {[llength $pins] ? [get_property [lindex $pins 0] capacitance] : 0.005}]
+}
+
+# Driven from (x, y) in um, the load in pF of the items' pins and a star of
+# wires to them
+proc group_load {x y items} {
+  lassign $::wire_fit_signal ohms farads
+  set load 0.0
+  foreach item $items {
+    lassign $item item_x item_y iterm
+    set load [expr {$load + [pin_load $iterm] + $farads * 1e-3 * (abs($item_x - $x) + abs($item_y - $y))}]
+  }
+  return $load
+}
+
+proc reset_buffer {name x y items} {
+  global reset_buffers
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set load [group_load $x $y $items]
+  set master [lindex $reset_buffers end-1]
+  foreach {candidate most} $reset_buffers {
+    if {$load <= $most} { set master $candidate; break }
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  [$inst findITerm X] connect $net
+  foreach item $items {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lassign [[$inst findITerm A] getAvgXY] found pin_x pin_y
+  return [list [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}] [$inst findITerm A]]
+}
+
+# Loads of a net and the buffers in front of them
+proc buffered_loads {net} {
+  set loads {}
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lassign [buffered_loads [[$inst findITerm X] getNet]] more inner
+      lappend buffers $inst {*}$inner
+      lappend loads {*}$more
+    } else {
+      lappend loads $iterm
+    }
+  }
+  return [list $loads $buffers]
+}
+
+set reset_trees [dict create]
+foreach synchronizer {u_clk_reset u_reg_reset} {
+  set root ""
+  set most 0
+  foreach inst [$block getInsts] {
+    if {![string match $synchronizer.* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      set count [llength [lindex [buffered_loads $net] 0]]
+      if {$count > $most} { set root $net; set most $count }
+    }
+  }
+  if {$root eq ""} { error "no reset net leaves $synchronizer" }
+
+  # The timing-driven placement has already buffered the net, and those
+  # buffers go before the tree is built.
+  lassign [buffered_loads $root] loads buffers
+  foreach iterm $loads {
+    if {[$iterm getNet] ne $root} {
+      $iterm disconnect
+      $iterm connect $root
+    }
+  }
+  foreach inst $buffers {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set driver [$root getFirstOutput]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set items [lmap iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm
+  }]
+  set loads [llength $items]
+  set level 0
+  while {[llength $items] > 8} {
+    set index 0
+    set items [lmap group [split_groups $items [expr {int(ceil([llength $items] / 8.0))}]] {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+      reset_buffer ${synchronizer}_tree_${level}_[incr index] $x $y $group
+    }]
+    incr level
+  }
+  set top [reset_buffer ${synchronizer}_tree_$level [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}] $items]
+  [lindex $top 2] connect $root
+  dict set reset_trees $synchronizer [list [$root getName] $loads [expr {$level + 1}] [llength $buffers]]
+}
+estimate_parasitics -placement
+
+# The resizer leaves nets held by case analysis alone, but the scan controls
+# switch between the modes and the timer still judges their edges. Held,
+# the scan_mode net kept a 0.75 ns edge across the die, so both controls are
+# freed for the repair.
+unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 # MACRO PINS
 # The SRAM outputs may drive 64 fF at the fast corner and their inputs take
@@ -173,6 +315,27 @@ report_checks -path_delay max -scenes slow -group_path_count 200 -endpoint_path_
   -sort_by_slack -format end -digits 3 > $flow_out/reports/4_place_endpoints.txt
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 \
   -sort_by_slack -fields {slew cap fanout} -digits 3 > $flow_out/reports/4_place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/4_place_limits.txt
+
+# Reset trees: depth, buffers and the worst slew at a buffer or load
+set file [open $report a]
+dict for {synchronizer tree} $reset_trees {
+  lassign $tree root loads levels removed
+  set masters [dict create]
+  set worst 0.0
+  foreach inst [$block getInsts] {
+    if {![string match ${synchronizer}_tree_* [$inst getName]]} continue
+    dict incr masters [[$inst getMaster] getName]
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set worst [expr {max($worst, [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] slew_max])}]
+      }
+    }
+  }
+  puts $file [format "reset tree %s: %d loads, %d placement buffers removed, %d levels, buffers %s, worst slew %.3f ns" $root $loads $removed $levels \
+    [join [lmap {master count} [lsort -stride 2 -index 0 $masters] { string cat "$count $master" }] ", "] $worst]
+}
+close $file
 
 record_loop_slack 4_place runs/loop_slack.tsv $flow_out/hash/1_synth
 

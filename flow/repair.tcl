@@ -74,23 +74,43 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_spef -corner slow $flow_out/${source}_slow.spef
 read_spef -corner fast $flow_out/${source}_fast.spef
+
+# repair_design leaves a net held by case analysis alone, so the scan
+# controls, which switch between the modes, are freed for it.
+unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 # FANOUT
 # On run-8 repair_design met drivers over the kit's fanout limit of eight
 # and moved all their loads onto a new buffer, which was then over the limit
 # in turn. Such a net's loads are split by position into groups of eight or
 # fewer, each behind a buffer of its own, and the timing repair that
-# follows removes no buffer, so that no driver gains loads again.
+# follows removes no buffer, so that no driver gains loads again. The count
+# is the limit's own: antenna diodes are left out, and so are nets that a
+# tie cell holds, directly or through buffers, which never switch.
+proc tied {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $master]} { return 1 }
+    if {![regexp {^sg13g2_(buf|inv)_} $master]} { return 0 }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+
 proc split_fanout {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set split 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getBTerms]]} continue
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [string match *tie* [[[$driver getInst] getMaster] getName]]} continue
-    set sinks [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[$net getFirstOutput] eq "NULL" || [tied $net]} continue
+    set sinks [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+      set iterm
+    }]
     if {[llength $sinks] <= 8} continue
     set groups [expr {int(ceil([llength $sinks] / 8.0))}]
     set size [expr {int(ceil([llength $sinks] / double($groups)))}]
@@ -114,6 +134,105 @@ if {$repair_round == 1} {
 } else {
   repair_timing -setup -setup_margin 0.0 -repair_tns 100 -skip_buffering -skip_buffer_removal
 }
+
+# POWER RECOVERY
+# The second round downsizes cells on paths with setup slack to spare. The
+# resizer leaves the clock nets and dont_touch cells alone, and the hold
+# repair below follows it.
+proc cell_area {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} { set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}] }
+  }
+  return $area
+}
+
+# Nets with a pin over the slew or capacitance limit
+proc nets_over_limits {} {
+  sta::with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s.*\(VIOLATED\)} $line -> pin]} {
+      dict set nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+    }
+  }
+  return $nets
+}
+
+if {$repair_round == 2 && $recover_power_percent > 0} {
+  set masters [dict create]
+  foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  set area_before [cell_area]
+  set over_before [nets_over_limits]
+  repair_timing -recover_power $recover_power_percent -setup_margin $recover_power_margin
+
+  # The power recovery does not keep the slew and capacitance limits. On
+  # release 1.1's routed design it took the nets over a limit from 22 to
+  # 150, many of them through the slower input edge of the next cell. A net
+  # newly over a limit gets the former sizes of its driver and of the
+  # drivers of that cell's inputs, and repair_design mends whatever is left.
+  set over_recovered [nets_over_limits]
+  set restored 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set again 0
+    dict for {name flag} [nets_over_limits] {
+      if {[dict exists $over_before $name]} continue
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net eq "NULL" || [set driver [$net getFirstOutput]] eq "NULL"} continue
+      set suspects [list [$driver getInst]]
+      foreach iterm [[$driver getInst] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getFirstOutput] ne "NULL"} {
+          lappend suspects [[[$iterm getNet] getFirstOutput] getInst]
+        }
+      }
+      foreach inst $suspects {
+        set cell [$inst getName]
+        if {[dict exists $masters $cell] && [dict get $masters $cell] ne [[$inst getMaster] getName]} {
+          replace_cell [get_cells $cell] [dict get $masters $cell]
+          incr again
+        }
+      }
+    }
+    incr restored $again
+    if {!$again} break
+  }
+  set over_restored [nets_over_limits]
+  if {[dict size $over_restored] > [dict size $over_before]} {
+    unset_case_analysis [get_ports {scan_mode scan_en}]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  }
+
+  set resized {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] ne [[$inst getMaster] getName]} {
+      lappend resized [list $name [dict get $masters $name] [[$inst getMaster] getName]]
+    }
+  }
+  set clock_cells 0
+  set untouchable 0
+  foreach row $resized {
+    set inst [$block findInst [lindex $row 0]]
+    if {[$inst isDoNotTouch]} { incr untouchable }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} { incr clock_cells }
+    }
+  }
+  set file [open $flow_out/reports/${stage}_recover_power.txt w]
+  foreach row $resized { puts $file [join $row \t] }
+  close $file
+  set file [open $report a]
+  puts $file [format "power recovery: %d cells resized (%d clock tree, %d dont_touch), %d restored, cell area %.0f to %.0f um2" \
+    [llength $resized] $clock_cells $untouchable $restored $area_before [cell_area]]
+  puts $file [format "nets over a slew or capacitance limit: %d before, %d after the resizer, %d after restoring, %d after repair" \
+    [dict size $over_before] [dict size $over_recovered] [dict size $over_restored] [dict size [nets_over_limits]]]
+  close $file
+  report_slack "after power recovery, estimated:"
+}
+
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]

@@ -267,8 +267,8 @@ close $file
 # REPAIR AND LEGALIZE
 # Scan enable now has thousands of loads and the chain ends run to the pins,
 # so both are buffered from their placed lengths. The resizer leaves a net
-# under case analysis alone, so scan enable is freed for the repair.
-unset_case_analysis [get_ports scan_en]
+# under case analysis alone, so both scan controls are freed for the repair.
+unset_case_analysis [get_ports {scan_mode scan_en}]
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 global_connect

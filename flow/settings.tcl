@@ -39,6 +39,13 @@ set signal_layers Metal2-Metal5
 set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.10}
 set top_signal_layer Metal5
 
+# Share of the paths with setup slack whose cells the second post-route
+# round may downsize (0 leaves the step out), and the slack they keep. On
+# release 1.1's routed design 100% saved about 0.14 mW at typ, and the
+# rerouted nets then cost 0.44 ns of setup, which no later round repairs.
+set recover_power_percent 0
+set recover_power_margin 0.1
+
 # ECO RESERVE
 # Where the flag ECO adds flops, clock leaves keep room for new sinks and the
 # placement keeps room for about 50 cells.
