@@ -8,9 +8,9 @@ CHECK_OPENROAD := openroad -no_init -threads $(CHECK_THREADS) -exit
 LOOP_TABLE    ?= runs/loop_slack.tsv
 
 SIGNOFF_STEPS ?= signoff-run scan-shift-final four-state-rtl four-state-final clock-report-final \
-                 check-floorplan-final check-topmetal2 loop-slack-final
+                 check-floorplan-final check-topmetal2 loop-slack-final gate-check
 SELF_TESTS    := clock-report-bad scan-shift-bad check-topmetal2-bad check-floorplan-bad four-state-bad eco-count-bad \
-                 loop-slack-bad
+                 loop-slack-bad gate-check-bad check-ties-bad
 
 .PHONY: signoff signoff-level signoff-self-tests signoff-run scan-shift-final four-state-rtl four-state-synth \
         four-state-final four-state-bad clock-report-final check-floorplan-final loop-slack-final loop-slack-bad
