@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. A second review of the
-plan followed, with the R cases below. Each row gives the failing case, its
+plan followed, with the R cases below, and the power plan of release 1.2
+was reviewed in the same way, with the P cases. Each row gives the failing case, its
 severity, the fix now in the specification, and the bench run or flow run
 that covers it. Bench runs are named by their ``+test`` argument.
 
@@ -171,3 +172,82 @@ that covers it. Bench runs are named by their ``+test`` argument.
        history, no output until a complete new frame, a new diode period;
        the Jones banks are kept.
      - ``framing``
+   * - P1
+     - At the low end of each estimate the plan reaches 95.45 mW, and the
+       gating estimate rests on how rarely outputs change rather than on how
+       often each enable is open.
+     - serious
+     - Each step is measured on the clock tree's database with the workload's
+       activity of that netlist, before routing is started.
+     - the estimate on the gated netlist's tree (92.8 mW, run-9); sign-off
+       power at both levels (so-7, eco-3)
+   * - P2
+     - An enable taken from a flop opens a cycle late, so the first load of a
+       burst, or the last stage of a pipeline behind the group, is lost.
+     - serious
+     - Each enable covers every cycle in which its group can load, with enable
+       flops forced open while ``rst_n`` is low; the solver update's gate stays
+       open two cycles past the solve for its multiplier pipeline.
+     - ``make gate-check``: shadows of every gated group as release 1.1 loaded
+       them, in all bench runs; it found that pipeline and a closed gate during
+       reset, both fixed, and fails with one gate forced closed
+   * - P3
+     - Flops added by the ECO on a gated leaf miss flags while the gate is
+       closed.
+     - serious
+     - The registers at the ECO sites (input stage, accumulate enable, status
+       bits) stay on the free clock, so their leaves are ungated.
+     - the clock report's ECO leaf items; the ECO bench's ``flags`` run and
+       the ECO sign-off (eco-3). No flow check names the gate above an ECO
+       leaf.
+   * - P4
+     - Sizing and gating move the mean register arrival against the macro
+       rows, and the fast window is only 0.1 ns wide.
+     - serious
+     - The tree step chooses the macro rows after sizing and balancing, and
+       the rows are of ``sg13g2_buf_8`` so that their delay scales with the
+       sized tree's between corners.
+     - the clock report's macro offsets at every corner on the final database
+       (so-7)
+   * - P5
+     - Gates added on the latest sinks raise the insertion delay toward 3.0 ns.
+     - moderate
+     - Every gate is a branch root fed from the trunk's end or the channel's
+       feed, and the balance counts it as a branch.
+     - the clock report's insertion delay at every corner (so-7)
+   * - P6
+     - The slew rule is set on the placement estimate only, and the gate's own
+       output is not covered.
+     - moderate
+     - Each gate drives one buffer beside it; the clock report holds every
+       clock pin to 150 ps on the final database at every corner.
+     - the clock report's clock pin slew (so-7)
+   * - P7
+     - Hold at the fast corner changes with sizing and gating, in both modes,
+       and downsizing after routing can break limits.
+     - moderate
+     - Hold is repaired after the tree with scan enable free; the downsizing
+       step is left off (0.14 mW, and 0.44 ns of setup lost after rerouting).
+     - sign-off hold in both modes at every corner; the scan shift of every
+       chain on the final netlist (so-7)
+   * - P8
+     - The sign-off power could give the gated nets the full clock activity.
+     - moderate
+     - The sign-off simulates the final netlist, gates included; the estimate
+       uses the same simulation on the stage's netlist.
+     - sign-off power at both levels (so-7, eco-3): registers against release
+       1.1 in the power table
+   * - P9
+     - The plan lists no registers that must never be gated.
+     - moderate
+     - Synchronizers, reset synchronizers, the ``reg_clk`` domain, the ECO
+       sites and the port registers stay on the free clock (specification,
+       Power).
+     - sign-off crossings and port budgets (so-7)
+   * - P10
+     - A suppressed SRAM read can leave stale data in use, and the macro model
+       may show no saving.
+     - moderate
+     - No access was removed: every read and write found feeds a register
+       that loads it.
+     - not applicable

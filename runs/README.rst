@@ -217,9 +217,31 @@ area of the stage without the macros (0.741 mm2).
      - 0 (drc)
      - 0.947
      - `eco-2.rst`
+   * - run-9b
+     - 88c5935 with 5fe92f4's sizing (trial)
+     - sized tree on release 1.1's netlist, routed through the post-route
+       rounds
+     - +0.141 (7_1, release 1.1's flow libraries)
+     - 0
+     - +0.022
+     - 0
+     - 0 (router)
+     -
+     - `run-9.rst`
+   * - run-9d
+     - 5fe92f4 (trial)
+     - gated netlist, tree with gate roots; power estimate 92.77 mW
+     - +0.106 (5_cts)
+     - 0
+     - +0.035
+     -
+     -
+     -
+     - `run-9.rst`
 
 The CORDIC loop's worst slack at every stage of every run is in
 ``loop_slack.tsv``, which the flow appends to, and ``cordic-loop.rst``
 gives it by run for both revisions. The wire estimates are fitted in
 ``wire-estimates.rst``. The mutant runs on the RTL bench
-are in ``mutants.rst``.
+are in ``mutants.rst``. The flow's timing is compared with the sign-off's
+on one database in ``correlation.rst``.
