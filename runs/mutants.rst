@@ -301,3 +301,174 @@ miss, so ``make formal-mutants`` ends with 16 passed and 1 failed. The ECO bench
 copies of the ECO RTL, 22 caught) left the veto history that a restart
 does not clear, which no port can show, since a restart always begins a
 period with at least 16 blanked frames and the veto reaches at most four.
+
+Clock-gated RTL
+---------------
+
+The draw on the RTL with the 18 clock gates (``signoff run --only
+mutants``, seed 1) caught 30 of 30 over all modules and 18 of 20 in control
+logic. Both control survivors are changes that survived release 1.1 under
+other numbers. No bench run can catch either, so the proofs below answer
+them, and the sign-off command still lists both as survivors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Release 1.1
+     - Outcome
+   * - 100
+     - next value of the solver's skip flag inverted (``pfb_solver.sv:279``)
+     - 99 (seed 1)
+     - proved, no change at the solver's ports
+   * - 104
+     - configuration request no longer waits for a low acknowledge
+       (``pfb_csr_reg_side.sv:261``)
+     - 103 (seed 1)
+     - proved, no word taken early and none lost with ``clk`` at least
+       twice as fast as ``reg_clk``
+
+Skip flag
+~~~~~~~~~
+
+The sign-off command applies 100 as ``skip <= !(op_shift ? skip_channel :
+skip)``, so the flag inverts at every edge of ``solve_clk`` that does not
+load it. The flag is still read, as ``skip_in`` of the update, which takes
+it only in cycle 0 of the next slot. That is 28 edges after the load,
+counting the load's own edge, so the update always reads it after an even
+number of inversions. ``solve_active`` is high from the launch to the end of
+the last update, so the gate passes every one of those edges. The gate
+neither hides the mutant nor shows it. It only stops the toggling between
+solves, where nothing reads the flag. No input of the block can show the
+mutant, and the bench cannot catch it.
+
+We applied the change by hand to a copy of release 1.1's ``pfb_solver.sv``
+and to a copy of the gated RTL, and ran the whole bench on each. All 11 runs
+passed on both. The sign-off command's own proof of 100 reached its limit of
+8 frames without a decision.
+
+Configuration request
+~~~~~~~~~~~~~~~~~~~~~
+
+``pfb_csr_reg_side.sv`` has not changed since release 1.1, so 104 is the
+same change as 103 (seed 1) there. The ``clk`` side now captures the word
+behind ``u_config_gate``, whose enable contains ``config_req_sync``, so the
+word is still taken in the same cycles.
+
+When a write arrives during a round, the mutant starts the next round
+while the old acknowledge is still high, so the request drops for a single
+``reg_clk`` cycle and the word changes at the edge where it rises again. The register file's unit bench (``tests/unit/csr``) was run with
+the mutant at several ``clk`` periods against a ``reg_clk`` period of
+40.02 ns. Its check that a held word stays still for a ``clk`` period
+around its capture fails from a ``clk`` period of 21 ns::
+
+    ERROR 526984.251 ns [config_stress] held configuration changed right after its capture
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` period (ns)
+     - RTL
+     - RTL with mutant 104
+   * - 7.1428, 14, 19, 20
+     - passes
+     - passes
+   * - 21, 22.5, 25
+     - passes
+     - fails (15, 40 and 55 errors)
+
+So the mutant shows only with ``clk`` less than twice as fast as
+``reg_clk``, which the specification excludes, and not only with ``clk``
+slower than ``reg_clk`` as the release 1.1 record has it. No port shows it
+within the specification's clocks, and the bench cannot catch it.
+
+The harness of ``make formal-mutants`` for it wires the register side, the
+three synchronizers of the configuration path and the ``clk`` side as
+``pfb_csr`` does, with the access path idle and the register port free.
+Both clocks are flops on a common tick that toggle when a free input says
+so, and each reset is held for four rising edges of its clock and then
+released. Between two edges of ``reg_clk``, ``clk`` must rise and fall at
+least once, which every ``clk`` of at least twice the rate of ``reg_clk``
+does at 50% duty. The harness checks three things:
+
+* no word is taken at an edge of ``clk`` if it changed after the edge
+  before,
+* no word changes before the edge of ``clk`` after the one that took it,
+* once the handshake has run and all four request and acknowledge levels
+  are low, the ``clk`` side holds the last word that the register side
+  loaded.
+
+The synchronizers are modelled as plain flops, without metastability.
+
+Proofs
+~~~~~~
+
+The gates had broken ``make formal-mutants``. The skip register moved to
+``solve_clk``, so the patches of the release 1.1 skip proofs no longer
+applied and the script stopped at the first of them. The Jones stage and
+the correlator instantiate a clock gate, which their file lists did not
+contain. The miters of gated units now keep the gates. The library gate is
+replaced by a latch model, and ``clk2fflogic`` turns ``clk`` into an input
+that both copies share, so a gated register loads only on the edges that
+its gate passes. In the reset checks of the Jones stage ``rst_n`` passes
+through a flop on ``clk`` in both copies, so a reset still falls and rises
+at an edge of ``clk``, as it did in the plain miter. The ECO input stage has
+no gate and keeps the plain miter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - solver, mutant 100
+     - proved, 15 s
+   * - solver, skip flag stored inverted
+     - proved, 25 s
+   * - solver, flag loaded inverted (changes the ports)
+     - fails, frame 69
+   * - solver, mutant 100 with the gate free to drop edges in both copies
+     - fails, frame 69
+   * - update reads ``skip_in`` only with ``capture``
+     - proved, 3 s
+   * - update with ``skip_in`` free while ``capture`` is 1
+     - fails, frame 1
+   * - Jones stage, ``jon_first`` next value inverted (108 of release 1.1)
+     - proved, 36 s
+   * - Jones stage, mutant 94 (seed 2 of release 1.1)
+     - proved, 39 s
+   * - Jones stage, ``init_done`` without a reset
+     - fails, frame 133
+   * - crossing, RTL, ``clk`` at twice ``reg_clk``
+     - proved, 76 s
+   * - crossing, RTL, ``clk`` at ``reg_clk``
+     - proved, 26 s
+   * - crossing, mutant 104, ``clk`` at twice ``reg_clk``
+     - proved, 95 s
+   * - crossing, mutant 104, ``clk`` at ``reg_clk``
+     - fails, frame 81
+   * - crossing, word reloaded by every write
+     - fails, frame 105
+
+A frame of the gated miters is one step of ``clk2fflogic``, and a ``clk``
+cycle takes at least two. In the check that drops edges, ``scan_en`` closes
+the solver's gate in both copies instead of opening it. That stands in for
+a gate that misses an edge between a load and its use, and mutant 100 then
+shows. With ``clk`` allowed down to the rate of ``reg_clk`` (one rising
+edge between two rising edges of ``reg_clk``), mutant 104 fails, while the
+RTL holds at that ratio too. In a trial with the three checks on separate
+outputs, the first to fail was a word taken within a ``clk`` period of its
+change. The last check reloads the word at every configuration write and
+fails at the specification's ratio. The reachability search of the
+crossing checks gets 10 minutes, because the default of 60 s left the RTL
+at twice the rate undecided in that trial.
+
+The other checks of the release 1.1 table give the same results as there.
+The ECO input stage's every-cycle check still fails, as listed, so the
+target ends with 23 passed and 1 failed, after 8 min 49 s.
+
+Note that the register file's unit bench no longer builds as committed,
+because its file list has neither the clock-gate wrapper nor a model of the
+library gate. The runs above added ``rtl/pfb_clock_gate.sv`` and the gate
+model of the sample unit bench to that list, and the RTL passed the eight
+seeds and the four clock ratios of that bench.

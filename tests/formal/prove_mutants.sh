@@ -10,8 +10,17 @@ mkdir -p "$build"
 # Both copies are flattened, the SRAM wrappers turn into ports that the copies
 # share, and ABC compares the outputs left after the selection step from a
 # start of zeros. A proof that runs out of time counts as undecided.
+# With clocks set to gated, the clock gates keep their latch model and
+# clk2fflogic turns clk into an input that both copies share, so a gated
+# register loads only on the edges that its gate passes. The plain miter
+# takes every register as loading on every clock.
 prove() {
-  name=$1 top=$2 gold=$3 gate=$4 files=$5 select=$6
+  name=$1 top=$2 gold=$3 gate=$4 files=$5 select=$6 clocks=${7:-plain}
+  timing="async2sync; dffunmap"
+  if [ "$clocks" = gated ]; then
+    files="$files $rtl/pfb_clock_gate.sv $here/clock_gate_cell.sv"
+    timing="clk2fflogic"
+  fi
   if ! yosys -q -l "$build/$name.log" -p "
     read_slang $gold $files --top $top --empty-blackboxes
     proc; flatten; expose -evert t:pfb_sram*; rename $top gold; design -stash gold
@@ -24,8 +33,7 @@ prove() {
     hierarchy -top miter
     memory -nomap
     memory_map
-    async2sync
-    dffunmap
+    $timing
     setundef -undriven -anyseq
     setundef -zero -init
     techmap
@@ -35,7 +43,37 @@ prove() {
     echo "yosys error"
     return
   fi
-  timeout 900 yosys-abc -c "read_aiger $build/$name.aig; &get; &scorr; &put; dprove" > "$build/$name.abc" 2>&1 || true
+  (cd "$build" && timeout 900 yosys-abc -c "read_aiger $name.aig; &get; &scorr; &put; dprove" > "$name.abc" 2>&1) || true
+  if grep -q -e '^Networks are equivalent' -e '^UNSATISFIABLE' "$build/$name.abc"; then
+    echo proved
+  elif grep -q -i -e 'networks are not equivalent' -e 'was asserted' "$build/$name.abc"; then
+    echo failed
+  else
+    echo undecided
+  fi
+}
+
+# ONE HARNESS
+# The harness drives its clocks from tick, and its output flags a broken
+# property under the clock assumption that it states. Its reachability
+# search gets 10 minutes instead of ABC's default of 60 s.
+holds() {
+  name=$1 reg_side=$2 slow=$3
+  if ! yosys -q -l "$build/$name.log" -p "
+    read_slang $here/config_crossing.sv $reg_side $rtl/pfb_csr_clk_side.sv $rtl/pfb_sync.sv \
+      $rtl/pfb_clock_gate.sv $here/clock_gate_cell.sv --top config_crossing -G SLOW_CLK=$slow
+    proc; flatten; opt_clean
+    clk2fflogic
+    setundef -undriven -anyseq
+    setundef -zero -init
+    techmap
+    aigmap
+    opt_clean
+    write_aiger -zinit $build/$name.aig" > /dev/null 2>&1; then
+    echo "yosys error"
+    return
+  fi
+  (cd "$build" && timeout 900 yosys-abc -c "read_aiger $name.aig; &get; &scorr; &put; dprove -T 600" > "$name.abc" 2>&1) || true
   if grep -q -e '^Networks are equivalent' -e '^UNSATISFIABLE' "$build/$name.abc"; then
     echo proved
   elif grep -q -i -e 'networks are not equivalent' -e 'was asserted' "$build/$name.abc"; then
@@ -64,6 +102,15 @@ masked() {
       "$rtl/$unit" > "$out"
 }
 
+# Copy of a unit whose rst_n is taken through a flop on clk, so that a reset
+# falls and rises only at rising edges of clk and spans at least one of them.
+clocked_reset() {
+  out=$1 in=$2
+  sed -e "s/^\(  input  logic  *\)rst_n,/\1rst_n_port,/" \
+      -e "0,/^);\$/s//);\n\n  logic rst_n;\n\n  always_ff @(posedge clk) rst_n <= rst_n_port;/" \
+      "$in" > "$out"
+}
+
 passed=0
 failed=0
 check() {
@@ -75,21 +122,39 @@ check() {
 # SOLVER SKIP FLAG
 # The mutants store the flag inverted or invert its next value. The update
 # takes the flag only in cycle 0 of a channel's update, where skip_seen
-# carries it, so the miter compares skip_seen alone.
+# carries it, so the miter compares skip_seen alone. The flag sits behind
+# the solver's clock gate, and a mutant that inverts it on every passed edge
+# is equal only because the gate passes every edge from a load to its use,
+# so these miters keep the gates.
 solver_files="$rtl/pfb_solver_normalize.sv $rtl/pfb_solver_update.sv $rtl/pfb_cordic_step.sv"
 solver_select="delete -port gold/o:* gate/o:*; expose gold/w:skip_seen gate/w:skip_seen"
 patched "$build/solver_gold.sv" pfb_solver.sv solver_probe
-for change in skip_next skip_register skip_load_inverted; do
+for change in skip_next_gated skip_register_gated skip_load_inverted; do
   patched "$build/solver_$change.sv" pfb_solver.sv $change solver_probe
   want=proved
   [ $change = skip_load_inverted ] && want=failed
   check "solver, $change" $want "$(prove solver_$change pfb_solver "$build/solver_gold.sv" \
-    "$build/solver_$change.sv" "$solver_files" "$solver_select")"
+    "$build/solver_$change.sv" "$solver_files" "$solver_select" gated)"
 done
+
+# Control: scan_en, free in the miter, closes the solver's gate in both
+# copies instead of opening it, so that solve_clk can miss edges between a
+# load and its use. The mutant then shows.
+for copy in gold skip_next_gated; do
+  sed -e 's/(solve_enable),/(solve_enable \&\& !scan_en),/' \
+      -e '/u_solve_gate/,/gclk/s/(scan_en)/(1'"'"'b0)/' \
+    "$build/solver_$copy.sv" > "$build/solver_${copy}_stalled.sv"
+done
+check "solver, skip_next_gated with edges dropped" failed "$(prove solver_stalled pfb_solver \
+  "$build/solver_gold_stalled.sv" "$build/solver_skip_next_gated_stalled.sv" "$solver_files" \
+  "$solver_select" gated)"
 
 masked "$build/update_masked.sv" pfb_solver_update.sv skip_in capture
 check "update reads skip_in only with capture" proved "$(prove update_masked pfb_solver_update \
-  "$rtl/pfb_solver_update.sv" "$build/update_masked.sv" "" "")"
+  "$rtl/pfb_solver_update.sv" "$build/update_masked.sv" "" "" gated)"
+masked "$build/update_wrong.sv" pfb_solver_update.sv skip_in "!capture"
+check "update with skip_in free while capture is 1" failed "$(prove update_wrong pfb_solver_update \
+  "$rtl/pfb_solver_update.sv" "$build/update_wrong.sv" "" "" gated)"
 
 # JONES FIRST-PAIR FLAG
 # jon_first_seen is jon_first while jon_valid is 1 and 0 otherwise. The
@@ -101,10 +166,10 @@ for change in jon_first_next jon_first_inverted; do
   want=proved
   [ $change = jon_first_inverted ] && want=failed
   check "jones, $change" $want "$(prove jones_$change pfb_jones "$build/jones_gold.sv" \
-    "$build/jones_$change.sv" "$jones_files" "delete -port gold/w:jon_first gate/w:jon_first")"
+    "$build/jones_$change.sv" "$jones_files" "delete -port gold/w:jon_first gate/w:jon_first" gated)"
 done
 check "jones, jon_first_next, with jon_first compared in every cycle" failed \
-  "$(prove jones_raw pfb_jones "$build/jones_gold.sv" "$build/jones_jon_first_next.sv" "$jones_files" "")"
+  "$(prove jones_raw pfb_jones "$build/jones_gold.sv" "$build/jones_jon_first_next.sv" "$jones_files" "" gated)"
 
 masked "$build/output_masked.sv" pfb_output.sv jon_first jon_valid
 check "output reads jon_first only with jon_valid" proved "$(prove output_masked pfb_output \
@@ -112,27 +177,30 @@ check "output reads jon_first only with jon_valid" proved "$(prove output_masked
 corr_files="$rtl/pfb_corr_products.sv $rtl/pfb_corr_requant.sv $rtl/pfb_corr_sequencer.sv $here/sram_boxes.sv"
 masked "$build/corr_masked.sv" pfb_corr.sv jon_first jon_valid
 check "correlator reads jon_first only with jon_valid" proved "$(prove corr_masked pfb_corr \
-  "$rtl/pfb_corr.sv" "$build/corr_masked.sv" "$corr_files" "")"
+  "$rtl/pfb_corr.sv" "$build/corr_masked.sv" "$corr_files" "" gated)"
 masked "$build/output_wrong.sv" pfb_output.sv jon_first "!jon_valid"
 check "output with jon_first free while jon_valid is 1" failed "$(prove output_wrong pfb_output \
   "$rtl/pfb_output.sv" "$build/output_wrong.sv" "" "")"
 
 masked "$build/corr_wrong.sv" pfb_corr.sv jon_first "!jon_valid"
 check "correlator with jon_first free while jon_valid is 1" failed "$(prove corr_wrong pfb_corr \
-  "$rtl/pfb_corr.sv" "$build/corr_wrong.sv" "$corr_files" "")"
+  "$rtl/pfb_corr.sv" "$build/corr_wrong.sv" "$corr_files" "" gated)"
 
 # JONES READ STAGE
 # The mutants keep coef_read_stage or init_done out of the reset. Reset is
 # taken at the clock, so it lasts at least one clk cycle, and every port of
 # the Jones stage is compared in every cycle. coef_read_stage follows
 # coef_read_issue, which is 0 while rst_n is low. init_done holds through
-# the reset, and the identity load is skipped.
+# the reset, and the identity load is skipped. With clk an input of the
+# gated miter, the reset passes through a flop on clk in both copies.
+clocked_reset "$build/jones_reset_gold.sv" "$rtl/pfb_jones.sv"
 for change in coef_read_stage_unreset init_done_unreset; do
   patched "$build/jones_$change.sv" pfb_jones.sv $change
+  clocked_reset "$build/jones_reset_$change.sv" "$build/jones_$change.sv"
   want=proved
   [ $change = init_done_unreset ] && want=failed
-  check "jones, $change" $want "$(prove jones_$change pfb_jones "$rtl/pfb_jones.sv" \
-    "$build/jones_$change.sv" "$jones_files" "")"
+  check "jones, $change" $want "$(prove jones_$change pfb_jones "$build/jones_reset_gold.sv" \
+    "$build/jones_reset_$change.sv" "$jones_files" "" gated)"
 done
 
 # ECO INPUT FLAG EVENT
@@ -163,6 +231,26 @@ for change in eco_flag_event_unreset eco_aligned_unreset; do
     pfb_input "$build/input_probe.sv" "$build/input_${change}_probe.sv" "" \
     "delete -port gold/w:flag_event gate/w:flag_event")"
 done
+
+# CONFIGURATION CROSSING
+# Mutant 104 starts a round without waiting for the acknowledge to fall, so
+# the register side's request can drop for a single reg_clk cycle. The
+# harness checks the handshake of pfb_csr with both clocks free: no word is
+# taken within a clk period of a change, and once the handshake is idle the
+# clk side holds the last word loaded. With clk at least twice as fast as
+# reg_clk the mutant must hold. With clk down to the rate of reg_clk it must
+# fail, and the RTL must hold at either ratio.
+patched "$build/reg_side_unwaited.sv" pfb_csr_reg_side.sv config_ack_unwaited
+sed -e '/^  \/\/ No reset, for the same reason/,/^  end/s/if (config_start)/if (config_start || local_write)/' \
+  "$rtl/pfb_csr_reg_side.sv" > "$build/reg_side_reloaded.sv"
+check "crossing, RTL, clk at twice reg_clk" proved "$(holds crossing_rtl "$rtl/pfb_csr_reg_side.sv" 0)"
+check "crossing, RTL, clk at reg_clk" proved "$(holds crossing_rtl_slow "$rtl/pfb_csr_reg_side.sv" 1)"
+check "crossing, mutant 104, clk at twice reg_clk" proved \
+  "$(holds crossing_unwaited "$build/reg_side_unwaited.sv" 0)"
+check "crossing, mutant 104, clk at reg_clk" failed \
+  "$(holds crossing_unwaited_slow "$build/reg_side_unwaited.sv" 1)"
+check "crossing, word reloaded by every write, clk at twice reg_clk" failed \
+  "$(holds crossing_reloaded "$build/reg_side_reloaded.sv" 0)"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]

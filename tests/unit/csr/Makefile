@@ -6,13 +6,19 @@ VERILATOR ?= verilator
 SEEDS     ?= 1 2 3 4 5 6 7 8
 TEST      ?= all
 
-RTL := $(ROOT)/rtl/pfb_sync.sv \
+PDK_ROOT  ?= /opt/pdk
+KIT_CELLS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+RTL := $(KIT_CELLS)/sg13g2_stdcell.v \
+       $(KIT_CELLS)/sg13g2_udp.v \
+       $(ROOT)/rtl/pfb_clock_gate.sv \
+       $(ROOT)/rtl/pfb_sync.sv \
        $(ROOT)/rtl/pfb_reset_sync.sv \
        $(ROOT)/rtl/pfb_csr_reg_side.sv \
        $(ROOT)/rtl/pfb_csr_clk_side.sv \
        $(ROOT)/rtl/pfb_csr.sv
 
-VFLAGS := --binary --timing -j $(THREADS) -Wno-fatal --timescale 1ns/1fs \
+VFLAGS := --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN --timescale 1ns/1fs \
           --x-assign unique --x-initial unique
 
 BIN      := $(BUILD)/Vtb_pfb_csr
