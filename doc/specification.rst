@@ -854,7 +854,9 @@ beside the channel's mouth and fed by the channel's row. Every other gate
 is fed by a row of its own from the trunk's end. The gate drives a single
 buffer beside it, because the gate cell has the kit's weakest drive. The
 balance then treats the main tree, each channel's plain tree and each gate
-as a branch of its own.
+as a branch of its own. A register that the placer put in another channel than the
+rest of its leaf, or outside it, gets a leaf of its own beside it, because
+the wire to the old leaf would run round the macros.
 
 Each step is judged on the clock tree's database, with the activity that
 the workload gives on that database's netlist and the placement estimate of

@@ -473,6 +473,63 @@ foreach inst [dict keys $eco_registers] {
 }
 puts "leaf sinks: $moved_early moved off nets that drive buffers, $moved_eco moved from full leaves at ECO sites"
 
+# STRAY SINKS
+# A register placed in another channel than its leaf, or outside it, is
+# reached only round the macros. In the first build of release 1.2 the
+# leaf of u_jones.row_write_x[62]_reg stood in the Jones X channel and the
+# register in the Jones Y channel, and its clock pin saw 272 ps at the
+# typical corner. Such sinks get a leaf of their own beside them, fed from
+# the net that feeds their old leaf, one leaf for each region.
+proc region {point} {
+  global channels
+  lassign $point x y
+  set index 0
+  foreach channel $channels {
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return $index }
+    incr index
+  }
+  return -1
+}
+
+set strays [dict create]
+foreach tree $trees {
+  foreach net $tree {
+    if {![leaf $net]} continue
+    set driver [$net getFirstOutput]
+    if {![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+    set home [region [xy $driver]]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [region [xy $iterm]] == $home} continue
+      dict lappend strays [list $net [region [xy $iterm]]] $iterm
+    }
+  }
+}
+set stray_leaves 0
+dict for {key sinks} $strays {
+  set net [lindex $key 0]
+  set parent [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+  for {set first 0} {$first < [llength $sinks]} {incr first 8} {
+    set group [lrange $sinks $first [expr {$first + 7}]]
+    set centre [list [expr {[tcl::mathop::+ {*}[lmap iterm $group { lindex [xy $iterm] 0 }]] / [llength $group]}] \
+      [expr {[tcl::mathop::+ {*}[lmap iterm $group { lindex [xy $iterm] 1 }]] / [llength $group]}]]
+    set buffer [new_cell sg13g2_buf_4 clkbuf_stray_[incr stray_leaves] $centre]
+    [$buffer findITerm A] connect $parent
+    set branch [odb::dbNet_create $block clknet_stray_$stray_leaves]
+    $branch setSigType CLOCK
+    [$buffer findITerm X] connect $branch
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+  set name [$net getName]
+  prune $net
+  puts "clock net $name: [llength $sinks] sinks in region [lindex $key 1] moved to leaves of their own"
+}
+set trees [list [tree_nets $clock_net] [tree_nets $register_clock_net]]
+foreach net $gated_nets { lappend trees [tree_nets $net] }
+
 # BRANCH FANOUT
 # The tree builder gave the root of the gated FFT delay tree sixteen
 # buffers on run-7, against the kit's fanout limit of eight, which holds on
@@ -695,19 +752,19 @@ foreach net $gated_nets { lappend trees [tree_nets $net] }
 # inputs need their hold margin, and at most 0.6 ns ahead at the slow
 # corner, where the lead is 2.4 to 2.7 times larger. That leaves a window
 # of about 30 ps at the fast corner, and a whole buffer moves the lead by
-# 35 ps there, so the last buffer of a row may be a weaker one. On the
-# routed layouts of run-8 the fast lead read 0.006 to 0.023 ns more than
-# this stage's estimate, whose early arrivals carry the 5% derate, and the
-# slow lead, measured here from the earliest pin, from 0.057 ns less to
-# 0.004 ns more. The fast bounds are judged on the estimate moved by the
-# middle of its drift, and the slow bound on the estimate itself. Rows are
-# tried from the fastest, a buffer every 400 um, and each pair keeps the
-# row with the widest margin to the three bounds.
+# 35 ps there, so the last buffer of a row may be a weaker one. Each bound
+# is judged on this stage's estimate moved by the pair's drift, which is
+# the routed clock report's lead less the estimate of the row that the
+# first build of release 1.2 chose (so-7a, whose placement the later builds
+# repeat). The Jones X row came out 0.019 ns short of its estimate at the
+# fast corner there and failed the window, and the others from 0.002 to
+# 0.031 ns long. Rows are tried from the fastest, a buffer every 400 um,
+# and each pair keeps the row with the widest margin to the three bounds.
 set branch_step 400.0
 set macro_fast_window {0.2 0.3}
 set macro_slow_limit 0.6
-set macro_fast_drift 0.015
-set macro_slow_drift 0.0
+set macro_fast_drift {JONES_X -0.019 JONES_Y 0.002 FIR_D 0.031 FFT_D 0.021 COR_C 0.020}
+set macro_slow_drift {JONES_X -0.099 JONES_Y -0.033 FIR_D 0.038 FFT_D 0.024 COR_C -0.012}
 
 # The clock report holds every clock pin to 150 ps at every corner. A buf_4
 # at the end of the FIR row gave the macros 202 ps at the slow corner on
@@ -771,14 +828,16 @@ while {[llength $open]} {
     set fast [expr {$mean - [tcl::mathop::+ {*}[lmap iterm $pins { early $iterm }]] / [llength $pins]}]
     set slow [expr {$mean_late - [tcl::mathfunc::min {*}[lmap iterm $pins { late $iterm }]]}]
     lassign $macro_fast_window lowest highest
-    set margin [tcl::mathfunc::min [expr {$fast + $macro_fast_drift - $lowest}] [expr {$highest - $fast - $macro_fast_drift}] \
-      [expr {$macro_slow_limit - $slow - $macro_slow_drift}]]
+    set fast_drift [dict get $macro_fast_drift $pair]
+    set slow_drift [dict get $macro_slow_drift $pair]
+    set margin [tcl::mathfunc::min [expr {$fast + $fast_drift - $lowest}] [expr {$highest - $fast - $fast_drift}] \
+      [expr {$macro_slow_limit - $slow - $slow_drift}]]
     set slew [tcl::mathfunc::max {*}[lmap iterm $pins { get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max }]]
     if {$slew > $macro_slew_limit} { set margin -1.0 }
     puts [format "%-8s %2d buffers, last %-13s %.3f ns ahead at the fast corner (early), earliest pin %.3f ns at the slow corner (late), slew %.0f ps, margin %6.3f ns" \
       $pair {*}$row $fast $slow [expr {1000 * $slew}] $margin]
-    dict lappend tried $pair [list $margin $row]
-    if {$fast + $macro_fast_drift >= $lowest - 0.05} {
+    dict lappend tried $pair [list [expr {round(1000 * $margin) / 1000.0}] $slew $row]
+    if {$fast + $fast_drift >= $lowest - 0.05} {
       if {[dict get $next $pair] + 1 == [llength [dict get $candidates $pair]]} { error "the clock branch to $pair is still early with 20 buffers" }
       dict incr next $pair
       lappend still_open $pair
@@ -787,11 +846,12 @@ while {[llength $open]} {
   set open $still_open
 }
 dict for {pair pins} $pairs {
-  set best [lindex [lsort -real -decreasing -index 0 [dict get $tried $pair]] 0]
+  # Of rows with the same margin to the picosecond, the sharper edge wins.
+  set best [lindex [lsort -real -decreasing -index 0 [lsort -real -increasing -index 1 [dict get $tried $pair]]] 0]
   if {[lindex $best 0] < 0} { puts [format "Warning: the clock branch to %s misses a bound by %.3f ns at this stage" $pair [expr {-[lindex $best 0]}]] }
-  lassign [lindex $best 1] count master
+  lassign [lindex $best 2] count master
   build_branch $pair $count $pins $master
-  dict set chosen $pair [lindex $best 1]
+  dict set chosen $pair [lindex $best 2]
 }
 puts "macro clock branches: [join [lmap {pair row} $chosen { string cat "$pair [lindex $row 0] ([lindex $row 1] last)" }] ", "]"
 

@@ -22,8 +22,8 @@ def kind_of(instance, cell):
 
 
 def unit_of(instance):
-    head = instance.split(".")[0]
-    return head if head.startswith("u_") else "other"
+    head, dot, _ = instance.partition(".")
+    return head if dot and head.startswith("u_") else "other"
 
 
 def main():
