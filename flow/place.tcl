@@ -235,20 +235,34 @@ puts "macro pin buffers: $macro_buffers"
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set side [expr {round(sqrt($eco_cells * $eco_cell_area) * $dbu)}]
+# A square must lie clear of the macros' halos, where it would hold no
+# cell: in so-7a the accumulate site sat 8 um from the correlator's halo,
+# and the window round it kept 949 um2 for the ECO's 1,000. It moves by up
+# to three quarters of its side, so that its centre stays within the
+# window round its register. Sites close together get squares side by
+# side, never one shared square.
+set halo_boxes [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  set grow [expr {round($macro_halo * $dbu)}]
+  list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+}]
 set reserved {}
 foreach {site pattern} $eco_sites {
   lassign [eco_site_centre $pattern] x y
-  # Sites close together get squares side by side, never one shared square.
-  foreach {dx dy} {0 0 1 0 -1 0 0 1 0 -1 1 1 -1 1 1 -1 -1 -1} {
-    set x0 [expr {round($x * $dbu) - $side / 2 + $dx * $side}]
-    set y0 [expr {round($y * $dbu) - $side / 2 + $dy * $side}]
+  set clear 0
+  foreach {dx dy} {0 0 -0.5 0 0.5 0 0 -0.5 0 0.5 -0.5 -0.5 0.5 -0.5 -0.5 0.5 0.5 0.5 -0.75 0 0.75 0 0 -0.75 0 0.75
+                   1 0 -1 0 0 1 0 -1 1 1 -1 1 1 -1 -1 -1} {
+    set x0 [expr {round($x * $dbu - $side / 2 + $dx * $side)}]
+    set y0 [expr {round($y * $dbu - $side / 2 + $dy * $side)}]
     set clear 1
-    foreach box $reserved {
+    foreach box [concat $reserved $halo_boxes] {
       lassign $box bx0 by0 bx1 by1
       if {$x0 < $bx1 && $bx0 < $x0 + $side && $y0 < $by1 && $by0 < $y0 + $side} { set clear 0 }
     }
     if {$clear} break
   }
+  if {!$clear} { error "no room for the ECO reserve of site $site near ($x, $y)" }
   odb::dbBlockage_create $block $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]
   lappend reserved [list $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]]
   puts [format "ECO site %s at (%.0f, %.0f): %.0f um square kept free at (%.0f, %.0f)" \
