@@ -108,10 +108,12 @@ module pfb_corr (
     end
   end
 
-  // Only an accumulated pair is taken, so that the requantization and the
-  // products hold still through blanked and idle frames. A pair is accumulated
-  // only within an accumulated frame or on a frame's first pair, which gives
-  // the gate an enable from two flops.
+  // The input registers load only while the gate is open, so that the
+  // requantization and the products hold still through blanked and idle
+  // frames. A pair is accumulated only within an accumulated frame or on a
+  // frame's first pair, so the gate is open for every such pair, and its
+  // enable comes from two flops. The registers keep no load condition of
+  // their own, so that a change to the accumulate decision leaves them alone.
   logic stage0_enable;
   logic stage0_clk;
 
@@ -125,11 +127,9 @@ module pfb_corr (
   );
 
   always_ff @(posedge stage0_clk) begin
-    if (pair_accumulated) begin
-      stage0_chan <= jon_chan;
-      stage0_x    <= jon_x;
-      stage0_y    <= jon_y;
-    end
+    stage0_chan <= jon_chan;
+    stage0_x    <= jon_x;
+    stage0_y    <= jon_y;
   end
 
   // STAGE 0: REQUANTIZATION AND FIRST READ
