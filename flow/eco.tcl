@@ -41,16 +41,18 @@ file delete $report
 # Fill goes and comes back at the end. The squares that placement kept free
 # at the ECO sites are opened.
 remove_fillers
-set side [expr {round(sqrt($eco_cells * $eco_cell_area) * $dbu)}]
+# Sites close together share one square, sized for all their cells.
+set sides [lmap count {1 2 3} { expr {round(sqrt($count * $eco_cells * $eco_cell_area) * $dbu)} }]
 set opened 0
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[$box getDX] == $side && [$box getDY] == $side} {
+  set count [expr {[lsearch -exact $sides [$box getDX]] + 1}]
+  if {$count && [$box getDY] == [$box getDX]} {
     odb::dbBlockage_destroy $blockage
-    incr opened
+    incr opened $count
   }
 }
-if {$opened != [dict size $eco_sites]} { error "found $opened ECO reserve squares, expected [dict size $eco_sites]" }
+if {$opened != [dict size $eco_sites]} { error "the ECO reserve squares hold $opened sites, expected [dict size $eco_sites]" }
 
 # NETLIST EDITS
 set touched [dict create]

@@ -231,16 +231,41 @@ puts "macro pin buffers: $macro_buffers"
 
 # ECO RESERVE
 # A placement blockage beside each ECO site keeps room for the flag ECO's
-# cells. The ECO removes it before it places them.
+# cells. The ECO removes it before it places them. Sites whose windows
+# would overlap share one square, sized for all their cells: in the first
+# placement of this layout the accumulate and status sites fell 20 um
+# apart, and the window that both chose held one of two side-by-side
+# squares, 1,645 um2 of the 2,000 that both need.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set side [expr {round(sqrt($eco_cells * $eco_cell_area) * $dbu)}]
+set groups {}
+set site_registers [dict create]
+foreach {site pattern} $eco_sites {
+  foreach inst [$block getInsts] {
+    if {![string match $pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    set box [$inst getBBox]
+    dict lappend site_registers $site [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  lassign [eco_site_centre $pattern] x y
+  set index -1
+  for {set member 0} {$member < [llength $groups]} {incr member} {
+    foreach point [lindex $groups $member 1] {
+      if {abs([lindex $point 0] - $x) < $eco_window && abs([lindex $point 1] - $y) < $eco_window} { set index $member }
+    }
+  }
+  if {$index < 0} {
+    lappend groups [list [list $site] [list [list $x $y]]]
+  } else {
+    lassign [lindex $groups $index] sites points
+    lset groups $index [list [lappend sites $site] [lappend points [list $x $y]]]
+  }
+}
+
 # A square must lie clear of the macros' halos, where it would hold no
 # cell: in so-7a the accumulate site sat 8 um from the correlator's halo,
 # and the window round it kept 949 um2 for the ECO's 1,000. It moves by up
-# to three quarters of its side, so that its centre stays within the
-# window round its register. Sites close together get squares side by
-# side, never one shared square.
+# to a side, the nearest place first, and its centre must stay within the
+# window round a register of each of its sites.
 set halo_boxes [lmap inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -248,11 +273,14 @@ set halo_boxes [lmap inst [$block getInsts] {
   list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
 }]
 set reserved {}
-foreach {site pattern} $eco_sites {
-  lassign [eco_site_centre $pattern] x y
+foreach group $groups {
+  lassign $group sites points
+  set side [expr {round(sqrt([llength $sites] * $eco_cells * $eco_cell_area) * $dbu)}]
+  set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
   set clear 0
-  foreach {dx dy} {0 0 -0.5 0 0.5 0 0 -0.5 0 0.5 -0.5 -0.5 0.5 -0.5 -0.5 0.5 0.5 0.5 -0.75 0 0.75 0 0 -0.75 0 0.75
-                   1 0 -1 0 0 1 0 -1 1 1 -1 1 1 -1 -1 -1} {
+  foreach {dx dy} {0 0 -0.25 0 0.25 0 0 -0.25 0 0.25 -0.5 0 0.5 0 0 -0.5 0 0.5 -0.5 -0.5 0.5 -0.5 -0.5 0.5 0.5 0.5
+                   -0.75 0 0.75 0 0 -0.75 0 0.75 -0.75 -0.25 -0.75 0.25 0.75 -0.25 0.75 0.25 -1 0 1 0 0 -1 0 1} {
     set x0 [expr {round($x * $dbu - $side / 2 + $dx * $side)}]
     set y0 [expr {round($y * $dbu - $side / 2 + $dy * $side)}]
     set clear 1
@@ -260,13 +288,23 @@ foreach {site pattern} $eco_sites {
       lassign $box bx0 by0 bx1 by1
       if {$x0 < $bx1 && $bx0 < $x0 + $side && $y0 < $by1 && $by0 < $y0 + $side} { set clear 0 }
     }
+    set centre_x [expr {($x0 + $side / 2.0) / $dbu}]
+    set centre_y [expr {($y0 + $side / 2.0) / $dbu}]
+    foreach site $sites {
+      set near 0
+      foreach register [dict get $site_registers $site] {
+        if {abs([lindex $register 0] - $centre_x) < $eco_window / 2.0 - 1.0
+            && abs([lindex $register 1] - $centre_y) < $eco_window / 2.0 - 1.0} { set near 1 }
+      }
+      if {!$near} { set clear 0 }
+    }
     if {$clear} break
   }
-  if {!$clear} { error "no room for the ECO reserve of site $site near ($x, $y)" }
+  if {!$clear} { error "no room for the ECO reserve of [join $sites { and }] near ($x, $y)" }
   odb::dbBlockage_create $block $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]
   lappend reserved [list $x0 $y0 [expr {$x0 + $side}] [expr {$y0 + $side}]]
-  puts [format "ECO site %s at (%.0f, %.0f): %.0f um square kept free at (%.0f, %.0f)" \
-    $site $x $y [expr {$side / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
+  puts [format "ECO sites %s at (%.0f, %.0f): %.0f um square kept free at (%.0f, %.0f)" \
+    [join $sites " and "] $x $y [expr {$side / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
 }
 
 # DETAILED PLACEMENT
