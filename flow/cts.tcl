@@ -873,11 +873,9 @@ read_constraints constraints/rangpur_pfb.func.sdc
 check_constrained $flow_out/reports/5_cts_unconstrained.txt
 estimate_parasitics -placement
 
-# The scan controls are held by case analysis, which hides their nets from
-# the slew repair, so they are freed for it.
-unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
+# The slew and capacitance repair after the tree crashed OpenROAD in
+# repair_design on one placement (signal 11), so this stage repairs only
+# timing and the global-route stage repairs the data nets.
 
 # REPAIR
 # The functional constraints hold scan enable low, which hides the shift
