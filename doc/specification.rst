@@ -625,10 +625,12 @@ in which its group can load, and registers that loaded on every clock take
 an enable flop that is forced high while ``rst_n`` is low. Each group lies
 within one Jones channel, within the correlator channel, or outside the
 channels, so that each gate drives a tree of its own. In the same change
-the correlator's input registers take only accumulated pairs, so the
-requantization and the products hold still through blanked frames. Apart
-from those input registers, every register loads the same values in the
-same cycles as before, and the testbench passes unchanged.
+the correlator's input registers load only while their gate is open, so the
+requantization and the products hold still through blanked frames. They
+keep no load condition of their own, because with the accumulate decision
+in it the flag ECO had to rebuild all 70 of them. Apart from those input
+registers, every register loads the same values in the same cycles as
+before, and the testbench passes unchanged.
 
 Arrangement
 ~~~~~~~~~~~
@@ -878,8 +880,10 @@ and its energy per transition is flat up to 0.64 ns but rises by 19% at
 of a flop grows from 0.19 ns at a sharp edge to about 0.8 ns at 2.51 ns.
 The limit therefore sits just above the 0.64 ns table point. An X1 output
 reaches it at about 110 fF and an X2 at about 220 fF. Both modes' constraints
-set it on the whole design, and every stage repairs to it with a margin of
-20% before routing and 10% after. The clock pins are held to 150 ps by the
+set it on the whole design. Placement, scan stitching and global routing
+repair to it with a margin of 20%, and the post-route rounds with 10%. The
+tree stage repairs timing only, because the slew repair crashed OpenROAD
+there on one placement. The clock pins are held to 150 ps by the
 clock report.
 
 The resets leave their synchronizers on sized buffer trees of equal depth,

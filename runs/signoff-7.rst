@@ -1,0 +1,97 @@
+Sign-off 7: release 1.2
+=======================
+
+Release 1.2 brings the block's power on the workload under 95 mW with a
+sized clock tree and 18 clock gates (``run-9.rst``), holds data edges to
+0.70 ns, builds the resets as sized trees, and reads the flow's timing with
+the standard-cell views that sign-off reads (``correlation.rst``). Each
+build below is one ``make signoff SIGNOFF_FLAGS=--record`` in a clean clone
+of main, with its build folder inside the clone.
+
+First build (so-7a, commit aab14c9)
+-----------------------------------
+
+The flow took 48 minutes from synthesis to the GDS at eight threads (global
+route 532 s, detailed route 851 s, the two post-route rounds 420 and
+387 s). Its last round read setup +0.139 ns at slow and hold +0.025 ns at
+slow and +0.027 ns at fast, and the sign-off read the same to the
+picosecond (setup +0.139443 ns, hold +0.025127 ns). The sign-off passed 27
+checks, DRC and LVS included, and failed one::
+
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/typ_1p20V_25C: 271.87 ps (at most 150), u_jones.row_write_x[62]_reg/CLK; 1 of 4736 pins over
+
+Power on the workload was 92.14 mW against 114.95 mW for release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind (mW)
+     - so-6
+     - so-7a
+   * - clock tree
+     - 28.63
+     - 12.50
+   * - registers
+     - 35.04
+     - 27.52
+   * - clock gates
+     - 0.01
+     - 0.08
+   * - macros
+     - 32.06
+     - 32.06
+   * - other logic
+     - 19.20
+     - 19.99
+   * - total
+     - 114.95
+     - 92.14
+
+Three own checks failed, and the ECO level was stopped:
+
+* The clock report read the same register at 364 / 303 / 213 ps (slow,
+  typical, fast). The placer had put ``u_jones.row_write_x[62]_reg`` in the
+  Jones Y channel and its group's tree in the Jones X channel, so its leaf
+  wire ran round the macros. Fixed in 1509fe9: a register in another region
+  than its leaf gets a leaf of its own.
+* The Jones X macro pair led the registers by 0.195 ns at the fast corner,
+  under the 0.2 ns bound. Its row read 0.019 ns short of the tree stage's
+  estimate at the fast corner and 0.099 ns short at the slow one, while the
+  other rows read 0.002 to 0.031 ns long. The rows are now judged on each
+  pair's drift from this build (1509fe9).
+* The floorplan check found 949 um2 free round the accumulate ECO site,
+  against the 1,000 um2 that the flag ECO needs: the reserved square sat
+  partly in the correlator pair's halo. The squares now keep clear of the
+  halos (4339bbb).
+* The ECO stage changed 231 cells (127 added, 104 removed, limit 150) and
+  read setup -0.273 ns at slow. The correlator's 70 input registers loaded
+  on the accumulate decision, which the ECO changes, so the netlist patch
+  rebuilt every one of their load muxes, driven from the veto logic through
+  a chain of small buffers. They now load whenever their gate is open
+  (519c6a2). The ECO level's sign-off was stopped.
+
+Starts that were stopped
+------------------------
+
+Four later starts were stopped during the flow, before any sign-off. The
+start at 1509fe9 was stopped in synthesis when the first build's floorplan
+check showed the reserve square in the halo (fixed in 4339bbb). The start
+at 4339bbb was stopped at the tree when the first build's ECO result
+showed the correlator's input registers (fixed in 519c6a2). The start at
+519c6a2 was stopped after the tree, when CI's floorplan check on the same
+placement failed::
+
+    FAIL eco_density_accumulate_status 1645 um2 free in the two overlapping windows, 2000 um2 needed
+
+The accumulate and status sites had fallen 50 um apart and each had a
+square of its own, side by side, so no window held both. Sites whose
+windows would overlap now share one square sized for all their cells
+(5212fbb). On that placement, run again by hand, the check read 3,008 um2
+in the two windows. The start at 5212fbb stopped in the tree stage, where
+OpenROAD's ``repair_design`` crashed with signal 11 in the slew repair
+added after the tree for this release. That repair was taken out again
+(281260d); the global-route stage repairs the same nets.
+
+Release build (so-7 and eco-3)
+------------------------------
