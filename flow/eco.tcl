@@ -362,9 +362,40 @@ close $file
 # the ECO's database (GRT-0703), so the repair comes before routing. It
 # neither swaps pins nor removes buffers, so that only the cells it adds or
 # resizes change.
+#
+# A base net that gained or lost a pin keeps the placement estimate too, and
+# its extraction is left out: with it, u_corr._1537_ gained an ECO load
+# within the slew limit here and read 0.80 ns once routed (eco-3a).
+proc spef_without {source target nets} {
+  set skip [dict create]
+  dict for {name flag} $nets { dict set skip [string map {\\ {}} $name] 1 }
+  set names [dict create]
+  set in [open $source]
+  set out [open $target w]
+  set dropping 0
+  set dropped 0
+  while {[gets $in line] >= 0} {
+    if {[regexp {^(\*[0-9]+) (\S+)$} $line -> index name]} { dict set names $index [string map {\\ {}} $name] }
+    if {[regexp {^\*D_NET (\S+) } $line -> index]} {
+      set name [string map {\\ {}} $index]
+      if {[dict exists $names $index]} { set name [dict get $names $index] }
+      set dropping [dict exists $skip $name]
+      if {$dropping} { incr dropped }
+    }
+    if {!$dropping} { puts $out $line }
+    if {$dropping && [string match {\*END*} $line]} { set dropping 0 }
+  }
+  close $in
+  close $out
+  return $dropped
+}
+
 estimate_parasitics -placement
-read_spef -corner slow $base_out/7_2_repair_slow.spef
-read_spef -corner fast $base_out/7_2_repair_fast.spef
+foreach corner {slow fast} {
+  set dropped [spef_without $base_out/7_2_repair_$corner.spef $flow_out/${stage}_base_$corner.spef $touched]
+  read_spef -corner $corner $flow_out/${stage}_base_$corner.spef
+}
+note "base nets estimated again for the repair: $dropped of [dict size $touched] touched"
 set sizes [dict create]
 foreach inst [$block getInsts] { dict set sizes [$inst getName] [[$inst getMaster] getName] }
 repair_design -slew_margin 10 -cap_margin 10
