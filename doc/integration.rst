@@ -37,7 +37,10 @@ Clocks and resets
   tree should meet the block's clock pin early by the block's insertion delay
   (at most 3.0 ns at every corner). The release build measures the figures
   below at the clock pins, from the final layout with its own extraction
-  (``make signoff``, clock report). The ECO revision keeps the same tree.
+  (``make signoff``, clock report of release 1.2, run so-7). Release 1.2
+  sized the tree's buffers and added clock gates, so these figures replace
+  release 1.1's (2.29 / 1.54 / 1.05 ns insertion, 2.05 / 1.35 / 0.91 ns
+  mean). The ECO revision keeps the same tree.
 
   .. list-table::
      :header-rows: 1
@@ -46,10 +49,10 @@ Clocks and resets
        - Insertion delay, slow / typical / fast (ns)
        - Mean register arrival, slow / typical / fast (ns)
      * - ``clk``
-       - 2.29 / 1.54 / 1.05 (latest sink)
-       - 2.05 / 1.35 / 0.91
+       - 2.37 / 1.55 / 1.05 (latest sink)
+       - 2.23 / 1.44 / 0.96
      * - ``reg_clk``
-       - 0.57 / 0.37 / 0.24 (latest sink)
+       - 0.65 / 0.42 / 0.26 (latest sink)
        -
 
 * The port budgets are those of the interface specification (input delay

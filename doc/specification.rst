@@ -865,6 +865,14 @@ the workload gives on that database's netlist and the placement estimate of
 the wires. On release 1.1 that estimate read 116.2 mW on the database after
 the tree, against the sign-off's 114.95 mW on the routed one.
 
+The release build of release 1.2 (run so-7) reads 92.07 mW at sign-off,
+against 92.68 mW that the estimate gave on the first build's tree. The
+tree went from 28.63 to 12.37 mW and the registers from 35.04 to 27.62 mW.
+The macros stay at 32.06 mW, because every access feeds a register that
+loads it, and the other logic rose from 19.20 to 19.94 mW with the repair
+and reset-tree buffers of the slew limit. Downsizing after routing was
+left out: on release 1.1 it saved 0.14 mW and cost 0.44 ns of setup.
+
 Electrical limits
 ~~~~~~~~~~~~~~~~~
 

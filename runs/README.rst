@@ -238,6 +238,52 @@ area of the stage without the macros (0.741 mm2).
      -
      -
      - `run-9.rst`
+   * - so-7a
+     - aab14c9
+     - first build of release 1.2: one make signoff in a clean clone;
+       sign-off failed on one clock pin's slew, the clock report on the same
+       pin and a Jones X lead, the floorplan check on an ECO reserve; the ECO
+       stage changed 231 cells
+     - +0.139 (sign-off)
+     - 0
+     - +0.025
+     - 0
+     - 0 (drc)
+     - 0.944
+     - `signoff-7.rst`
+   * - so-7
+     - 281260d
+     - release build of the base revision: one make signoff in a clean
+       clone, every sign-off check and own check; power 92.07 mW
+     - +0.204 (sign-off)
+     - 0
+     - +0.022
+     - 0
+     - 0 (drc)
+     - 0.941
+     - `signoff-7.rst`
+   * - eco-3a
+     - 281260d
+     - ECO revision on the so-7 database, in the same make signoff; sign-off
+       failed on one net over the 0.70 ns data slew limit
+     - +0.204 (flow)
+     - 0
+     - +0.022
+     - 0
+     -
+     -
+     - `eco-3.rst`
+   * - eco-3
+     - 7a32dc1
+     - ECO revision made again on the so-7 database with the ECO stage's
+       parasitics fixed
+     - +0.204 (sign-off)
+     - 0
+     - +0.022
+     - 0
+     - 0 (drc)
+     - 0.942
+     - `eco-3.rst`
 
 The CORDIC loop's worst slack at every stage of every run is in
 ``loop_slack.tsv``, which the flow appends to, and ``cordic-loop.rst``

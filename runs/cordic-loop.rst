@@ -102,6 +102,33 @@ hash of its synthesis inputs in the file.
      - +0.372
      -
      - +0.372
+   * - release 1.2 first build, base (so-7a)
+     - bdb9f3aff8ae
+     - +0.352
+     - +0.832
+     - +0.690
+     - +0.290
+     - +0.611
+     - +0.611, +0.611
+     - +0.611
+   * - release 1.2, base (so-7)
+     - a34ebb34d638
+     - +0.352
+     - +0.788
+     - +0.542
+     - +0.185
+     - +0.735
+     - +0.733, +0.733
+     - +0.733
+   * - release 1.2, ECO (eco-3)
+     - 66be70344a82
+     -
+     -
+     -
+     -
+     - +0.733
+     -
+     - +0.733
 
 The floorplan's figure has no wires and no clock tree, and its -0.220 ns
 is the step's cells at the slow corner with ideal clocks; placement's
@@ -114,3 +141,9 @@ estimate's gcell lengths read them high. The ECO revision leaves the
 solver untouched, and its loop slack stays within 4 ps of the base's on
 the final databases (+0.336 against +0.339 ns in release 1.0, +0.372
 against +0.376 ns in release 1.1).
+
+In release 1.2 the floorplan figure reads +0.352 ns instead of -0.220 ns,
+because the flow now times with the views that sign-off reads
+(``correlation.rst``).
+The gated solver clock and the sized tree leave the routed loop at +0.733
+ns in so-7, about twice release 1.1's margin.

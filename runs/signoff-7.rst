@@ -95,3 +95,63 @@ added after the tree for this release. That repair was taken out again
 
 Release build (so-7 and eco-3)
 ------------------------------
+
+The release build ran at 281260d. The flow took 49 minutes from synthesis
+to the GDS. The accumulate and status ECO sites shared one 45 um square,
+and the macro rows took the per-pair drifts::
+
+    ECO sites accumulate and status at (1548, 1028): 45 um square kept free at (1514, 1005)
+    clock branches: target 2.213 ns at the slow corner, main 4, c0.0 3, ..., g7 8
+    macro clock branches: JONES_Y 7 (sg13g2_buf_8 last), JONES_X 5 (sg13g2_buf_4 last), FIR_D 7 (sg13g2_buf_8 last), FFT_D 8 (sg13g2_buf_8 last), COR_C 6 (sg13g2_buf_4 last)
+    clk registers at the slow corner: 4491, arrival 2.439 ns (u_fft.ring_step\[4\]_reg) to 2.674 ns (u_solver.cordic_y\[7\]_reg), spread 0.235 ns
+
+Global route ended at -0.041 ns at slow, and the first post-route round at
++0.204 ns, with hold +0.039 ns at slow and +0.022 ns at fast. The sign-off
+read the same::
+
+    SIGNOFF PASS rangpur_pfb: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - so-6 (release 1.1)
+     - so-7
+   * - setup at slow, sign-off
+     - +0.275 ns
+     - +0.204 ns
+   * - hold at fast, sign-off
+     - +0.053 ns
+     - +0.022 ns
+   * - power on the workload
+     - 114.95 mW
+     - 92.07 mW
+   * - clock tree / registers / macros / logic
+     - 28.63 / 35.04 / 32.06 / 19.20 mW
+     - 12.37 / 27.62 / 32.06 / 19.94 mW
+   * - register skew, slow / typ / fast
+     - 0.435 / 0.324 / 0.234 ns
+     - 0.254 / 0.181 / 0.141 ns
+   * - insertion delay, slow / typ / fast
+     - 2.29 / 1.54 / 1.05 ns
+     - 2.37 / 1.55 / 1.05 ns
+   * - macro leads at fast; largest at slow
+     - 0.215 to 0.257 ns; 0.583 ns
+     - 0.231 to 0.262 ns; 0.600 ns (Jones X)
+   * - clock pin slew, slow
+     - 125 ps
+     - 107 ps
+   * - CORDIC loop
+     - +0.376 ns
+     - +0.733 ns
+   * - IR drop
+     - 0.31%
+     - 0.26%
+   * - cell area
+     - 0.946 mm2
+     - 0.941 mm2
+
+Every own check passed: scan shift (8 chains, 0 mismatches), four-state on
+the RTL and the final netlist, the clock report at every corner, the
+floorplan check, TopMetal2, the CORDIC loop and the gate check. The Jones X
+pair's lead at slow passed to the picosecond (0.600 ns against 0.6).

@@ -15,92 +15,139 @@ layout.
 
 ![Final layout](runs/rangpur_pfb_final.png)
 
-Final database of the base revision's release build (run so-6), cells by
+Final database of the base revision's release build (run so-7), cells by
 unit: FIR red, FFT green, Jones blue, output orange, correlator purple,
 solver cyan, register file magenta, input brown, other cells olive, macros
 grey.
 
 ## Status
 
-Release 1.1 is the state of main at commit a794118 (flow, ECO, checks and
-records); the commits after it change only documents and records. Its
-figures come from one `make signoff SIGNOFF_FLAGS=--record` in a clean
-clone of main at that commit, run once from synthesis to the ECO level's
-sign-off with nothing changed in the clone while it ran (runs so-6 and eco-2, recorded in
-`runs/signoff-6.rst` and `runs/eco-2.rst`). Release 1.0 (commit 1a2752d,
-runs so-5 and eco-1) had left the clock report's register skew at slow
-open; release 1.1 closes it with a clock tree for each macro channel
-(`runs/run-8.rst`).
+Release 1.2 is the state of main at commit 7a32dc1 (RTL, flow, ECO, checks
+and records); the commits after it change only documents and records. The
+base revision's figures come from one `make signoff SIGNOFF_FLAGS=--record`
+in a clean clone of main at 281260d, run once from synthesis with nothing
+changed in the clone while it ran (run so-7, `runs/signoff-7.rst`); 7a32dc1
+changes only the ECO stage, and the ECO level's figures come from `make
+eco-signoff SIGNOFF_FLAGS=--record` at that commit on so-7's base (run
+eco-3, `runs/eco-3.rst`). Release 1.2
+brings the power on the workload from 114.95 mW to 92.07 mW with a
+clock tree sized for its loads and 18 clock gates on the idle register
+groups (`runs/run-9.rst`), holds data edges to 0.70 ns, builds both resets
+as sized trees, and times the flow with the standard-cell views that
+sign-off reads (`runs/correlation.rst`). Release 1.1 (commit a794118, runs
+so-6 and eco-2) stays buildable from its commit, and its figures stand
+beside the new ones below.
 
-* `rangpur_pfb` is **signed off**: SIGNOFF PASS, 28 checks in both modes at
-  every corner. Every own check passes in the release run: the scan shift,
-  the four-state simulations of the RTL and the final netlist, the clock
-  report at every corner, the floorplan check, TopMetal2 and the CORDIC
-  loop.
-* `rangpur_pfb_eco` is **signed off**: SIGNOFF PASS, 29 checks, the frozen
-  outline, pins and clock tree included. It was built in the same make run
-  by the scripted ECO on the base's final database, with 86 cells changed,
-  and every own check passes, the cell count included.
+* `rangpur_pfb` is **signed off** (so-7): SIGNOFF PASS, 28 checks in both
+  modes at every corner, power 92.07 mW against the 95.0 mW goal. Every
+  own check passes in the release run: the scan shift, the four-state
+  simulations of the RTL and the final netlist, the clock report at every
+  corner, the floorplan check, TopMetal2, the CORDIC loop and the gate
+  check.
+* `rangpur_pfb_eco` is **signed off** (eco-3): SIGNOFF PASS, 29 checks, the
+  frozen outline, pins and clock tree included, power 92.13 mW, and every
+  own check passes, the cell count included (88 cells). The first ECO of
+  the release run (eco-3a, at 281260d) failed the sign-off on one net over
+  the data slew limit; eco-3 was made again at 7a32dc1, which changes only
+  the ECO stage, in a clean clone holding so-7's base build folder, whose
+  stages its content hashes left alone (`runs/eco-3.rst`).
 
-| Target | Limit | Base (so-6) | ECO (eco-2) |
-|---|---|---|---|
-| Clock `clk`, slow corner, after routing | 7.1428 ns | setup +0.275 ns (sign-off) | setup +0.275 ns (sign-off) |
-| Hold, every corner | positive | +0.053 ns (fast) | +0.053 ns (fast) |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over at any corner | no pin over at any corner |
-| Insertion delay (own clock report) | 3.0 ns | 2.29 / 1.54 / 1.05 ns (slow, typ, fast) | same tree: 2.29 / 1.54 / 1.05 ns |
-| Skew over `clk` registers (own clock report) | 0.6 ns | 0.435 ns at slow, 0.324 typ, 0.234 fast | 0.434 ns at slow, 0.322 typ, 0.232 fast |
-| Port skew (sign-off) | 0.5 ns | 0.145 ns | 0.142 ns |
-| Macro clock lead (own clock report) | 0.2 to 0.3 ns at fast, at most 0.6 ns elsewhere | 0.215 to 0.257 ns at fast, at most 0.583 ns at slow | 0.216 to 0.258 ns at fast, at most 0.583 ns at slow |
-| CORDIC loop slack | positive | +0.376 ns | +0.372 ns |
-| Throughput | at most 2.0 cycles per pair | 2.0 | 2.0 |
-| Swap latency | at most 2,048 cycles | 1,914 | 1,914 |
-| Outline | 2574.72 x 1287.36 um, 3.31 to 3.32 mm2 | 3.3146 mm2, 52.3% used | same outline, 52.3% used |
-| Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 12 of 12 (flags run added); gatesim 24 of 24 |
-| Coverage | 90% lines and branches | 99.16% and 99.09% | 99.17% and 99.10% |
-| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 29 of 30, 17 of 20 |
-| Equivalence | proved | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6 against the ECO synthesis, rtl 7 of 7 |
-| Scan shift, eight chains | every chain shifts | 8 of 8 | 8 of 8, chains 0, 5 and 6 longer by 6, 1 and 1 |
-| Four-state simulation | no unknown control output after reset | pass on RTL and final netlist | pass on RTL and final netlist |
-| DRC, LVS | clean | 0 markers; 12 of 12 | 0 markers; 12 of 12 |
-| TopMetal2 | no shape | none | none |
-| Power on the workload | | 114.9 mW at 140 MHz, typical corner | 115.0 mW |
-| Static IR drop | 2% a rail | 0.31% (3.74 mV) | 0.31% (3.75 mV) |
-| ECO cells added, removed, moved or resized | at most 150 | | 86 (68 added, 18 removed, none moved or resized) |
+| Target | Limit | 1.1 base (so-6) | 1.1 ECO (eco-2) | 1.2 base (so-7) | 1.2 ECO (eco-3) |
+|---|---|---|---|---|---|
+| Clock `clk`, slow corner, after routing | 7.1428 ns | setup +0.275 ns (sign-off) | setup +0.275 ns | setup +0.204 ns (sign-off) | setup +0.204 ns (sign-off) |
+| Hold, every corner | positive | +0.053 ns (fast) | +0.053 ns (fast) | +0.022 ns (fast) | +0.022 ns (fast) |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over at any corner | no pin over at any corner | no pin over at any corner, data edges within 0.70 ns | no pin over at any corner (eco-3a had one net at 0.80 ns) |
+| Insertion delay (own clock report) | 3.0 ns | 2.29 / 1.54 / 1.05 ns (slow, typ, fast) | same tree | 2.37 / 1.55 / 1.05 ns | 2.37 / 1.55 / 1.05 ns |
+| Skew over `clk` registers (own clock report) | 0.6 ns | 0.435 / 0.324 / 0.234 ns | 0.434 / 0.322 / 0.232 ns | 0.254 / 0.181 / 0.141 ns | 0.249 / 0.181 / 0.141 ns |
+| Clock pin slew (own clock report) | 150 ps at every corner | | | 107 / 71 / 43 ps | 107 / 71 / 43 ps |
+| Port skew (sign-off) | 0.5 ns | 0.145 ns | 0.142 ns | 0.102 ns | 0.102 ns |
+| Macro clock lead (own clock report) | 0.2 to 0.3 ns at fast, at most 0.6 ns elsewhere | 0.215 to 0.257 ns at fast, at most 0.583 ns at slow | 0.216 to 0.258 ns at fast, at most 0.583 ns at slow | 0.231 to 0.262 ns at fast, at most 0.600 ns at slow | 0.231 to 0.262 ns at fast, at most 0.600 ns at slow |
+| CORDIC loop slack | positive | +0.376 ns | +0.372 ns | +0.733 ns | +0.733 ns |
+| Throughput | at most 2.0 cycles per pair | 2.0 | 2.0 | 2.0 | 2.0 |
+| Swap latency | at most 2,048 cycles | 1,914 | 1,914 | 1,914 | 1,914 |
+| Outline | 2574.72 x 1287.36 um, 3.31 to 3.32 mm2 | 3.3146 mm2, 52.3% used | same outline, 52.3% used | 3.3146 mm2, 52.1% used | same outline, 52.2% used |
+| Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 12 of 12; gatesim 24 of 24 | 11 of 11; gatesim 22 of 22; gate check 11 of 11 | 12 of 12; gatesim 24 of 24; gate check 11 of 11 |
+| Coverage | 90% lines and branches | 99.16% and 99.09% | 99.17% and 99.10% | 99.19% and 99.12% | 99.20% and 99.13% |
+| Mutants | 85% of all, 70% of control | 30 of 30, 17 of 20 | 29 of 30, 17 of 20 | 30 of 30, 18 of 20 | 29 of 30, 17 of 20 |
+| Equivalence | proved | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6 against the ECO synthesis, rtl 7 of 7 |
+| Scan shift, eight chains | every chain shifts | 8 of 8 | 8 of 8 | 8 of 8 | 8 of 8, chains 0, 5 and 6 longer by 6, 1 and 1 |
+| Four-state simulation | no unknown control output after reset | pass on RTL and final netlist | pass | pass on RTL and final netlist | pass on RTL and final netlist |
+| DRC, LVS | clean | 0 markers; 12 of 12 | 0 markers; 12 of 12 | 0 markers; 12 of 12 | 0 markers; 12 of 12 |
+| TopMetal2 | no shape | none | none | none | none |
+| Power on the workload, typical corner | at most 95.0 mW | 114.95 mW | 115.01 mW | 92.07 mW | 92.13 mW |
+| Static IR drop | 2% a rail | 0.31% (3.74 mV) | 0.31% (3.75 mV) | 0.26% (3.07 mV) | 0.26% (3.07 mV) |
+| ECO cells added, removed, moved or resized | at most 150 | | 86 | | 88 (71 added, 16 removed, 1 moved, 1 resized) |
 
-Closed: specification, interface and review table, with the ECO revision's
-behavior; reference model; RTL of every unit, frozen, with one change after
-the freeze whose reason is in the specification (RTL freeze); the
-self-checking bench with eleven runs and the ECO bench with twelve; coverage
-and mutants at both levels, with proofs for the survivors that change no
-port (`make formal-mutants`); constraints for both modes; synthesis,
-floorplan, grid, placement, scan stitching, the clock tree with a tree for
-each macro channel, routing with the chained rebuffer cells removed, two
-post-route repair rounds and the GDS as scripted stages; the ECO as a
-scripted stage on the base's final database; `make signoff` and
-`make handoff` for both levels.
+Power on the workload at the typical corner, from the sign-off's power of
+each instance summed by `scripts/power_table.py`:
+
+| Kind (mW) | 1.1 base (so-6) | 1.2 base (so-7) |
+|---|---|---|
+| clock tree | 28.63 (1,000 buffers) | 12.37 (1,190 buffers) |
+| registers | 35.04 | 27.62 |
+| clock gates | 0.01 | 0.08 |
+| SRAM macros | 32.06 | 32.06 |
+| other logic | 19.20 | 19.94 |
+| total | 114.95 | 92.07 |
+
+By unit (registers, gates and logic, without the tree and macros): solver
+4.68 to 2.20 mW, correlator 3.45 to 1.25, register file 1.24 to 0.38, Jones
+stage 11.04 to 9.20; the FFT (24.34 to 23.78) and the FIR (4.72 to 4.68)
+keep clocks that run in almost every cycle. Cells made by the flow outside the units (repair, hold and reset-tree buffers) rose from 3.62 to 4.98 mW with the slew limit and the reset trees.
+
+Closed in release 1.2: the power goal at both levels; the power plan and
+its review (specification, Power; review table, P cases); the sized tree
+with every clock gate balanced as a branch of its own; the clock gates and
+`make gate-check`, which compares every gated group with the registers of
+release 1.1 in every bench run; the data slew limit and the reset trees;
+tie cells for every constant and a synthesis check that fails on a tie
+cell driving an inverter or buffer; the fanout split that counts only what
+the limit counts; no chained rebuffer cell after global route; the ECO
+level's own synthesis rules; the flow's timing, which now reads the
+sign-off's setup slack to the picosecond; proofs for both surviving
+control mutants (`make formal-mutants`).
 
 Open:
 
+* Downsizing after routing (a step in the second post-route round) is in
+  the flow but left off: on release 1.1's routed design it saved 0.14 mW
+  and lost 0.44 ns of setup once the resized cells' nets were routed again,
+  which no later round repaired. No cell is downsized after routing in
+  release 1.2.
+* Thin margins in so-7: the Jones X macro pair leads the registers by
+  0.600 ns at slow against the 0.6 ns bound (it passes to the picosecond),
+  and hold at fast is +0.022 ns. The macro rows are chosen on each pair's
+  drift from the routed leads of the first build, so-7a; a placement that
+  moves the Jones X row can move that drift too.
+* The tree stage repairs timing only: the slew repair added after the tree
+  crashed OpenROAD's `repair_design` (signal 11) on one placement and was
+  taken out. The global-route stage repairs the same nets.
+* The ECO stage lists pins over the slew limit in its report but does not
+  stop on them; eco-3a's one such net was found by the sign-off
+  (`runs/eco-3.rst`).
+* No flow check names the gate above an ECO leaf. The ECO site registers
+  stay on the free clock in the RTL, which only the RTL shows.
+* The gate check compares the correlator's input registers only after
+  accumulated pairs, because they load only while their gate is open
+  (operand isolation). All other gated registers load the same values in
+  the same cycles as in release 1.1 in all eleven bench runs.
+* The ECO level's mutant run has a new control survivor, 109
+  (`pfb_jones.sv`: the value after `if (multiply_stage[1])` inverted, in
+  the logic of `u_jones.jon_first`), with no proof or catching test yet.
+  The ECO level still passes its bars (29 of 30, 17 of 20).
+* The sign-off's mutant run still lists two control survivors: 100 (release
+  1.1's 99), which `make formal-mutants` proves reaches no output, and 104
+  (release 1.1's 103), which holds while `clk` runs at least twice as fast
+  as `reg_clk`, the ratio that the specification allows, and shows below it.
 * The ECO draw left mutant 13 (`u_input.flag_event` never reset). It
   changes the input stage's `flag_event` in the cycle in which `rst_n`
-  falls, so the proof over every cycle fails (`make formal-mutants`: 16
+  falls, so the proof over every cycle fails (`make formal-mutants`: 23
   passed, 1 failed, the failure listed); outside that cycle it is proved
-  equal, and that no block port shows it rests on the RTL. The ECO bench's
-  trials left the veto history not cleared on restart, which no port can
-  show (`runs/mutants.rst`).
-* Two configuration-handshake mutants of the base survive without a proof
-  or a catching test, because no port shows them at the clock ratios that
-  the specification allows (`runs/mutants.rst`).
-* The post-route rounds split every driver with more than eight input
-  pins. They count antenna diodes, which the sign-off command leaves out
-  of the fanout, and nets held constant, which neither it nor OpenSTA
-  judges. In so-6 that added 12 buffers on three FFT nets held constant by
-  a tie cell. The rule was not narrowed (`runs/run-8.rst`).
-* 22 `rebuffer` cells remain in chains of at most two (so-5: 74, up to
-  six); the repair after the chain removal strings them again.
-* Two macro clock leads keep little margin in so-6: the FIR pair at slow
-  (0.583 ns against 0.6) and the correlator pair at fast (0.215 ns against
-  0.2).
+  equal. The ECO bench's trials left the veto history not cleared on
+  restart, which no port can show (`runs/mutants.rst`).
+* The flow's timing was compared with the sign-off's at slow in the
+  functional mode only (`runs/correlation.rst`); the shift mode, the typical
+  corner and the hand-off views were not compared.
 
 ## Layout of the repository
 
@@ -136,13 +183,15 @@ signed off.
     make handoff         # GDS, LEF, netlist, SPEF, Liberty and SDC of both levels
     make eco-src eco-sim # the patched ECO copy and its twelve bench runs
     make eco-compare     # both revisions on one unflagged workload, cycle by cycle
-    make formal-mutants  # proofs that the listed surviving mutants change no port
+    make formal-mutants  # proofs about the surviving mutants
+    make gate-check      # every gated register group against release 1.1's registers, in every bench run
     make ci              # the test command that CI runs
 
 `make ci` runs `signoff run --only lock,design,bench,mutants,coverage` on the
-base, the flow through placement, the early sign-off and the floorplan check,
-then `--only lock,design,bench,mutants` on the ECO level's patched copy and
-the early sign-off on its synthesized netlist, and ends with a line of
-passed and failed steps (7 steps, about 15 minutes). `make
+base, the gate check and its bad case, the tie check's bad case, the flow
+through placement, the early sign-off and the floorplan check, then
+`--only lock,design,bench,mutants` on the ECO level's patched copy and the
+early sign-off on its synthesized netlist, and ends with a line of passed
+and failed steps (10 steps, about 15 minutes). `make
 signoff-self-tests` shows each own check failing on a bad input, the ECO
 cell count included.
