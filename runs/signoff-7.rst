@@ -155,3 +155,8 @@ Every own check passed: scan shift (8 chains, 0 mismatches), four-state on
 the RTL and the final netlist, the clock report at every corner, the
 floorplan check, TopMetal2, the CORDIC loop and the gate check. The Jones X
 pair's lead at slow passed to the picosecond (0.600 ns against 0.6).
+
+``make handoff`` in the clone of eco-3 wrote the eleven views of each
+revision. The base's extraction views now hold 519.9 / 464.2 / 408.5 pF in
+all (slow, typical, fast), the nominal capacitance and 1.12 and 0.88 of it;
+release 1.1's typical view had held 1.136 of nominal, above its slow one.
