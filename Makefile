@@ -3,6 +3,7 @@ include flow/flow.mk
 include signoff.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/metal.mk
 include tests/gating/gating.mk
 
 .DEFAULT_GOAL := place

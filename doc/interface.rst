@@ -601,3 +601,92 @@ Where requests meet
      - the period is not dropped
    * - flagged sample and a misplaced strobe on one sample
      - ``FRAME_ERROR`` and ``FLAGGED`` are both set
+
+Metal-only revision
+-------------------
+
+The metal-only revision ``rangpur_pfb_metal`` has the pins, port budgets,
+addresses, reset values and access times of the ECO revision. It adds
+``FLAG_IGNORE`` in bit 4 of ``CONTROL``, and ``VERSION`` reads 0x00010002.
+Every other register reads as in the ECO revision. What the bit does to the
+veto and the diode sequence is in the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - Reset
+     - Contents
+   * - 0x01
+     - ``VERSION``
+     - RO
+     - ``reg_clk``
+     - 0x00010002
+     - revision
+   * - 0x02
+     - ``CONTROL``
+     - RW
+     - ``reg_clk``
+     - 0
+     - [0] ``OUT_EN``, [1] ``CORR_EN``, [2] ``SOLVER_EN``, [3] ``HOLD``,
+       [4] ``FLAG_IGNORE``
+
+``FLAG_IGNORE`` is reset by ``reg_rst_n`` and kept through ``rst_n`` alone.
+A read of ``CONTROL`` returns it in bit 4. Bits 31 to 5 read 0 and are
+ignored on write. Like the other bits it reaches the ``clk`` domain within
+16 cycles of ``reg_clk`` after the write is acknowledged, and it takes
+effect at the next frame boundary at the correlator input. That boundary
+is the edge of ``clk`` that launches the frame's first X word at ``out_*``
+(the start edge). From a start edge with the bit in effect:
+
+* a frame that starts there is handled as a frame without flagged samples,
+  accumulated and counted if the sequencer accumulates it, and
+* a flagged sample taken on that start edge less one, or later, does not
+  set ``FLAGGED``.
+
+Clearing the bit undoes both from the next start edge. Flags taken while
+the bit was set then veto the frames that they reach, as in the ECO
+revision. Writing 1 to bit 5 of ``STATUS`` clears ``FLAGGED`` whatever
+``FLAG_IGNORE`` is.
+
+Where a write of FLAG_IGNORE meets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - a frame that a flagged sample has already vetoed, at the correlator
+       when the bit is set
+     - the frame stays vetoed and is not counted. The first frame that
+       starts after the bit reaches the ``clk`` domain is accumulated
+   * - a frame in progress at the correlator
+     - the frame keeps its decision. The change is seen from the next start
+       edge
+   * - a period's last frame
+     - a frame that would have been vetoed and starts with the bit in effect
+       is accumulated and counted, so it can be the last accumulated frame
+       of its half or of the period, and the solve follows it
+   * - a solve
+     - the solve is unaffected. The write takes effect at the next start
+       edge, like any other
+   * - ``rst_n`` with the bit set
+     - ``CONTROL`` keeps the bit, and the ``clk`` domain takes it again on
+       edge 69 after ``rst_n`` rises, before the first frame reaches the
+       correlator. No frame after the reset is vetoed, but flagged samples
+       taken before the first start edge less one set ``FLAGGED``
+   * - ``reg_rst_n`` with the bit set
+     - the bit returns to 0 and ``CORR_EN`` clears. The ``clk`` domain takes
+       the reset values between edges 5 and 6 of ``reg_clk`` after
+       ``reg_rst_n`` rises, the period is dropped at the next frame
+       boundary, and flagged samples taken from the next start edge less one
+       on set ``FLAGGED`` again
+   * - either reset at its minimum length or held long
+     - the same outcomes
+   * - a write of 1 to bit 5 of ``STATUS`` with the bit in effect
+     - ``FLAGGED`` clears, and no later flagged sample sets it while the bit
+       is in effect

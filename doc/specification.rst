@@ -1136,3 +1136,132 @@ The change sits at the three places where the floorplan holds room for it:
 
 We estimate eight flops and about twenty gates with three taps, well within
 the 150 cells that the ECO may add.
+
+Metal-only revision
+-------------------
+
+The metal-only revision ``rangpur_pfb_metal`` adds ``FLAG_IGNORE`` (bit 4
+of ``CONTROL``) to the ECO revision. While it is in effect, flagged samples
+veto no frame and set no ``FLAGGED``, and the correlator accumulates as in
+the base revision. The sample path, the output stream, the Jones stage, the
+solver and the register crossings are those of the ECO revision, and this
+section gives only what differs. The revision is made on the ECO revision's
+routed database: its logic is mapped onto spare cells placed in the base,
+only the changed nets are routed, on Metal1 to Metal3, and every other wire
+and every base layer stays as in the ECO revision. Ports and registers are
+given in the interface specification.
+
+Taking effect
+~~~~~~~~~~~~~
+
+``FLAG_IGNORE`` reaches the ``clk`` domain like every other configuration
+bit. It is bit 67 of the configuration word, so the 67 bits of the ECO
+revision keep their positions. The ``clk`` side's copy changes on the edge
+of ``clk`` that captures the word, within 16 cycles of ``reg_clk`` after the
+write of ``CONTROL`` is acknowledged.
+
+The copy acts at frame boundaries at the correlator input, much as
+``OUT_EN`` acts at the output. The start edge of frame m is the edge of
+``clk`` at which the correlator takes the frame's first pair, which is the
+edge that launches that pair's X word at ``out_*``. At the full input rate
+it comes 153 edges after the edge that takes the frame's strobe. The
+accumulate decision for frame m is made on its start edge, with the value
+that the copy holds before that edge:
+
+* Frame m is vetoed only when its veto bit is 1 and the copy is 0. With the
+  copy at 1 the frame is handled as a frame without flags. It is accumulated
+  and counted if the sequencer accumulates it, it writes if it is the
+  period's first accumulated frame, and it can end a half or the period.
+* An in-effect register is loaded from the copy on every start edge and
+  cleared by ``rst_n``. While it is 1, flag events set
+  no ``FLAGGED``. A flagged sample taken on edge A sets ``FLAGGED`` on edge
+  A + 2, and it is judged by that register's value before edge A + 2. For a
+  start edge S that changes the register, samples taken on S - 2 or earlier
+  follow the old value and samples taken on S - 1 or later the new one.
+* A capture on a start edge applies from the next start edge.
+
+The flag history records flags whatever ``FLAG_IGNORE`` is. Once a clear
+of the bit has reached a start edge, frames are vetoed exactly as in the ECO
+revision, also by flags taken while the bit was set that are still within T
+frames. Writing 1 to bit 5 of ``STATUS``
+clears ``FLAGGED`` as before, and with the bit in effect no later flagged
+sample sets it again.
+
+Outcomes
+~~~~~~~~
+
+Below, the capture edge is the edge of ``clk`` at which the copy changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Seen from
+   * - the bit is set while a frame that a flag has vetoed is at the
+       correlator
+     - the frame stays vetoed and is not counted. Every frame whose start
+       edge is at or before the capture edge keeps the decision made with
+       the old value
+     - the first start edge after the capture edge, whose frame is
+       accumulated even if its veto bit is 1
+   * - a change of the bit while a frame is in progress
+     - every pair of the frame keeps the frame's decision
+     - the next start edge
+   * - a period's last frame
+     - a frame that would have been vetoed and starts with the copy at 1 is
+       accumulated and counted, so it can be the half's or the period's last
+       accumulated frame, and the solve starts 8 cycles after its last pair
+     - its start edge
+   * - a write during a solve
+     - the solver runs the same schedule on the same sums, and the change
+       acts on the frames after the solve as on any others
+     - the next start edge after the capture edge
+   * - ``rst_n``
+     - the copy and the in-effect register clear, and ``CONTROL`` keeps the
+       bit. The ``reg_clk`` side resends the configuration once the ``clk``
+       domain is ready, and the copy is captured again on edge 69 after
+       ``rst_n`` rises (counted as in Clocks, modes and resets), before any
+       frame reaches the correlator. While the bit is set, no frame after
+       the reset is vetoed, and flagged samples set ``FLAGGED`` until the
+       first start edge S
+     - veto: the first frame after the reset. ``FLAGGED``: samples taken on
+       S - 1 or later, which is edge 220 when the first strobe is taken on
+       edge 68 at the full rate
+   * - ``reg_rst_n`` alone
+     - ``FLAG_IGNORE`` returns to 0. The copy keeps the value of the last word
+       sent before the reset and takes the reset configuration between edges 5 and 6 of
+       ``reg_clk`` after ``reg_rst_n`` rises (edge 1 being the first rising
+       edge after it), with ``CORR_EN`` clear, so the period is dropped at
+       the next frame boundary as in the base revision
+     - ``FLAGGED``: samples taken on S - 1 or later, S being the first start
+       edge after that capture
+   * - either reset at its minimum length or held long
+     - the same outcomes, because both captures above are counted from the
+       end of the reset
+     -
+
+Change to the frozen design
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new flop sits on the ungated root clock of its domain with its enable
+as logic, because a spare scan flop on the root tree can take it but no
+clock gate's tree can gain a sink in metal.
+
+* The register file gains the ``FLAG_IGNORE`` flop, reset by ``reg_rst_n``
+  and loaded on a ``CONTROL`` write beside bits 3 to 0, bit 4 of
+  ``CONTROL``'s read data and the new ``VERSION`` constant. Bit 67 of the
+  held configuration word is a flop on ``reg_clk`` without reset, loaded
+  with the rest of the word.
+* The ``clk`` side of the register file gains the copy, a flop on the free
+  ``clk`` reset by ``rst_n`` and loaded on the existing capture condition.
+  The other copies stay behind the configuration clock gate. The
+  ``FLAGGED`` set term gains a gate with the in-effect register.
+* The correlator gains the in-effect flop on the free ``clk``, reset by
+  ``rst_n`` and loaded at each frame start beside the accumulate-enable
+  register, and a gate that passes the veto into the accumulate decision
+  only while the copy is 0.
+
+We estimate four flops, their four load multiplexers and about six other
+gates. Synthesis of the changed RTL adds exactly these four registers, and
+every other register keeps its name and cell.
