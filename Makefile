@@ -20,8 +20,9 @@ early: $(FLOW_OUT)/4_place.odb
 check-floorplan: $(FLOW_OUT)/4_place.odb
 	CHECK_DB=$(FLOW_OUT)/4_place.odb $(OPENROAD) scripts/check_floorplan.tcl
 
-# A placed database with a rotated macro, a pin on the wrong edge and a cell
-# in a halo must fail the floorplan check.
+# A placed database with a rotated macro, a pin on the wrong edge, a cell
+# in a halo, the register file's spare cells removed and a correlator spare
+# group moved into the FFT must fail the floorplan check.
 check-floorplan-bad: $(FLOW_OUT)/4_place.odb
 	@mkdir -p $(FLOW_OUT)/tests
 	CHECK_DB=$(FLOW_OUT)/4_place.odb BAD_DB=$(FLOW_OUT)/tests/floorplan_bad.odb \
@@ -29,10 +30,12 @@ check-floorplan-bad: $(FLOW_OUT)/4_place.odb
 	@if CHECK_DB=$(FLOW_OUT)/tests/floorplan_bad.odb $(OPENROAD) scripts/check_floorplan.tcl \
 	    > $(FLOW_OUT)/tests/check_bad.log; then \
 	  echo "check_floorplan passed a bad floorplan"; exit 1; fi
-	@for item in macro_orientation pin_sides keep_outs; do \
+	@for item in macro_orientation pin_sides keep_outs spares; do \
 	  grep -q "^FAIL $$item" $(FLOW_OUT)/tests/check_bad.log || { echo "check_floorplan missed $$item"; exit 1; }; \
 	done
-	@echo "check_floorplan fails the bad floorplan on macro_orientation, pin_sides and keep_outs"
+	@grep -q "^FAIL spares .*csr region holds 0" $(FLOW_OUT)/tests/check_bad.log || { echo "check_floorplan missed the removed spare cells"; exit 1; }
+	@grep -q "^FAIL spares .*spare_corr_0 .*outside the corr region" $(FLOW_OUT)/tests/check_bad.log || { echo "check_floorplan missed the moved spare group"; exit 1; }
+	@echo "check_floorplan fails the bad floorplan on macro_orientation, pin_sides, keep_outs and spares"
 
 # Proofs about the surviving mutants (runs/mutants.rst). One check, ECO
 # mutant 13 over every cycle, fails and stands as a listed miss.

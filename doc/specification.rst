@@ -719,6 +719,156 @@ block the rails' stacked vias. OpenROAD's grid analysis at 0.30 W read
 stripes read 3.7% and was rejected. These figures rest on an assumed
 activity, and sign-off's drop on the workload's power replaces them.
 
+Spare cells
+~~~~~~~~~~~
+
+The base carries groups of spare cells, so that a late change can be made
+in metal only, on the masks Metal1 to Metal3 with Via1 and Via2. Metal4,
+Metal5, TopMetal1 and the grid stay as the base drew them, and so do the
+device and contact layers. We need no exception: a net that a change takes
+apart keeps its Metal4 and Metal5 wires and is cut on Metal2 or Metal3.
+
+A group is placed into a free part of one unit's region after global
+placement and before legalization, and every group sits within reach of
+every register near it. Groups are inserted by ``flow/spares.tcl`` and
+held by the floorplan check.
+
+*Mix.* The mix follows the changes that this block can expect. The flag ECO
+of release 1.2 added 56 logic cells besides its repair buffers and its
+diode: ``nand2_1`` 11, ``inv_1`` 10, ``o21ai_1`` 8, flops 8, ``nor2`` 7,
+``nand3_1`` 5, ``nand3b_1`` 2 and one each of ``a21oi_1``, ``or2_1``,
+``and2_1``, ``nand4_1`` and ``nand2b_1``. A register bit in either clock
+domain with its write enable, read path and use (``CONTROL`` bit 4,
+``FLAG_IGNORE``) takes about four flops and eight gates, a ``mux2`` among
+them. Every group therefore holds the gates below, and some hold a scan
+flop as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Every group
+     - Flop groups
+     - Area (um2)
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 2
+     - 7.26 each
+   * - ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 1 each
+     - 1 each
+     - 7.26, 5.44
+   * - ``sg13g2_o21ai_1``, ``sg13g2_nand3_1``
+     - 1 each
+     - 1 each
+     - 9.07 each
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 1
+     - 18.14
+   * - ``sg13g2_sdfrbpq_1``
+     -
+     - 1
+     - 63.50
+   * - ``sg13g2_buf_2``
+     -
+     - 1 in the priority units
+     - 9.07
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+     - one more ``tiehi``
+     - 7.26 each
+
+Every input is on a tie cell of its own group, at most eight loads a tie
+(the kit's fanout limit), and every output is open. A flop's data and
+reset inputs are on a ``tiehi``, so its output is known one clock after
+power-up and its chain shifts. Names give the unit, the group and the
+cell (``spare_corr_3_nand2_1_0``).
+
+*Reach.* A spare must drive its new net within the data slew limit of
+0.70 ns at the slow corner without a buffer. The weakest output of the mix
+is the rising edge of ``sg13g2_o21ai_1``, which reaches 0.70 ns at 40.4 fF
+with a 0.64 ns input edge (the slow Liberty's transition table). We keep
+the post-route repair's margin of 10% (36.4 fF) and allow two input pins of
+3.1 fF, which leaves 30.2 fF for the wire. Metal3 extracts at 0.170 fF/um
+in the project's wire fit (Metal2 at 0.147), so the wire may be 178 um
+long. Its resistance (0.44 ohm/um, 78 ohm) adds about 1 ps and can be
+neglected. With a fifth of the length for detours round the base's wires
+on Metal2 and Metal3, every register must lie within 145 um of a group by
+Manhattan distance.
+
+*Spread.* Groups start on a lattice of points (i p, j p) with i + j even,
+which leaves no place farther than p from a point by Manhattan distance.
+The step p is 135 um, so a group may move 10 um to a free bin. A point with
+no register within reach is dropped, and each group goes to the nearest
+30 um bin that is clear of the macro halos, of the ECO reserve squares and
+of a 20 um band along the middle of each channel between stacked macros,
+where the clock tree's rows run. Its cells may then take at most 85% of the
+bin. The bin's unit is the one with most cell area in the 3 x 3 bins round
+it. Registers that the moves leave out of reach get a group in the free
+bin that serves most of them, and a plain group is removed again where
+every register near it has another. Every fourth plain group carries a
+``clk`` flop. The register file, the correlator and its sequencer and the
+input and output stages get further flop groups with a buffer beside the
+registers that late changes touch:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Beside
+     - Flop groups
+   * - register file
+     - ``u_csr.u_reg_side`` (``reg_clk``)
+     - 4
+   * - register file
+     - ``u_csr.u_clk_side`` (``clk``)
+     - 2
+   * - correlator
+     - ``u_corr.u_sequencer``
+     - 2
+   * - correlator
+     - ``u_corr.accum_enable``
+     - 1
+   * - input stage
+     - ``u_input``
+     - 2
+   * - output stage
+     - ``u_output``
+     - 2
+
+*Count and area.* Spare area is usually 1 to 2% of the standard-cell area.
+The outline is frozen, and the floorplan check holds utilization to 52.5%
+of the 3,225,180 um2 core. Release 1.2 ended at 52.1% in the base and
+52.2% in the ECO revision, which leaves about 9,700 um2 at the ECO level. We
+therefore hold the spares to about 0.9% of the 0.94 mm2 of cells: 86 groups
+with 842 cells and 8,852 um2 on the first placement with spares (29 scan
+flops, 10 buffers).
+
+*Clock and scan.* A spare flop sits on a clock leaf of its domain's root
+clock (``clk`` or ``reg_clk``, never behind a clock gate) and in a scan
+chain from the base on. Its clock pin is on the root clock's net at
+placement, so that the tree builder makes it a leaf sink, and the scan
+stage takes it by its place into its unit's serpentine (chain 7 for
+``reg_clk``). The alternative, a flop with its clock tied that a change
+joins to a leaf and a chain in metal, costs nothing in clock power but
+changes the clock tree and the scan chains, which the metal-only revision
+must leave as the ECO revision's frozen checks see them. A used spare flop
+must also shift through its chain like every other register. The price is
+about 5 uW of clock power a flop at 140 MHz, about 0.15 mW for the 29, and
+29 more sinks for the tree to balance. Because the flops are in the base,
+the frozen clock-tree and scan checks of later revisions see them as base
+sinks.
+
+Spare logic and ties are ``dont_touch`` from placement on, and so are the
+tie nets, so that no repair sizes, buffers or removes them. The flops are
+``dont_touch`` only once the tree is built, because the tree builder
+cannot connect a ``dont_touch`` sink, and through the scan stage's repair.
+The flag ECO adds cells of its own and treats the spares as base cells that
+stay: its patch may neither remove nor reconnect them nor put a new
+register after one, apart from moving a spare flop's scan input onto a new
+register that enters the chain before it.
+
 Clocking
 --------
 

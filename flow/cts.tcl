@@ -877,6 +877,26 @@ estimate_parasitics -placement
 # repair_design on one placement (signal 11), so this stage repairs only
 # timing and the global-route stage repairs the data nets.
 
+# SPARE FLOPS
+# The spare flops are leaf sinks of their domain's ungated tree now, and
+# from here on they are dont_touch like the other spare cells, so that no
+# repair sizes or removes them.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || [[$inst getMaster] findMTerm SCD] eq "NULL"} continue
+  set net [[$inst findITerm CLK] getNet]
+  while {[set driver [$net getFirstOutput]] ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  set bterms [$net getBTerms]
+  if {![llength $bterms] || [[lindex $bterms 0] getName] ni {clk reg_clk}} {
+    error "spare flop [$inst getName] is not on the ungated tree of clk or reg_clk"
+  }
+  $inst setDoNotTouch 1
+  incr spare_flops
+}
+puts "spare flops held after the tree: $spare_flops"
+
 # REPAIR
 # The functional constraints hold scan enable low, which hides the shift
 # paths from flop to flop through the scan inputs. It is freed for the hold

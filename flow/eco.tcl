@@ -72,7 +72,10 @@ proc find_net {name} {
   return $net
 }
 
+# The spare cells stay as the base placed them: the flag ECO adds cells of
+# its own, so a patch that changes a spare cell is an error.
 proc connect {inst pin net_name} {
+  if {[string match spare_* [$inst getName]]} { error "the patch changes spare cell [$inst getName]" }
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
   if {[$iterm getNet] ne "NULL"} {
@@ -136,6 +139,7 @@ set removed {}
 foreach entry [dict get $patch remove] {
   set inst [$block findInst [db_name [dict get $entry name]]]
   if {$inst eq "NULL"} { error "the patch removes [dict get $entry name], which the database lacks" }
+  if {[string match spare_* [$inst getName]]} { error "the patch removes spare cell [$inst getName]" }
   foreach iterm [$inst getITerms] { touch [$iterm getNet] }
   lappend removed [list [dict get $entry name] [[$inst getMaster] getName]]
   odb::dbInst_destroy $inst
@@ -338,10 +342,16 @@ foreach item $new_registers {
       }
     }
   }
+  # Where a spare flop follows the neighbour, its scan input moves to the
+  # new flop, which its dont_touch would refuse, so the hold is lifted for
+  # that one reconnection.
   set chain [chain_of $neighbour]
   [$inst findITerm SCD] connect $output
+  set held [[$load getInst] isDoNotTouch]
+  if {$held} { [$load getInst] setDoNotTouch 0 }
   $load disconnect
   $load connect [[$inst findITerm Q] getNet]
+  if {$held} { [$load getInst] setDoNotTouch 1 }
   touch $output
   touch [[$inst findITerm Q] getNet]
   lassign [dict get $lengths $chain] clock length

@@ -66,7 +66,7 @@ $(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/hash/3_pdn
 	$(call timed,$(OPENROAD) flow/pdn.tcl > $(FLOW_OUT)/logs/3_pdn.log 2>&1,3_pdn)
 
 $(FLOW_OUT)/hash/4_place: $(FLOW_OUT)/3_pdn.odb FORCE
-	$(call content_hash,$(STAGE_TCL) flow/place.tcl flow/picture.py scripts/loop_slack.tcl \
+	$(call content_hash,$(STAGE_TCL) flow/place.tcl flow/spares.tcl flow/picture.py scripts/loop_slack.tcl \
 	  constraints/rangpur_pfb.func.sdc $(FLOW_OUT)/3_pdn.odb,$(THREADS))
 
 $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/hash/4_place

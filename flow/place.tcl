@@ -307,6 +307,8 @@ foreach group $groups {
     [join $sites " and "] $x $y [expr {$side / double($dbu)}] [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}]]
 }
 
+source flow/spares.tcl
+
 # DETAILED PLACEMENT
 detailed_placement
 optimize_mirroring

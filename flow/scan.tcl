@@ -116,12 +116,23 @@ proc keep_stages_together {order} {
 set clk_units {u_clk_reset u_input u_fir u_fft u_jones u_output u_corr u_solver u_csr}
 set clk_chains 7
 
+# A spare flop joins the unit whose region holds its group, and the
+# serpentine puts it between its neighbours there.
 set unit_flops [dict create]
+set spare_flops {}
 foreach inst [dict get $domain_flops clk] {
   set unit [lindex [split [$inst getName] .] 0]
+  if {[regexp {^spare_([a-z]+)_} $unit -> region]} {
+    set unit [expr {$region eq "reset" ? "u_clk_reset" : "u_$region"}]
+    lappend spare_flops $inst
+  }
   if {$unit ni $clk_units} { error "clk flop [$inst getName] belongs to no unit of the chain order" }
   dict lappend unit_flops $unit $inst
 }
+foreach inst [dict get $domain_flops reg_clk] {
+  if {[string match spare_* [$inst getName]]} { lappend spare_flops $inst }
+}
+puts "spare flops in the chains: [llength $spare_flops]"
 set clk_order {}
 foreach unit $clk_units {
   if {[dict exists $unit_flops $unit]} { lappend clk_order {*}[serpentine [dict get $unit_flops $unit]] }

@@ -77,3 +77,31 @@ proc eco_site_centre {pattern} {
   }]] 0]
   return [lrange $nearest 1 2]
 }
+
+# SPARE CELLS
+# A group of spare gates sits within reach of every register, and some
+# groups carry a scan flop. Priority units get more groups beside the
+# registers that late changes touch.
+set spare_logic {sg13g2_nand2_1 2 sg13g2_nor2_1 1 sg13g2_inv_1 1 sg13g2_o21ai_1 1 sg13g2_nand3_1 1 sg13g2_mux2_1 1}
+set spare_flop sg13g2_sdfrbpq_1
+set spare_buffer sg13g2_buf_2
+set spare_flop_every 4           ;# lattice groups per group with a flop
+set spare_reach 145.0            ;# um, Manhattan, register to a group
+set spare_pitch 135.0            ;# um, lattice step, below the reach for displacement
+set spare_bin 30.0               ;# um, side of the free-space bins
+set spare_fill 0.85              ;# most of a bin's area that cells may take with a group
+set spare_tie_loads 8            ;# the kit's fanout limit
+set spare_units {input fir fft jones output corr solver csr reset}
+
+# Unit of a cell by its name, the reset synchronizers as one
+proc spare_unit {name} {
+  if {![regexp {^u_([a-z_]+?)\.} $name -> unit]} { return "" }
+  return [string map {clk_reset reset reg_reset reset} $unit]
+}
+set spare_extra {
+  csr    {reg_clk {u_csr.u_reg_side.*} 4 clk {u_csr.u_clk_side.*} 2}
+  corr   {clk {u_corr.u_sequencer.*} 2 clk {u_corr.accum_enable*} 1}
+  input  {clk {u_input.*} 2}
+  output {clk {u_output.*} 2}
+}
+set spare_clock_band 10.0        ;# um each side of a channel's clock row

@@ -348,5 +348,101 @@ if {$direct_sinks > 0} {
   }
 }
 
+# SPARE CELLS
+# Every group holds the whole mix beside its ties, lies in its unit's
+# region, and every unit has its groups. Every register has a group within
+# reach. A group's region is its unit holding the most cell area, or at
+# least a third of it, in the bins round the group, as placement chose it.
+set spare_groups [dict create]
+set unit_bins [dict create]
+set registers {}
+foreach inst $cells {
+  set name [$inst getName]
+  lassign [box_um [$inst getBBox]] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  if {[regexp {^(spare_([a-z]+)_\d+)_} $name -> group unit]} {
+    dict lappend spare_groups $group [list $inst $x $y]
+    continue
+  }
+  set unit [spare_unit $name]
+  if {$unit in $spare_units} {
+    set key "[expr {int(($x - $core_x0) / $spare_bin)}] [expr {int(($y - $core_y0) / $spare_bin)}] $unit"
+    set area [expr {[um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    dict set unit_bins $key [expr {([dict exists $unit_bins $key] ? [dict get $unit_bins $key] : 0.0) + $area}]
+  }
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![string match sg13g2_*lgcp* [$master getName]]} { lappend registers [list $x $y $name] }
+}
+
+set problems {}
+set centres {}
+set unit_groups [dict create]
+set kinds [dict create]
+set spare_area 0.0
+dict for {group members} $spare_groups {
+  regexp {^spare_([a-z]+)_} $group -> unit
+  dict incr unit_groups $unit
+  set found [dict create]
+  foreach member $members {
+    set inst [lindex $member 0]
+    set master [[$inst getMaster] getName]
+    dict incr found $master
+    dict incr kinds $master
+    set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    if {$master ne $spare_flop && ![$inst isDoNotTouch]} { lappend problems "$group: [$inst getName] is not dont_touch" }
+  }
+  foreach {master count} [concat $spare_logic sg13g2_tiehi 1 sg13g2_tielo 1] {
+    if {![dict exists $found $master] || [dict get $found $master] < $count} { lappend problems "$group lacks $master" }
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / [llength $members]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / [llength $members]}]
+  lappend centres [list $x $y $group]
+  set column [expr {int(($x - $core_x0) / $spare_bin)}]
+  set row [expr {int(($y - $core_y0) / $spare_bin)}]
+  set shares [dict create]
+  foreach dx {-1 0 1} {
+    foreach dy {-1 0 1} {
+      foreach owner $spare_units {
+        set key "[expr {$column + $dx}] [expr {$row + $dy}] $owner"
+        if {[dict exists $unit_bins $key]} { dict set shares $owner [expr {([dict exists $shares $owner] ? [dict get $shares $owner] : 0.0) + [dict get $unit_bins $key]}] }
+      }
+    }
+  }
+  set total [tcl::mathop::+ 0.0 {*}[dict values $shares]]
+  set own [expr {[dict exists $shares $unit] ? [dict get $shares $unit] : 0.0}]
+  set most [tcl::mathfunc::max 0.0 {*}[dict values $shares]]
+  if {$own <= 0.0 || ($own < $most && $own < $total / 3.0)} {
+    lappend problems [format "%s at (%.0f, %.0f) lies outside the %s region" $group $x $y $unit]
+  }
+}
+foreach unit $spare_units {
+  set least 1
+  if {$unit eq "reset"} { set least 0 }
+  if {[dict exists $spare_extra $unit]} {
+    set least 0
+    foreach {clock pattern count} [dict get $spare_extra $unit] { incr least $count }
+  }
+  set count [expr {[dict exists $unit_groups $unit] ? [dict get $unit_groups $unit] : 0}]
+  if {$count < $least} { lappend problems "the $unit region holds $count spare groups, at least $least needed" }
+}
+result [expr {![llength $problems] && [dict size $spare_groups]}] spares \
+  [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : [format "%d groups (%s), %.0f um2, %d flops" [dict size $spare_groups] \
+    [join [lmap {unit count} $unit_groups { string cat "$unit $count" }] ", "] $spare_area \
+    [expr {[dict exists $kinds $spare_flop] ? [dict get $kinds $spare_flop] : 0}]]}]
+
+set worst 0.0
+set farthest ""
+foreach register $registers {
+  lassign $register x y name
+  set nearest 1e9
+  foreach centre $centres {
+    set nearest [expr {min($nearest, abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y))}]
+  }
+  if {$nearest > $worst} { set worst $nearest; set farthest $name }
+}
+result [expr {[llength $centres] && $worst <= $spare_reach}] spare_reach \
+  [format "farthest register %s, %.0f um from a spare group (at most %.0f um)" $farthest $worst $spare_reach]
+
 puts "check_floorplan: $passed passed, $failed failed"
 exit [expr {$failed ? 1 : 0}]

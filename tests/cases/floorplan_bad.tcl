@@ -23,4 +23,26 @@ set cell [lindex [lmap inst [$block getInsts] { if {[[$inst getMaster] isBlock]}
 set bbox [[lindex [lmap inst [$block getInsts] { if {[string match *.COR_C1.u_macro [$inst getName]]} { set inst } else continue }] 0] getBBox]
 $cell setLocation [$bbox xMin] [expr {[$bbox yMin] - 2000}]
 
+# Spare cells of the register file removed, and one correlator group moved
+# onto the FFT's registers
+foreach inst [$block getInsts] {
+  if {![string match spare_csr_* [$inst getName]]} continue
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [string match spare_* [$net getName]]} { $net setDoNotTouch 0 }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[string match spare_csr_* [$inst getName]]} { odb::dbInst_destroy $inst }
+}
+foreach net [$block getNets] {
+  if {[string match spare_csr_* [$net getName]] && ![llength [$net getITerms]]} { odb::dbNet_destroy $net }
+}
+set target [lindex [lmap inst [$block getInsts] { if {[string match u_fft.*_reg [$inst getName]]} { set inst } else continue }] 0]
+lassign [$target getLocation] x y
+foreach inst [$block getInsts] {
+  if {[string match spare_corr_0_* [$inst getName]]} { $inst setLocation $x $y }
+}
+
 write_db $::env(BAD_DB)
