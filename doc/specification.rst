@@ -841,9 +841,9 @@ registers that late changes touch:
 The outline is frozen, and the floorplan check holds utilization to 52.5%
 of the 3,225,180 um2 core. Release 1.2 ended at 52.1% in the base and
 52.2% in the ECO revision, which leaves about 9,700 um2 at the ECO level. We
-therefore hold the spares to about 0.9% of the 0.94 mm2 of cells: 86 groups
+therefore hold the spares under 1% of the 0.94 mm2 of cells: 86 groups
 with 842 cells and 8,852 um2 on the first placement with spares (29 scan
-flops, 10 buffers).
+flops, 10 buffers), about 0.3% of the core.
 
 *Clock and scan.* A spare flop sits on a clock leaf of its domain's root
 clock (``clk`` or ``reg_clk``, never behind a clock gate) and in a scan
@@ -863,7 +863,11 @@ sinks.
 Spare logic and ties are ``dont_touch`` from placement on, and so are the
 tie nets, so that no repair sizes, buffers or removes them. The flops are
 ``dont_touch`` only once the tree is built, because the tree builder
-cannot connect a ``dont_touch`` sink, and through the scan stage's repair.
+cannot connect a ``dont_touch`` sink and the scan stage's repair must still
+buffer scan enable to them. That repair may upsize a spare flop whose chain
+step is long. Two of the 29 became ``sg13g2_sdfrbpq_2`` on the first build,
+which has the same function, so the floorplan check counts flops of either
+size.
 The flag ECO adds cells of its own and treats the spares as base cells that
 stay: its patch may neither remove nor reconnect them nor put a new
 register after one, apart from moving a spare flop's scan input onto a new

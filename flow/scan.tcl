@@ -233,7 +233,7 @@ foreach flops $chains {
   set wire [expr {$wire + abs([lindex [port_centre $out_port] 0] - [lindex $last_xy 0]) + abs([lindex [port_centre $out_port] 1] - [lindex $last_xy 1])}]
 
   set clock [clock_root [[[lindex $flops 0] findITerm CLK] getNet]]
-  set units [lsort -unique [lmap inst $flops { lindex [split [$inst getName] .] 0 }]]
+  set units [lsort -unique [lmap inst $flops { regsub {^spare_.*} [lindex [split [$inst getName] .] 0] spares }]]
   puts $report [format "%-6d %-8s %7d %9.0f  %s" $chain $clock [llength $flops] $wire [join $units " "]]
   puts [format "scan chain %d on %s: %d flops, %.0f um, %s to %s" $chain $clock [llength $flops] $wire \
     [[lindex $flops 0] getName] [[lindex $flops end] getName]]

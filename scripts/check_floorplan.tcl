@@ -388,9 +388,9 @@ dict for {group members} $spare_groups {
     set inst [lindex $member 0]
     set master [[$inst getMaster] getName]
     dict incr found $master
-    dict incr kinds $master
+    if {[[$inst getMaster] isSequential]} { dict incr kinds flops }
     set spare_area [expr {$spare_area + [um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
-    if {$master ne $spare_flop && ![$inst isDoNotTouch]} { lappend problems "$group: [$inst getName] is not dont_touch" }
+    if {![[$inst getMaster] isSequential] && ![$inst isDoNotTouch]} { lappend problems "$group: [$inst getName] is not dont_touch" }
   }
   foreach {master count} [concat $spare_logic sg13g2_tiehi 1 sg13g2_tielo 1] {
     if {![dict exists $found $master] || [dict get $found $master] < $count} { lappend problems "$group lacks $master" }
@@ -429,7 +429,7 @@ foreach unit $spare_units {
 result [expr {![llength $problems] && [dict size $spare_groups]}] spares \
   [expr {[llength $problems] ? [join [lrange $problems 0 5] "; "] : [format "%d groups (%s), %.0f um2, %d flops" [dict size $spare_groups] \
     [join [lmap {unit count} $unit_groups { string cat "$unit $count" }] ", "] $spare_area \
-    [expr {[dict exists $kinds $spare_flop] ? [dict get $kinds $spare_flop] : 0}]]}]
+    [expr {[dict exists $kinds flops] ? [dict get $kinds flops] : 0}]]}]
 
 set worst 0.0
 set farthest ""
