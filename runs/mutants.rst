@@ -472,3 +472,62 @@ because its file list has neither the clock-gate wrapper nor a model of the
 library gate. The runs above added ``rtl/pfb_clock_gate.sv`` and the gate
 model of the sample unit bench to that list, and the RTL passed the eight
 seeds and the four clock ratios of that bench.
+
+ECO revision with clock gates
+-----------------------------
+
+The ECO level's draw in the release 1.2 sign-off caught 29 of 30 and 17 of
+20 in control logic. Survivors 13, 99 and 103 are the ECO input's
+``flag_event`` and the base's 100 and 104 above. The new control survivor
+is 109, the next value of ``jon_first`` inverted (``pfb_jones.sv:615``).
+The sign-off command applies it as ``jon_first <= !(multiply_stage[1] ?
+pair_first : jon_first)``, the change of the ``jon_first_next`` patch (108
+of release 1.1), and its own proof of 109 was undecided. The base level's
+draw in release 1.2 did not take this line.
+
+The ECO correlator reads ``jon_first`` in the veto's accumulate decision,
+in ``pair_accumulated`` and in the load of ``accum_enable``. Both reads
+are behind ``jon_valid``, the second through ``frame_start``. As in the
+base, ``jon_first`` without ``jon_valid`` drives only two gate enables.
+The sequencer's counts load only at ``frame_start`` or ``frame_end``. In
+cycles without a pair the mutant can open the stage 0 gate where the RTL
+keeps it closed, so the input registers take a word that is no pair. That
+word reaches the products, but the operand and stage 2 registers take a
+product only after a valid pair, on whose edge the gate is open in both.
+The ECO does not change ``pfb_jones.sv`` or ``pfb_output.sv``, and its
+``rangpur_pfb`` still connects ``jon_first`` to the Jones stage, the output
+and the correlator alone.
+
+We applied the mutant by hand to a copy of the ECO RTL made by ``make
+eco-src`` and ran the ECO level's bench on it and on the ECO RTL. All 12
+runs pass on both, in 59 s and 56 s with the build. The bench does not
+catch it, and the proofs below show that no port can.
+
+``make formal-mutants`` now repeats the ``jon_first`` checks on the ECO
+copy that it builds with the RTL patch. The last control loads
+``accum_enable`` at every ``jon_first``, valid or not, instead of at
+``frame_start``, so the accumulate decision reads the flag without
+``jon_valid``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Jones stage, ECO, mutant 109
+     - proved, 48 s
+   * - output, ECO, reads ``jon_first`` only with ``jon_valid``
+     - proved, under 1 s
+   * - correlator, ECO, reads ``jon_first`` only with ``jon_valid``
+     - proved, 22 s
+   * - correlator, ECO, with the mask inverted
+     - fails, frame 1
+   * - correlator, ECO, ``accum_enable`` loaded at every ``jon_first``
+     - fails, frame 15
+
+So mutant 109 changes no port of the ECO revision from a start of zeros.
+The sign-off command still lists it as a survivor. ``signoff run --only
+mutants`` of the ECO level after this change gave 29 of 30 and 17 of 20
+again, with survivors 13, 99, 103 and 109, in 160 s. The target ends with
+28 passed and 1 failed, the ECO input's every-cycle check as listed, after
+12 min 44 s.

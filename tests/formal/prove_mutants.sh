@@ -94,12 +94,13 @@ patched() {
 }
 
 # Copy of a unit in which every read of input $3 sees a free value while $4 is 0.
+# The unit is read from rtl/ unless a source file is given.
 masked() {
-  out=$1 unit=$2 signal=$3 qualifier=$4
+  out=$1 unit=$2 signal=$3 qualifier=$4 source=${5:-$rtl/$2}
   sed -e "s/\b$signal\b/${signal}_seen/g" \
       -e "s/^\(  input  logic  *\)${signal}_seen,/\1$signal,/" \
       -e "0,/^);\$/s//);\n\n  logic ${signal}_seen;\n  logic ${signal}_free;\n\n  assign ${signal}_seen = $qualifier ? $signal : ${signal}_free;/" \
-      "$rtl/$unit" > "$out"
+      "$source" > "$out"
 }
 
 # Copy of a unit whose rst_n is taken through a flop on clk, so that a reset
@@ -231,6 +232,39 @@ for change in eco_flag_event_unreset eco_aligned_unreset; do
     pfb_input "$build/input_probe.sv" "$build/input_${change}_probe.sv" "" \
     "delete -port gold/w:flag_event gate/w:flag_event")"
 done
+
+# ECO FIRST-PAIR FLAG
+# The same checks on the ECO copy. Its correlator also reads jon_first in the
+# veto's accumulate decision. The control takes that decision at every
+# jon_first, valid or not, and the masked check must then fail.
+cp "$eco/rtl/pfb_jones.sv" "$build/eco_jones_gold.sv"
+patch -s "$build/eco_jones_gold.sv" "$here/jones_probe.patch"
+cp "$eco/rtl/pfb_jones.sv" "$build/eco_jones_jon_first_next.sv"
+patch -s "$build/eco_jones_jon_first_next.sv" "$here/jon_first_next.patch"
+patch -s "$build/eco_jones_jon_first_next.sv" "$here/jones_probe.patch"
+eco_jones_files="$eco/rtl/pfb_jones_dot.sv $eco/rtl/pfb_jones_sum.sv $here/sram_boxes.sv"
+check "jones, ECO, jon_first_next" proved "$(prove eco_jones_jon_first_next pfb_jones \
+  "$build/eco_jones_gold.sv" "$build/eco_jones_jon_first_next.sv" "$eco_jones_files" \
+  "delete -port gold/w:jon_first gate/w:jon_first" gated)"
+
+masked "$build/eco_output_masked.sv" pfb_output.sv jon_first jon_valid "$eco/rtl/pfb_output.sv"
+check "output, ECO, reads jon_first only with jon_valid" proved "$(prove eco_output_masked \
+  pfb_output "$eco/rtl/pfb_output.sv" "$build/eco_output_masked.sv" "" "")"
+
+eco_corr_files="$eco/rtl/pfb_corr_products.sv $eco/rtl/pfb_corr_requant.sv $eco/rtl/pfb_corr_sequencer.sv $here/sram_boxes.sv"
+masked "$build/eco_corr_masked.sv" pfb_corr.sv jon_first jon_valid "$eco/rtl/pfb_corr.sv"
+check "correlator, ECO, reads jon_first only with jon_valid" proved "$(prove eco_corr_masked \
+  pfb_corr "$eco/rtl/pfb_corr.sv" "$build/eco_corr_masked.sv" "$eco_corr_files" "" gated)"
+masked "$build/eco_corr_wrong.sv" pfb_corr.sv jon_first "!jon_valid" "$eco/rtl/pfb_corr.sv"
+check "correlator, ECO, jon_first free while jon_valid is 1" failed "$(prove eco_corr_wrong \
+  pfb_corr "$eco/rtl/pfb_corr.sv" "$build/eco_corr_wrong.sv" "$eco_corr_files" "" gated)"
+
+sed -e 's/^      if (frame_start) begin$/      if (jon_first) begin/' \
+  "$eco/rtl/pfb_corr.sv" > "$build/eco_corr_decision.sv"
+grep -q '^      if (jon_first) begin$' "$build/eco_corr_decision.sv"
+masked "$build/eco_corr_decision_masked.sv" pfb_corr.sv jon_first jon_valid "$build/eco_corr_decision.sv"
+check "correlator, ECO, accumulate decision at every jon_first" failed "$(prove eco_corr_decision \
+  pfb_corr "$build/eco_corr_decision.sv" "$build/eco_corr_decision_masked.sv" "$eco_corr_files" "" gated)"
 
 # CONFIGURATION CROSSING
 # Mutant 104 starts a round without waiting for the acknowledge to fall, so
