@@ -4,9 +4,13 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked from the requirements and the plan alone. A second review of the
 plan followed, with the R cases below, and the power plan of release 1.2
-was reviewed in the same way, with the P cases. Each row gives the failing case, its
-severity, the fix now in the specification, and the bench run or flow run
-that covers it. Bench runs are named by their ``+test`` argument.
+was reviewed in the same way, with the P cases. Release 1.3's plan for the
+spare cells and the metal-only revision was reviewed in the same way, with
+the S and M cases. Each row gives the failing case, its severity, the fix now
+in the specification, and the bench run or flow run that covers it. Where the
+plan does not yet answer an S or M case, the fix is marked as proposed, and a
+test or check that does not exist yet is marked as to be added. Bench runs
+are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +255,172 @@ that covers it. Bench runs are named by their ``+test`` argument.
      - No access was removed: every read and write found feeds a register
        that loads it.
      - not applicable
+   * - S1
+     - Every input of the change taps an existing net, and a metal-only
+       change cannot resize that net's driver, but the reach rule covers only
+       the net that a spare drives. A net that the post-route repair left at
+       0.63 ns on an X1 driver has about 13 fF to spare (``sg13g2_inv_1``
+       rises in 0.63 ns at 87.7 fF and in 0.70 ns at 100.8 fF at the slow
+       corner), and a 100 um branch with one pin adds about 20 fF. The flag
+       ECO met this case on ``u_corr._1537_`` (0.80 ns in eco-3a), and only a
+       change of cells mended it. A used spare flop's output is such a net
+       too, because it already drives its chain step, and the scan repair
+       upsized two of the 29 spare flops for long steps on the first build.
+     - serious
+     - Proposed: the metal stage reads the edge and load of every net that it
+       taps on the ECO revision's routed database, with the new branch
+       estimated, before it chooses the tap. Where the branch would take the
+       net past 0.63 ns, the tap goes through a spare ``sg13g2_buf_2`` or an
+       inverter pair of the group (``inv_1`` and a ``nand2_1`` with one input
+       tied high) placed at the tap. The stage stops on a pin over the limit
+       instead of listing it.
+     - sign-off slew at the metal level; a report of the tapped nets from the
+       metal stage, to be added
+   * - S2
+     - Three of the four new flops need a reset (``FLAG_IGNORE`` from
+       ``reg_rst_n``, the copy and the in-effect register from ``rst_n``),
+       but every spare flop has its reset on a ``tiehi`` and no spare serves
+       as a reset buffer. The reset trees are built at eight loads a buffer.
+       On a routed ECO-level layout of release 1.2, 62 of the 70 nets of the
+       ``rst_n`` tree and 10 of the 21 of the ``reg_rst_n`` tree carry eight
+       loads, so the change must put a ninth load on a leaf, over the kit's
+       fanout limit, or run a long wire from a leaf with room.
+     - moderate
+     - Proposed: in the base, the reset pin of every spare flop joins its
+       domain's reset tree before the trees are built (``reg_rst_n`` for the
+       four ``reg_clk`` groups, ``rst_n`` for the others), so the trees count
+       it among their loads. Its data input stays on the ``tiehi``, so it
+       still shifts and reads known after reset. A change that needs no reset
+       (bit 67 of the held word) loses nothing by it.
+     - sign-off fanout, slew and recovery at the base and metal levels; the
+       four-state simulation of the metal level, to be added
+   * - S3
+     - The spares take 8,852 um2 against about 9,700 um2 left under the
+       floorplan check's 52.5% at the ECO level, which leaves about 820 um2
+       (0.03% of the core). The base moved by 0.2% of the core (about
+       6,450 um2) between releases 1.1 and 1.2, and the number of groups
+       follows the placement (points dropped, groups added for reach) rather
+       than a budget. A base whose repair and tree come out as release 1.1's
+       did puts the ECO level over 52.5% with the outline frozen.
+     - moderate
+     - Proposed: the spare stage takes its budget from the measured headroom
+       with a stated margin, stops adding plain groups at the budget and
+       reports the figure, and the floorplan check fails when the spares
+       exceed it.
+     - the floorplan check's utilization and ``spares`` items on the final
+       database of the base and ECO levels
+   * - S4
+     - The base is placed again with 842 spare cells and 29 more clock sinks,
+       so release 1.2's margins do not carry over. The Jones X pair led the
+       registers by 0.600 ns at slow against 0.6 ns, hold at fast stood at
+       +0.022 ns, and the macro rows were chosen on so-7a's drift.
+     - minor
+     - The sinks at the ECO sites are answered: the tree's six-sink rule
+       counts every sink, spares included. Proposed: the macro rows are chosen
+       again on the drift of this base's first build, and the base signs off
+       in full before the flag ECO and the metal revision are made on it.
+     - the clock report's macro offsets and ECO leaf items, and sign-off hold,
+       on the base's final database
+   * - M1
+     - Nothing checks that the revision is metal-only. Its sign-off
+       configuration has no ``[frozen]`` table, and the plan names no
+       comparison of the layers outside Metal1 to Metal3, Via1 and Via2 with
+       the ECO revision's. A plain reroute also moves neighbouring wires on
+       Metal4 and Metal5, and a stage built like the flag ECO's removes and
+       inserts fill and repairs antennas with diodes. Each of these passes
+       DRC, LVS and timing and leaves a revision that needs new base masks.
+     - serious
+     - Proposed: a ``[frozen]`` table that starts from the ECO revision's
+       final database and keeps ``base_layers`` (the same cells in the same
+       places, fill included), pins, pin order, outline and the clock tree,
+       with Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1 held. The
+       requirements ask for such a table at every ECO level.
+     - the metal level's frozen check, to be added
+   * - M2
+     - ``FLAGGED`` is gated by the in-effect register, which follows the copy
+       only at frame starts at the correlator, about 153 edges behind the
+       input, while flags are judged per sample. After ``rst_n`` with the bit
+       set, flagged samples set ``FLAGGED`` until the first frame reaches the
+       correlator (edge 220 at full rate, later with gaps), although no frame
+       is vetoed. After a set, flags taken between the capture and the next
+       start edge set ``FLAGGED`` and veto nothing, so writing the bit,
+       clearing ``FLAGGED`` and reading it back can return 1. After a clear,
+       flags in the same window veto frames and never set ``FLAGGED``.
+     - moderate
+     - Proposed: the set term is gated by the copy, which sits beside the
+       status register, and the in-effect register goes. ``FLAGGED`` then
+       follows the bit from the capture (edge 69 after ``rst_n``), and no flag
+       that it ignores after a set can veto a frame, because every frame that
+       such a flag reaches starts later with the copy at 1. Flags taken before
+       a clear can still veto frames after it, and the interface says so. It
+       also tells software to clear ``FLAGGED`` no sooner than 16 cycles of
+       ``reg_clk`` after the ``CONTROL`` write, because a configuration round
+       that waits behind another can reach ``clk`` after a later access.
+     - metal bench runs that set and clear the bit and pulse ``rst_n`` with
+       flagged samples, to be added (the ECO's ``flags`` run has no
+       ``FLAG_IGNORE`` case)
+   * - M3
+     - Bit 67 of the held word will be a spare flop that keeps its spare name,
+       because renaming it would change a sink that the frozen clock tree
+       names. The crossing list and the functional SDC find the held word by
+       ``u_csr.u_reg_side.config_word*``, so the crossings check reports the
+       path into the copy as unlisted, and the timer checks it as a plain
+       ``reg_clk`` to ``clk`` path without its hold false path. Hold then
+       fails by roughly 0.5 ns at fast, where ``clk`` reaches its registers
+       about 0.96 ns after its port and ``reg_clk`` its latest sink after
+       0.26 ns.
+     - moderate
+     - Proposed: the plan states that used spares keep their names, and the
+       metal stage records the spare that it takes for bit 67. The crossing
+       list and the held-data exceptions of the SDC name that instance beside
+       ``config_word*``, with the same reason.
+     - sign-off crossings and hold at the metal level, to be added
+   * - M4
+     - The named masks leave no antenna repair. The flag ECO needed two
+       antenna rounds on its 131 rerouted nets (eco-1), and the routed
+       layouts carry the repair's diodes, but a metal-only change can neither
+       add a diode nor move a wire up to Metal4, and the mix holds no
+       ``sg13g2_antennanp``. A new branch on Metal2 or Metal3 that joins a
+       piece of an existing net reaching its driver only through Metal4 is
+       left without a diode through the Metal2 and Metal3 etches.
+     - moderate
+     - Proposed: every group holds one ``sg13g2_antennanp`` (5.44 um2, about
+       470 um2 for 86 groups, within the budget of S3) with its pin open, so
+       that a new branch can take a diode in Metal1. The metal stage starts
+       each new branch where the net reaches its driver on Metal3 or below.
+     - sign-off antenna at the metal level
+   * - M5
+     - The plan ends at sign-off. Neither the integration notes nor the
+       hand-off views cover the metal revision, and CI, ``make signoff`` and
+       ``make handoff`` run two levels. The chip team is not told which of its
+       masks change (the block's Metal1 to Metal3, Via1 and Via2), or that the
+       change applies only to a chip that carries release 1.3's ECO revision,
+       whose base layers differ from release 1.2's because the base was placed
+       again with spares. Its timing views differ on every changed net.
+     - moderate
+     - Proposed: an integration section for the metal revision (slot, masks,
+       views, ``VERSION``, and when to set ``FLAG_IGNORE`` at bring-up), its
+       views from ``make handoff``, and the level in CI (early sign-off on its
+       synthesized netlist, bench, mutants) and in ``make signoff``, as the
+       requirements ask for every level.
+     - the view check of ``make handoff`` and CI's early sign-off of the
+       metal level, to be added
+   * - M6
+     - Some outcomes are not stated exactly enough to verify from. The
+       interface says that the first frame starting after the bit reaches
+       ``clk`` is accumulated, which holds only where the sequencer
+       accumulates. It defines the start edge by the launch at ``out_*``,
+       which does not happen while ``OUT_EN`` is clear. The ECO's table for
+       ``FLAGGED`` at the register port has no exception for the bit. A
+       restart is not listed. After ``reg_rst_n`` the copy is said to keep
+       the last word sent, but a round that the reset cuts off may or may not
+       have been captured.
+     - minor
+     - Proposed: the frame is handled as one without flags. The start edge is
+       the edge at which the correlator takes the frame's first pair, whatever
+       ``OUT_EN`` is. The ``FLAGGED`` table excepts samples taken with the bit
+       in effect. A restart clears the history and keeps the copy. Until the
+       capture after ``reg_rst_n`` the copy holds the old or the new value,
+       and the order is free.
+     - metal bench runs with ``OUT_EN`` clear, a restart, and ``reg_rst_n``
+       in each cycle of the ``CONTROL`` round, to be added

@@ -3,8 +3,9 @@ Integration notes
 
 Rangpur-PFB is delivered as a hard block for the phased-array-feed receiver
 chip, which carries eight copies, one per dual-polarized element, between the
-down-converters and the beamformer. These notes give what chip integration
-needs beyond the interface specification.
+down-converters and the beamformer. It comes in three revisions that take
+the same slot: the base, the ECO revision and the metal-only revision. These
+notes give what chip integration needs beyond the interface specification.
 
 Placement and pins
 ------------------
@@ -40,7 +41,7 @@ Clocks and resets
   (``make signoff``, clock report of release 1.2, run so-7). Release 1.2
   sized the tree's buffers and added clock gates, so these figures replace
   release 1.1's (2.29 / 1.54 / 1.05 ns insertion, 2.05 / 1.35 / 0.91 ns
-  mean). The ECO revision keeps the same tree.
+  mean). The ECO and metal-only revisions keep the base's tree.
 
   .. list-table::
      :header-rows: 1
@@ -118,14 +119,288 @@ Both revisions have the same port budgets. Each has its own views, made
 from its own final layout, and the chip times against those of the
 revision that it carries.
 
+Metal-only revision
+-------------------
+
+The metal-only revision ``rangpur_pfb_metal`` is the ECO revision with a
+second late change, made in metal only on the spare cells of the base
+(Spare cells, below). Every cell of the ECO revision keeps its place and
+size, fill included, and the grid, the clock tree and the scan chains are
+unchanged. Only wires and vias on Metal1 to Metal3 differ. The outline,
+pins, macros and port budgets are those of the ECO revision, so the chip
+places it in the same slot as the other two. Its differences at the pins
+are those of the interface specification's Metal-only revision section:
+
+* ``CONTROL`` bit 4 (``FLAG_IGNORE``) can be written and read back. While
+  it is in effect, flagged samples veto no frame and do not set
+  ``FLAGGED``, and the correlator accumulates as in the base revision. The
+  bit is reset by ``reg_rst_n``, kept through ``rst_n`` alone, and takes
+  effect at the next frame boundary at the correlator input.
+* ``VERSION`` reads 0x00010002.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``VERSION``
+     - ``in_flag``
+     - ``CONTROL`` bit 4
+   * - ``rangpur_pfb``
+     - 0x00010000
+     - ignored
+     - reads 0, writes ignored
+   * - ``rangpur_pfb_eco``
+     - 0x00010001
+     - vetoes accumulation and sets ``FLAGGED``
+     - reads 0, writes ignored
+   * - ``rangpur_pfb_metal``
+     - 0x00010002
+     - as in the ECO revision while ``FLAG_IGNORE`` is 0
+     - ``FLAG_IGNORE``
+
+Because the older revisions ignore bit 4, software may write it on any
+revision and read ``VERSION`` to learn whether it acts.
+
+The revision has the same set of views as the ECO revision, with the same
+files, corners and modes. They are written from its own final layout,
+because the rerouted nets and the loads that they add to nets of the ECO
+revision change its timing. The chip times against the views of the
+revision that it carries, as for the other two.
+
+Spare cells
+-----------
+
+The base carries groups of spare cells beside the registers of every unit,
+so that a late change can be made on Metal1 to Metal3 alone. They are
+placed after global placement and stand in the same places in all three
+revisions. Every group holds two ``sg13g2_nand2_1`` and one each of
+``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_o21ai_1``, ``sg13g2_nand3_1``
+and ``sg13g2_mux2_1``, with a ``sg13g2_tiehi`` and a ``sg13g2_tielo`` for
+their inputs. A flop group adds a scan flop (``sg13g2_sdfrbpq_1``) and a
+second ``tiehi``, and the flop groups beside the registers that late
+changes are likely to touch add a ``sg13g2_buf_2`` as well. Every register
+lies within 145 um of a group, so that a spare can drive its new net
+within the data slew limit without a buffer. The mix, the reach and the
+spread are derived in the specification (Floorplan, Spare cells).
+
+An unused spare does nothing. Its inputs are on a tie cell of its own
+group, its output is open, and a spare flop has its data and reset inputs
+on a ``tiehi``. Spare flops are leaf sinks of the root clock of their domain
+(``clk`` or ``reg_clk``, never behind a clock gate) and links of the scan
+chains from the base on, so they shift in the shift mode like every other
+register and chain 7 holds the ``reg_clk`` ones. Spare logic, ties and tie
+nets are ``dont_touch`` from placement on and the flops from the clock tree
+on, so that the repairs of later stages leave them alone.
+
+Names
+~~~~~
+
+A group is named by its unit and its number within the unit
+(``spare_corr_3``), and each cell by its group, its kind and an index
+(``spare_corr_3_nand2_1_0`` and ``spare_corr_3_nand2_1_1``). The ties are
+``spare_corr_3_tiehi_0`` and ``spare_corr_3_tielo_0`` on the nets
+``spare_corr_3_tiehi_0_net`` and ``spare_corr_3_tielo_0_net``. In a flop
+group the flop is ``spare_csr_0_sdfrbpq_1_0`` and the buffer
+``spare_csr_0_buf_2_0``, and the flop's data and reset inputs and the
+buffer's input are on ``spare_csr_0_tiehi_1``. The
+units are ``input``, ``fir``, ``fft``, ``jones``, ``output``, ``corr``,
+``solver``, ``csr`` and ``reset`` (the two reset synchronizers). The scan
+stage's repair may upsize a spare flop to ``sg13g2_sdfrbpq_2`` before the
+tree holds it. The function is the same and the flop keeps its name.
+
+Count and place
+~~~~~~~~~~~~~~~
+
+The figures below come from the release 1.3 development build (commit
+9c4d325, through the clock tree), from its placement report
+``reports/4_place_spares.txt`` in the base's build folder and, for the
+flop sizes, from its clock-tree database, and the table headings say so.
+The release run places the groups again by the same rules, and the figures
+of its own placement report replace these.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Groups (development build)
+     - Flop groups (development build)
+     - Where the groups stand
+   * - input stage
+     - 2
+     - 2 on ``clk``
+     - west edge, beside the input registers
+   * - FIR
+     - 10
+     - 2 on ``clk``
+     - west end, below the FIR pair
+   * - FFT
+     - 26
+     - 7 on ``clk``
+     - west of middle, from the south edge to the north
+   * - Jones stage
+     - 15
+     - 3 on ``clk``
+     - south half, east of middle, round the Jones channels
+   * - output stage
+     - 2
+     - 2 on ``clk``
+     - east edge, beside the output registers
+   * - correlator
+     - 11
+     - 5 on ``clk``
+     - north east round the correlator pair, and three flop groups beside
+       the sequencer and the accumulate-enable register
+   * - solver
+     - 13
+     - 5 on ``clk``
+     - centre and north middle
+   * - register file
+     - 6
+     - 4 on ``reg_clk``, 2 on ``clk``
+     - north middle, beside ``u_csr.u_reg_side`` and ``u_csr.u_clk_side``
+   * - reset synchronizers
+     - 1
+     -
+     - south edge, west end
+   * - total
+     - 86
+     - 32 (28 on ``clk``, 4 on ``reg_clk``)
+     -
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count (development build)
+   * - ``sg13g2_nand2_1``
+     - 172
+   * - ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_nand3_1``, ``sg13g2_mux2_1``
+     - 86 each
+   * - ``sg13g2_sdfrbpq_1``
+     - 31, and one upsized to ``sg13g2_sdfrbpq_2``
+       (``spare_input_1_sdfrbpq_1_0``)
+   * - ``sg13g2_buf_2``
+     - 13
+   * - ``sg13g2_tiehi``
+     - 118
+   * - ``sg13g2_tielo``
+     - 86
+   * - all spare cells
+     - 851, 9,092 um2
+
+The spare cells take 1.0% of the placed standard-cell area (907,062 um2)
+and 0.3% of the core. The placement report gives every group's place and
+cells.
+
+Masks
+~~~~~
+
+A metal-only change may redraw Metal1, Metal2, Metal3, Via1 and Via2, and
+no other layer. It connects spare pins and cuts base nets on these layers.
+The device and contact layers, Via3, Metal4, Via4, Metal5, TopVia1 and
+TopMetal1 stay as the ECO revision drew them, and so do the cells, the
+fill cells, the grid and the pins. A base net that a change takes apart
+keeps its wires on Metal4 and Metal5 and is cut on Metal2 or Metal3.
+
+Metal-only changes
+------------------
+
+A metal-only change is made on the final database of the ECO revision and
+uses spare cells and ties alone. No cell is added, removed, moved or
+resized, fill included, and only the nets whose pins change are routed
+again. The metal-only revision is made this way, and a later change would
+follow the same steps:
+
+1. Write the RTL change as patches in ``eco/metal/`` (``rtl.patch``, and
+   ``model.patch`` and ``tb.patch`` for the reference model and the
+   testbench), made against the ECO revision's copy of the sources
+   (``make eco-src``). The released RTL and the ECO revision's patches stay
+   as they are. Every new register must sit on the ungated root clock of
+   its domain with its enable as logic, because a spare flop is a leaf of
+   a root tree and no clock gate's tree can gain a sink in metal.
+2. ``make metal-src`` applies the ECO revision's patches and then those in
+   ``eco/metal/`` to a copy of the sources in
+   ``build/rangpur_pfb_metal/src``, and ``make metal-sim`` runs the
+   testbench on that copy.
+3. ``make metal-synth`` synthesizes the copy into
+   ``build/rangpur_pfb_metal/1_synth.v``. This netlist is never placed. It
+   is the input of the mapping and the reference of the equivalence check.
+4. ``make build/rangpur_pfb_metal/metal_patch.json`` maps the change. It
+   compares the new synthesis with the ECO revision's final netlist, takes
+   the new registers and those whose input logic changed, maps the changed
+   logic onto the cell kinds that the spares offer, and gives each cell and
+   each new register the nearest free spare of its kind, a flop in the
+   register's own clock domain. A new register with a reset takes it from
+   a nearby net of its domain's reset tree, and constants go on ties. The
+   patch lists every pin whose net changes, the new nets and the spare
+   cells used by kind.
+5. ``make metal-layout`` applies the patch to the ECO revision's final
+   database and routes only the nets whose pin set changed, on Metal1 to
+   Metal3, with every other wire and the fill held. It writes
+   ``8_final.odb``, ``.def``, ``.v`` and ``.gds`` into
+   ``build/rangpur_pfb_metal``. The stage fails unless the router leaves no
+   violation, every changed net is connected, no shape of a changed net
+   lies outside the five layers, no cell differs from the start, and every
+   changed net meets the data slew limit of 0.70 ns, the capacitance limit
+   and the fanout limit of 8 at the slow corner. Its report
+   (``reports/metal.txt``) gives the nets routed again, the layers with any
+   difference and the spare cells used.
+6. ``make metal-signoff`` runs the sign-off of the level with the same
+   limits as the other two levels. Its equivalence check compares the
+   final netlist with the new synthesis. Its frozen check reads the ECO
+   revision's final database as the start and keeps the base layers (the
+   same cells in the same places, fill too), the pins and the outline, and
+   it allows differences on Metal1, Metal2, Metal3, Via1 and Via2 only.
+7. ``make handoff`` writes the revision's views with those of the other
+   two.
+
+A change fails the procedure when it does not fit the spares or the five
+layers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Where it stops
+   * - the changed logic needs more cells of one kind than are free
+     - mapping
+   * - a new register in a clock domain without a free spare flop
+     - mapping
+   * - a new register behind a clock gate, or one whose clock changes
+     - mapping
+   * - a cell kind that no spare offers, a constant on a tie without room
+       for another load, or a net over the fanout limit without a free
+       buffer, any of which would add a cell
+     - mapping
+   * - a route that needs Metal4, because Metal1 to Metal3 are too full or
+       a spare is too far away
+     - layout stage (router violations or an unconnected net)
+   * - a changed net over the slew, capacitance or fanout limit
+     - layout stage
+   * - a cell added, removed, moved or resized, or a held wire changed
+     - layout stage, and the frozen check of the sign-off
+
+Such a change cannot be made in metal only. It has to be reduced until it
+fits the free spares near its registers, or made as an ECO of the usual
+kind, which adds cells and changes every layer.
+
+When the procedure passes, a chip that carries the metal-only revision in
+place of the ECO revision needs new masks for Metal1, Metal2, Metal3, Via1
+and Via2, as long as nothing else on the chip changes. Every other mask,
+the device and contact layers included, is that of the chip with the ECO
+revision. The abstract has the same pins and obstructions, so the chip's
+TopMetal2 over the block is not affected.
+
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both revisions, each into ``handoff/``
-in its own build folder (``build/rangpur_pfb`` and ``build/rangpur_pfb_eco``),
-from the final database and layout of that revision, and then checks that
-every view is present, is not empty and names the block ``rangpur_pfb``.
-Both revisions keep the cell name ``rangpur_pfb``.
+``make handoff`` writes the views of all three revisions, each into
+``handoff/`` in its own build folder (``build/rangpur_pfb``,
+``build/rangpur_pfb_eco`` and ``build/rangpur_pfb_metal``), from the final
+database and layout of that revision, and then checks that every view is
+present, is not empty and names the block ``rangpur_pfb``. All three
+revisions keep the cell name ``rangpur_pfb``.
 
 .. list-table::
    :header-rows: 1
