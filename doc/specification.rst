@@ -780,10 +780,14 @@ flop as well.
      - 7.26 each
 
 Every input is on a tie cell of its own group, at most eight loads a tie
-(the kit's fanout limit), and every output is open. A flop's data and
-reset inputs are on a ``tiehi``, so its output is known one clock after
-power-up and its chain shifts. Names give the unit, the group and the
-cell (``spare_corr_3_nand2_1_0``).
+(the kit's fanout limit), and every output is open. A flop's data input is
+on a ``tiehi``, and its reset is a load of its domain's reset tree, which
+is built after the spares are placed. Most of the tree's nets carry eight
+loads, so a change could not tap one for a new register's reset in metal,
+and three of the four registers of ``FLAG_IGNORE`` reset with their
+domain. A register without a reset takes a spare flop whose reset pin is
+moved to the group's ``tiehi``, which only lightens the tree. Names give
+the unit, the group and the cell (``spare_corr_3_nand2_1_0``).
 
 *Reach.* A spare must drive its new net within the data slew limit of
 0.70 ns at the slow corner without a buffer. The weakest output of the mix

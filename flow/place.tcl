@@ -118,11 +118,11 @@ proc buffered_loads {net} {
   return [list $loads $buffers]
 }
 
-set reset_trees [dict create]
-foreach synchronizer {u_clk_reset u_reg_reset} {
+# The output of a synchronizer with the most loads
+proc reset_root {synchronizer} {
   set root ""
   set most 0
-  foreach inst [$block getInsts] {
+  foreach inst [[ord::get_db_block] getInsts] {
     if {![string match $synchronizer.* [$inst getName]]} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
@@ -132,52 +132,9 @@ foreach synchronizer {u_clk_reset u_reg_reset} {
     }
   }
   if {$root eq ""} { error "no reset net leaves $synchronizer" }
-
-  # The timing-driven placement has already buffered the net, and those
-  # buffers go before the tree is built.
-  lassign [buffered_loads $root] loads buffers
-  foreach iterm $loads {
-    if {[$iterm getNet] ne $root} {
-      $iterm disconnect
-      $iterm connect $root
-    }
-  }
-  foreach inst $buffers {
-    set net [[$inst findITerm X] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-  }
-  set driver [$root getFirstOutput]
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set items [lmap iterm [$root getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [$iterm getAvgXY] found x y
-    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm
-  }]
-  set loads [llength $items]
-  set level 0
-  while {[llength $items] > 8} {
-    set index 0
-    set items [lmap group [split_groups $items [expr {int(ceil([llength $items] / 8.0))}]] {
-      set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
-      reset_buffer ${synchronizer}_tree_${level}_[incr index] $x $y $group
-    }]
-    incr level
-  }
-  set top [reset_buffer ${synchronizer}_tree_$level [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}] $items]
-  [lindex $top 2] connect $root
-  dict set reset_trees $synchronizer [list [$root getName] $loads [expr {$level + 1}] [llength $buffers]]
+  return $root
 }
-estimate_parasitics -placement
 
-# The resizer leaves nets held by case analysis alone, but the scan controls
-# switch between the modes and the timer still judges their edges. Held,
-# the scan_mode net kept a 0.75 ns edge across the die, so both controls are
-# freed for the repair.
-unset_case_analysis [get_ports {scan_mode scan_en}]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 # MACRO PINS
 # The SRAM outputs may drive 64 fF at the fast corner and their inputs take
@@ -308,6 +265,58 @@ foreach group $groups {
 }
 
 source flow/spares.tcl
+
+# The reset trees are built after the spares, so that the spare flops are
+# loads of their domain's tree like every other register.
+set reset_trees [dict create]
+foreach synchronizer {u_clk_reset u_reg_reset} {
+  set root [reset_root $synchronizer]
+
+  # The timing-driven placement has already buffered the net, and those
+  # buffers go before the tree is built.
+  lassign [buffered_loads $root] loads buffers
+  foreach iterm $loads {
+    if {[$iterm getNet] ne $root} {
+      $iterm disconnect
+      $iterm connect $root
+    }
+  }
+  foreach inst $buffers {
+    set net [[$inst findITerm X] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  set driver [$root getFirstOutput]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set items [lmap iterm [$root getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $iterm
+  }]
+  set loads [llength $items]
+  set level 0
+  while {[llength $items] > 8} {
+    set index 0
+    set items [lmap group [split_groups $items [expr {int(ceil([llength $items] / 8.0))}]] {
+      set x [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / [llength $group]}]
+      reset_buffer ${synchronizer}_tree_${level}_[incr index] $x $y $group
+    }]
+    incr level
+  }
+  set top [reset_buffer ${synchronizer}_tree_$level [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}] $items]
+  [lindex $top 2] connect $root
+  dict set reset_trees $synchronizer [list [$root getName] $loads [expr {$level + 1}] [llength $buffers]]
+}
+estimate_parasitics -placement
+
+# The resizer leaves nets held by case analysis alone, but the scan controls
+# switch between the modes and the timer still judges their edges. Held,
+# the scan_mode net kept a 0.75 ns edge across the die, so both controls are
+# freed for the repair.
+unset_case_analysis [get_ports {scan_mode scan_en}]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 
 # DETAILED PLACEMENT
 detailed_placement

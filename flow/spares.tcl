@@ -253,6 +253,10 @@ set spare_insts {}
 set spare_flops {}
 set spare_ties {}
 
+# A spare flop resets with its domain, so that a change can use it for a
+# register with a reset without tapping a reset net in metal.
+set spare_resets [dict create clk [reset_root u_clk_reset] reg_clk [reset_root u_reg_reset]]
+
 proc spare_cell {prefix kind master place} {
   global spare_insts
   set block [ord::get_db_block]
@@ -324,7 +328,7 @@ foreach group $groups {
   if {$flop ne ""} {
     set held [tie_net $prefix tiehi_1 sg13g2_tiehi [lindex $places end]]
     [$flop findITerm D] connect $held
-    [$flop findITerm RESET_B] connect $held
+    [$flop findITerm RESET_B] connect [dict get $spare_resets $clock]
     if {$buffered} { [$buffer findITerm A] connect $held }
     [$flop findITerm CLK] connect [[$block findBTerm $clock] getNet]
     lappend spare_flops $flop
