@@ -37,12 +37,13 @@ define run_steps
 endef
 
 # SIGN-OFF
-# Both revisions are built and judged: the base, then the ECO on the base's
-# final database.
+# All three revisions are built and judged: the base, the ECO on the base's
+# final database, and the metal-only revision on the ECO's.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-level || status=1; \
 	$(MAKE) --no-print-directory eco-signoff || status=1; \
+	$(MAKE) --no-print-directory metal-signoff || status=1; \
 	exit $$status
 
 # A flow that stops before the GDS leaves nothing to judge, and the older
@@ -98,8 +99,11 @@ scan-shift-final: $(FLOW_OUT)/8_final.odb $(FLOW_OUT)/5_1_scan_chains.txt
 	THREADS=$(CHECK_THREADS) scripts/scan_shift.sh $< $(FLOW_OUT)/5_1_scan_chains.txt $(CHECKS_OUT)/scan_shift
 
 # FOUR-STATE SIMULATION
+# A revision's RTL is its patched copy, named by RTL_DESIGN.
+RTL_DESIGN ?= design.json
+
 four-state-rtl:
-	scripts/four_state.sh rtl $(CHECKS_OUT)/four_state_rtl
+	FOUR_STATE_DESIGN=$(RTL_DESIGN) scripts/four_state.sh rtl $(CHECKS_OUT)/four_state_rtl
 
 four-state-synth: $(FLOW_OUT)/1_synth.v
 	scripts/four_state.sh $< $(CHECKS_OUT)/four_state_synth

@@ -121,7 +121,7 @@ eco-count-bad: $(ECO_CHECKS)/cells_base.txt $(ECO_CHECKS)/cells_eco.txt
 # the reserve: its flops sit on the leaves that the base kept at six sinks,
 # which then hold up to the kit's eight, and the free area is used.
 eco-signoff:
-	ECO_LEVEL=1 $(MAKE) --no-print-directory signoff-level FLOW_OUT=$(ECO_OUT) FINAL_FROM=7_eco \
+	ECO_LEVEL=1 $(MAKE) --no-print-directory signoff-level FLOW_OUT=$(ECO_OUT) FINAL_FROM=7_eco RTL_DESIGN=$(ECO_SRC)/design.json \
 	  SIGNOFF_CONFIG=$(ECO_SIGNOFF_CONFIG) SIGNOFF_LOG=build/signoff-run-eco.log \
 	  SIGNOFF_STEPS="$(SIGNOFF_STEPS) eco-count"
 

@@ -24,11 +24,17 @@ if [ "$source" = rtl ]; then
   # Icarus 13 takes neither the array parameter nor the function output
   # arguments of the CORDIC step, so Yosys turns that one combinational
   # module into plain Verilog. Every other module is simulated from its RTL.
-  yosys -q -l "$work/cordic_step.log" -p "read_slang rtl/pfb_cordic_step.sv --top pfb_cordic_step;
+  # A revision's patched copy names its own files in its design.json.
+  listing=${FOUR_STATE_DESIGN:-design.json}
+  [ -f "$listing" ] || fail "no design listing $listing"
+  cordic=$(python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"]
+    if f.endswith("/pfb_cordic_step.sv")))' "$listing")
+  [ -f "$cordic" ] || fail "$listing names no pfb_cordic_step.sv"
+  yosys -q -l "$work/cordic_step.log" -p "read_slang $cordic --top pfb_cordic_step;
     proc; opt_clean; write_verilog -noattr $work/pfb_cordic_step.v" > /dev/null \
-    || fail "Yosys could not read rtl/pfb_cordic_step.sv, see $work/cordic_step.log"
-  design="$(python3 -c 'import json; print(" ".join(f for f in json.load(open("design.json"))["files"]
-    if not f.endswith("/pfb_cordic_step.sv")))') $work/pfb_cordic_step.v"
+    || fail "Yosys could not read $cordic, see $work/cordic_step.log"
+  design="$(python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"]
+    if not f.endswith("/pfb_cordic_step.sv")))' "$listing") $work/pfb_cordic_step.v"
   cell_models=$cells/sg13g2_stdcell.v
 else
   [ -f "$source" ] || fail "no netlist $source"
