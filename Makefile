@@ -53,7 +53,8 @@ layout-picture: $(FLOW_OUT)/8_final.odb
 
 # CONTINUOUS INTEGRATION
 # Every step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := ci-signoff gate-check gate-check-bad check-ties-bad place early check-floorplan check-floorplan-bad eco-ci-signoff eco-early
+CI_STEPS := ci-signoff gate-check gate-check-bad check-ties-bad place early check-floorplan check-floorplan-bad eco-ci-signoff eco-early \
+            metal-ci-signoff
 
 ECO_SIGNOFF_CONFIG := signoff/rangpur_pfb_eco.toml
 ECO_SIGNOFF_ONLY ?= lock,design,bench,mutants
@@ -68,6 +69,14 @@ eco-ci-signoff: eco-src
 
 eco-early: eco-synth
 	signoff run $(ECO_SIGNOFF_CONFIG) --early $(ECO_OUT)/1_synth.v
+
+# The metal-only level is judged on its own patched copy.
+METAL_SIGNOFF_CONFIG := signoff/rangpur_pfb_metal.toml
+METAL_SIGNOFF_ONLY ?= lock,design,bench,mutants
+
+.PHONY: metal-ci-signoff
+metal-ci-signoff: metal-src
+	signoff run $(METAL_SIGNOFF_CONFIG) --only $(METAL_SIGNOFF_ONLY)
 
 ci:
 	@passed=0; failed=0; \

@@ -286,14 +286,14 @@ are named by their ``+test`` argument.
        loads, so the change must put a ninth load on a leaf, over the kit's
        fanout limit, or run a long wire from a leaf with room.
      - moderate
-     - Proposed: in the base, the reset pin of every spare flop joins its
-       domain's reset tree before the trees are built (``reg_rst_n`` for the
-       four ``reg_clk`` groups, ``rst_n`` for the others), so the trees count
-       it among their loads. Its data input stays on the ``tiehi``, so it
-       still shifts and reads known after reset. A change that needs no reset
-       (bit 67 of the held word) loses nothing by it.
+     - Adopted (specification, Spare cells): the reset pin of every spare
+       flop joins its domain's reset tree, which is built after the spares
+       are placed, so the tree counts it among its loads. Its data input
+       stays on the ``tiehi``. A register without a reset (bit 67 of the held
+       word) takes a spare whose reset pin moves to the group's ``tiehi``.
      - sign-off fanout, slew and recovery at the base and metal levels; the
-       four-state simulation of the metal level, to be added
+       four-state simulation of the metal level's RTL and final netlist
+       (``make metal-signoff``)
    * - S3
      - The spares take 8,852 um2 against about 9,700 um2 left under the
        floorplan check's 52.5% at the ECO level, which leaves about 820 um2

@@ -11,10 +11,11 @@ HANDOFF_VIEWS  := $(HANDOFF_DIR)/$(DESIGN).gds $(HANDOFF_LAYOUT) \
 
 .PHONY: handoff handoff-level handoff-check handoff-bad
 
-# Both revisions: the base, then the ECO.
+# All three revisions: the base, the ECO and the metal-only revision.
 handoff:
 	@$(MAKE) --no-print-directory handoff-level
 	@$(MAKE) --no-print-directory eco-handoff
+	@$(MAKE) --no-print-directory metal-handoff
 
 handoff-level: $(HANDOFF_VIEWS)
 	@$(call check_views,$(HANDOFF_DIR))
