@@ -290,14 +290,41 @@ set rerouted [dict size $touched]
 global_route -end_incremental -congestion_report_file $flow_out/reports/${stage}_congestion.rpt
 
 # DETAILED ROUTE
+# An incremental route can stop on a pin that it finds no access point for
+# (DRT-1231), on a net that the repair did not touch: in the first build
+# with spares, a Jones macro's bit-mask pin. The named pins' nets lose their
+# wires too, and the route runs again.
+proc route_detailed {options log} {
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    file delete $log
+    if {![catch {tee -file $log {detailed_route {*}$options}} message]} return
+    if {![string match *DRT-1231* $message]} { error $message }
+    set text [read [set file [open $log]]]
+    close $file
+    set pins [lsort -unique [regexp -all -inline {Pin \S+ does not have access point} $text]]
+    if {![llength $pins]} { error "DRT-1231 without a pin named in $log" }
+    foreach line $pins {
+      set name [lindex $line 1]
+      set slash [string last / $name]
+      set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+      puts "attempt $attempt: no access point on $name, net [$net getName] routed again"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+  }
+  error "detailed route stopped three times on pins without access points"
+}
+
 set route_options [list -verbose 1 -output_drc $flow_out/reports/${stage}_drc.rpt -drc_report_iter_step 10]
-detailed_route {*}$route_options
+set route_log $flow_out/logs/${stage}_detailed_route.log
+route_detailed $route_options $route_log
 
 set round 0
 while {[check_antennas -report_file $flow_out/reports/${stage}_antennas_$round.txt] && $round < 3} {
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   check_placement -verbose -report_file_name $flow_out/reports/${stage}_legality.txt
-  detailed_route {*}$route_options
+  route_detailed $route_options $route_log
   incr round
 }
 set antenna_nets [check_antennas -report_file $flow_out/reports/${stage}_antennas.txt]
