@@ -5,15 +5,16 @@ SIGNOFF_FLAGS ?=               # --record renews runs/signoff.csv
 CHECKS_OUT    ?= $(FLOW_OUT)/checks
 CHECK_THREADS ?= 4
 CHECK_OPENROAD := openroad -no_init -threads $(CHECK_THREADS) -exit
-LOOP_TABLE    ?= runs/loop_slack.tsv
+LOOP_TABLE    ?= $(FLOW_OUT)/reports/loop_slack.tsv
 
 SIGNOFF_STEPS ?= signoff-run scan-shift-final four-state-rtl four-state-final clock-report-final \
                  check-floorplan-final check-topmetal2 loop-slack-final gate-check
 SELF_TESTS    := clock-report-bad scan-shift-bad check-topmetal2-bad check-floorplan-bad four-state-bad eco-count-bad \
-                 loop-slack-bad gate-check-bad check-ties-bad
+                 loop-slack-bad gate-check-bad check-ties-bad eco-electrical-bad
 
 .PHONY: signoff signoff-level signoff-self-tests signoff-run scan-shift-final four-state-rtl four-state-synth \
-        four-state-final four-state-bad clock-report-final check-floorplan-final loop-slack-final loop-slack-bad
+        four-state-final four-state-bad clock-report-final check-floorplan-final loop-slack-final loop-slack-bad \
+        loop-table
 
 # STEP RUNNER
 # Every step runs even when an earlier one failed. A line for each goes to
@@ -160,3 +161,16 @@ loop-slack-bad: $(FLOW_OUT)/8_final.odb $(CHECKS_OUT)/8_final_slow.spef
 	@grep -q '^FAIL cordic_loop' $(CHECKS_OUT)/tests/loop_slack_bad.log \
 	  || { echo "loop_slack failed without a slack"; tail -5 $(CHECKS_OUT)/tests/loop_slack_bad.log; exit 1; }
 	@echo "loop_slack fails a loop with a hundred times the wire capacitance: $$(grep '^FAIL cordic_loop' $(CHECKS_OUT)/tests/loop_slack_bad.log)"
+
+# Every build keeps its loop rows in its own reports, so that no build
+# changes the committed table. make loop-table adds the rows of the base and
+# ECO builds that runs/loop_slack.tsv lacks.
+loop-table:
+	@found=0; for table in $(FLOW_OUT)/reports/loop_slack.tsv $(ECO_OUT)/reports/loop_slack.tsv; do \
+	  [ -f $$table ] || { echo "no loop table in $$(dirname $$table)"; continue; }; \
+	  found=$$((found + 1)); \
+	  touch runs/loop_slack.tsv; \
+	  before=$$(wc -l < runs/loop_slack.tsv); \
+	  awk 'NR == FNR { seen[$$0] = 1; next } !($$0 in seen)' runs/loop_slack.tsv $$table >> runs/loop_slack.tsv; \
+	  echo "$$table: $$(( $$(wc -l < runs/loop_slack.tsv) - before )) rows added to runs/loop_slack.tsv"; \
+	done; [ $$found -gt 0 ]

@@ -67,7 +67,7 @@ ECO_BASE_OUT ?= build/$(DESIGN)
 ECO_LIBERTY := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 ECO_CELL_LIMIT := 150
 
-.PHONY: eco-patch eco-layout eco-count eco-count-bad eco-signoff eco-handoff
+.PHONY: eco-patch eco-layout eco-count eco-count-bad eco-electrical-bad eco-signoff eco-handoff
 
 eco-patch: $(ECO_OUT)/eco_patch.json
 eco-layout: $(ECO_OUT)/7_eco.odb
@@ -82,11 +82,11 @@ $(ECO_OUT)/eco_patch.json: $(ECO_OUT)/hash/eco_patch
 	mv $@.new $@
 
 $(ECO_OUT)/hash/7_eco: $(ECO_OUT)/eco_patch.json $(ECO_BASE_OUT)/8_final.odb FORCE
-	$(call content_hash,$(STAGE_TCL) flow/eco.tcl scripts/loop_slack.tcl constraints/rangpur_pfb.func.sdc \
+	$(call content_hash,$(STAGE_TCL) flow/eco.tcl scripts/loop_slack.tcl scripts/electrical_check.tcl constraints/rangpur_pfb.func.sdc \
 	  $(ECO_OUT)/eco_patch.json $(ECO_BASE_OUT)/8_final.odb $(ECO_BASE_OUT)/5_1_scan_chains.txt \
 	  $(ECO_BASE_OUT)/7_2_repair_slow.spef $(ECO_BASE_OUT)/7_2_repair_fast.spef,$(THREADS))
 
-$(ECO_OUT)/7_eco.odb $(ECO_OUT)/5_1_scan_chains.txt &: $(ECO_OUT)/hash/7_eco
+$(ECO_OUT)/7_eco.odb $(ECO_OUT)/7_eco_slow.spef $(ECO_OUT)/7_eco_fast.spef $(ECO_OUT)/5_1_scan_chains.txt &: $(ECO_OUT)/hash/7_eco
 	@mkdir -p $(ECO_OUT)/reports $(ECO_OUT)/logs
 	ECO_BASE=$(ECO_BASE_OUT) ECO_PATCH=$(ECO_OUT)/eco_patch.json FLOW_OUT=$(ECO_OUT) \
 	  $(OPENROAD) flow/eco.tcl > $(ECO_OUT)/logs/7_eco.log 2>&1 || { tail -20 $(ECO_OUT)/logs/7_eco.log; exit 1; }
@@ -114,6 +114,27 @@ eco-count-bad: $(ECO_CHECKS)/cells_base.txt $(ECO_CHECKS)/cells_eco.txt
 	@if python3 scripts/eco_count.py $(ECO_CHECKS)/cells_base.txt $(ECO_CHECKS)/cells_bad.txt --limit $(ECO_CELL_LIMIT) \
 	    > $(ECO_CHECKS)/count_bad.log 2>&1; then echo "eco_count passed 151 moved cells"; exit 1; fi
 	@echo "eco_count fails with 151 cells moved: $$(tail -n 1 $(ECO_CHECKS)/count_bad.log)"
+
+# ELECTRICAL LIMITS
+# The stage's own check must fail on its database when the extraction gives
+# one base net four times its capacitance: the net that eco-3a took over the
+# slew limit, named by its driver.
+ECO_ELECTRICAL_BAD_PIN := u_corr._1537_/Y
+
+eco-electrical-bad: $(ECO_OUT)/7_eco.odb $(ECO_OUT)/7_eco_slow.spef $(ECO_OUT)/7_eco_fast.spef
+	@mkdir -p $(ECO_CHECKS)/tests
+	@for corner in slow fast; do \
+	  python3 tests/cases/electrical_bad_spef.py $(ECO_OUT)/7_eco_$$corner.spef $(ECO_CHECKS)/tests/electrical_bad_$$corner.spef \
+	    --pin $(ECO_ELECTRICAL_BAD_PIN) --factor 4 || exit 1; \
+	done
+	@if ELECTRICAL_DB=$< ELECTRICAL_SPEF=$(ECO_CHECKS)/tests/electrical_bad ELECTRICAL_SDC=constraints/rangpur_pfb.func.sdc \
+	    ELECTRICAL_REPORT=$(ECO_CHECKS)/tests/electrical_bad.txt $(CHECK_OPENROAD) scripts/electrical_check.tcl \
+	    > $(ECO_CHECKS)/tests/electrical_bad.log 2>&1; then \
+	  echo "electrical_check passed a net with four times its capacitance"; exit 1; fi
+	@grep '^FAIL electrical' $(ECO_CHECKS)/tests/electrical_bad.log | grep -qF ' $(ECO_ELECTRICAL_BAD_PIN)' \
+	  || { echo "electrical_check failed, but not on $(ECO_ELECTRICAL_BAD_PIN)"; tail -5 $(ECO_CHECKS)/tests/electrical_bad.log; exit 1; }
+	@echo "electrical_check fails the ECO with four times the capacitance on $(ECO_ELECTRICAL_BAD_PIN):"
+	@grep -F ' $(ECO_ELECTRICAL_BAD_PIN) ' $(ECO_CHECKS)/tests/electrical_bad.txt
 
 # SIGN-OFF
 # The ECO level runs the same steps as the base on its own folder, and the

@@ -933,4 +933,4 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 \
   -sort_by_slack -fields {slew cap fanout} -format full_clock_expanded -digits 3 > $flow_out/reports/5_cts_hold_paths.txt
 
-record_loop_slack 5_cts runs/loop_slack.tsv $flow_out/hash/1_synth
+record_loop_slack 5_cts $flow_out/reports/loop_slack.tsv $flow_out/hash/1_synth

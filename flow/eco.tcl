@@ -1,6 +1,7 @@
 source flow/kit.tcl
 source flow/settings.tcl
 source scripts/loop_slack.tcl
+source scripts/electrical_check.tcl
 package require json
 
 # The ECO stage reads the base revision's final database and the patch that
@@ -271,6 +272,13 @@ proc chain_of {inst} {
 # The patch names any net with the reset's function, and for a register
 # whose neighbour has no reset that was the tree's root: on the release
 # build the root then drove 0.30 pF and 76 recovery checks failed.
+#
+# The scan enable joins the nearest net of its tree that has fewer than
+# eight loads, antenna diodes aside. The patch names the neighbour's net,
+# and on release 1.2 the six new input registers took that net from 8 to 14
+# loads, over the kit's fanout limit. The timing repair below mends a reset
+# net that a new register fills, but not a scan enable net, because the
+# functional mode holds scan enable.
 proc tree_root {net} {
   while {1} {
     set driver [$net getFirstOutput]
@@ -279,27 +287,38 @@ proc tree_root {net} {
   }
 }
 
+proc loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp"} { incr count }
+  }
+  return $count
+}
+
 foreach item $new_registers {
   set inst [lindex $item 0]
-  set reset [[$inst findITerm RESET_B] getNet]
-  if {$reset eq "NULL" || [$reset getSigType] in {POWER GROUND}} continue
-  set root [tree_root $reset]
   lassign [place_of $inst] x y
-  set best ""
-  foreach other [$block getInsts] {
-    if {$other in $new_insts || [$other findITerm RESET_B] eq "NULL" || ![[$other getMaster] isSequential]} continue
-    set net [[$other findITerm RESET_B] getNet]
-    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
-    if {![string match sg13g2_buf_* [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
-    lassign [place_of $other] ox oy
-    set reach [expr {abs($ox - $x) + abs($oy - $y)}]
-    if {$best ne "" && $reach >= [lindex $best 0]} continue
-    if {[tree_root $net] ne $root} continue
-    set best [list $reach $net]
+  foreach {pin kind} {RESET_B resets SCE "takes scan enable"} {
+    set current [[$inst findITerm $pin] getNet]
+    if {$current eq "NULL" || [$current getSigType] in {POWER GROUND}} continue
+    set root [tree_root $current]
+    set best ""
+    foreach other [$block getInsts] {
+      if {$other in $new_insts || [$other findITerm $pin] eq "NULL" || ![[$other getMaster] isSequential]} continue
+      set net [[$other findITerm $pin] getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+      if {![string match sg13g2_buf_* [[[[$net getFirstOutput] getInst] getMaster] getName]]} continue
+      lassign [place_of $other] ox oy
+      set reach [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$best ne "" && $reach >= [lindex $best 0]} continue
+      if {[tree_root $net] ne $root} continue
+      if {$pin eq "SCE" && [loads $net] >= ($net eq $current ? 9 : 8)} continue
+      set best [list $reach $net]
+    }
+    if {$best eq "" || [lindex $best 1] eq $current} continue
+    connect $inst $pin [[lindex $best 1] getName]
+    note [format "register %s %s from %s, %.0f um away" [$inst getName] $kind [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
   }
-  if {$best eq "" || [lindex $best 1] eq $reset} continue
-  connect $inst RESET_B [[lindex $best 1] getName]
-  note [format "register %s resets from %s, %.0f um away" [$inst getName] [[lindex $best 1] getName] [expr {[lindex $best 0] / double($dbu)}]]
 }
 
 set leaves [leaf_nets]
@@ -497,4 +516,12 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
   -sort_by_slack -fields {slew cap fanout} -digits 3 > $flow_out/reports/${stage}_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/${stage}_limits.txt
 
-record_loop_slack eco_$stage runs/loop_slack.tsv $flow_out/hash/1_synth
+record_loop_slack eco_$stage $flow_out/reports/loop_slack.tsv $flow_out/hash/1_synth
+
+# ELECTRICAL LIMITS
+# The stage fails on any pin over a limit on its own extraction. On eco-3a
+# its limits report listed u_corr._1537_/Y at 0.80 ns, and only the sign-off
+# stopped on it.
+if {[check_electrical $stage $flow_out/reports/${stage}_electrical.txt]} {
+  error "pins over the slew, capacitance or fanout limits, listed in $flow_out/reports/${stage}_electrical.txt"
+}

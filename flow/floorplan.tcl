@@ -304,4 +304,4 @@ write_db $flow_out/2_floorplan.odb
 
 # The recurrence before placement, with the cells' own delays only
 read_constraints constraints/rangpur_pfb.func.sdc
-record_loop_slack 2_floorplan runs/loop_slack.tsv $flow_out/hash/1_synth
+record_loop_slack 2_floorplan $flow_out/reports/loop_slack.tsv $flow_out/hash/1_synth

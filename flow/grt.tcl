@@ -239,6 +239,6 @@ puts $file [format "clk registers at the slow corner: %d, arrival %.3f ns (%s) t
   [expr {[lindex $arrivals end 0] - [lindex $arrivals 0 0]}]]
 close $file
 
-record_loop_slack 6_grt runs/loop_slack.tsv $flow_out/hash/1_synth
+record_loop_slack 6_grt $flow_out/reports/loop_slack.tsv $flow_out/hash/1_synth
 
 write_db $flow_out/6_grt.odb

@@ -400,7 +400,7 @@ dict for {synchronizer tree} $reset_trees {
 }
 close $file
 
-record_loop_slack 4_place runs/loop_slack.tsv $flow_out/hash/1_synth
+record_loop_slack 4_place $flow_out/reports/loop_slack.tsv $flow_out/hash/1_synth
 
 # CONGESTION
 # A global-route trial with the routing stage's layer adjustments. The clock

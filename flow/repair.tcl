@@ -264,7 +264,7 @@ if {$after eq $before} {
   file copy -force $flow_out/${source}_fast.spef $flow_out/${stage}_fast.spef
   report_slack "repaired, extracted:"
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/${stage}_limits.txt
-  record_loop_slack $stage runs/loop_slack.tsv $flow_out/hash/1_synth
+  record_loop_slack $stage $flow_out/reports/loop_slack.tsv $flow_out/hash/1_synth
   exit
 }
 set touched [dict create]
@@ -358,4 +358,4 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_c
   -sort_by_slack -fields {slew cap fanout} -digits 3 > $flow_out/reports/${stage}_hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/${stage}_limits.txt
 
-record_loop_slack $stage runs/loop_slack.tsv $flow_out/hash/1_synth
+record_loop_slack $stage $flow_out/reports/loop_slack.tsv $flow_out/hash/1_synth

@@ -69,4 +69,4 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_c
   -sort_by_slack -fields {slew cap fanout} -digits 3 > $flow_out/reports/7_route_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $flow_out/reports/7_route_limits.txt
 
-record_loop_slack 7_route runs/loop_slack.tsv $flow_out/hash/1_synth
+record_loop_slack 7_route $flow_out/reports/loop_slack.tsv $flow_out/hash/1_synth
