@@ -4,6 +4,7 @@ include signoff.mk
 include flow/handoff.mk
 include eco/eco.mk
 include eco/metal.mk
+include eco/metal_map.mk
 include tests/gating/gating.mk
 
 .DEFAULT_GOAL := place
