@@ -297,7 +297,7 @@ global_route -end_incremental -congestion_report_file $flow_out/reports/${stage}
 proc route_detailed {options log} {
   for {set attempt 1} {$attempt <= 3} {incr attempt} {
     file delete $log
-    if {![catch {tee -file $log {detailed_route {*}$options}} message]} return
+    if {![catch {tee -file $log [list detailed_route {*}$options]} message]} return
     if {![string match *DRT-1231* $message]} { error $message }
     set text [read [set file [open $log]]]
     close $file
