@@ -1,7 +1,7 @@
 METAL_OUT ?= build/rangpur_pfb_metal
 METAL_SRC ?= $(METAL_OUT)/src
 METAL_BENCH_BUILD ?= $(abspath $(METAL_OUT))/bench
-METAL_CASES ?= flags
+METAL_CASES ?= flags ignore
 
 .PHONY: metal-src metal-synth metal-sim
 
