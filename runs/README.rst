@@ -286,7 +286,8 @@ area of the stage without the macros (0.741 mm2).
      - `eco-3.rst`
 
 The CORDIC loop's worst slack at every stage of every run is in
-``loop_slack.tsv``, which the flow appends to, and ``cordic-loop.rst``
+``loop_slack.tsv``, into which ``make loop-table`` copies the rows that
+each build writes under its own folder, and ``cordic-loop.rst``
 gives it by run for both revisions. The wire estimates are fitted in
 ``wire-estimates.rst``. The mutant runs on the RTL bench
 are in ``mutants.rst``. The flow's timing is compared with the sign-off's

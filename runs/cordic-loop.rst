@@ -4,8 +4,9 @@ CORDIC loop
 The solver's CORDIC step is a recurrence: its x, y and z registers feed
 themselves through one step's adders in one ``clk`` cycle, so no repair
 can add a register to it. The flow records its worst slack at the slow
-corner after every stage (``loop_slack.tsv``, written by
-``scripts/loop_slack.tcl``), and ``make signoff`` checks it on the final
+corner after every stage (``scripts/loop_slack.tcl`` writes the rows
+under the build's folder, and ``make loop-table`` copies them into
+``loop_slack.tsv``), and ``make signoff`` checks it on the final
 database of each level. The table gives every run since route-1, by the
 hash of its synthesis inputs in the file.
 
