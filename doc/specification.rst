@@ -905,6 +905,24 @@ tree holds one window at every corner, and at the typical and slow corners
 the macros only have to lead, by at most 0.6 ns.
 ``reg_clk`` has its own small tree at the register file.
 
+Each macro pair has a row of ``sg13g2_buf_8`` of its own from the trunk's
+end to the middle of its channel, with a buffer at least every 400 um along
+the way. Where no macro is in the way, a row turns north or south halfway
+between the trunk's end and the channel's mouth, because every wire that
+leaves a channel runs past the ends of its macros and the router detours a
+clock row there. A row that
+needs more delay takes its other buffers beside its last one, and the last
+one may be an ``_4`` or an ``_16``. The lead grows about 2.3 times from the
+fast to the slow corner, as the insertion delay does (1.05 and 2.37 ns in
+release 1.2), so the three bounds leave fast leads from 0.2 to about
+0.6 / 2.3 = 0.26 ns. Its middle, a lead of about 0.24 ns at the fast corner
+and 0.56 ns at the slow one, is 0.04 ns from the lower fast bound and from
+the slow bound, and each pair takes the row whose smallest margin to the
+three bounds is largest. The tree stage reads the leads as the clock report
+does, at each corner on its own, and judges them on a global route of the
+whole design, because the router's detours moved a lead by up to 0.08 ns
+at the slow corner from the placement estimate.
+
 Power
 -----
 

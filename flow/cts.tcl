@@ -312,20 +312,36 @@ proc build_gate_row {name iterm count} {
 }
 
 # A row from the trunk's end turns where no leg of it runs north or south
-# over a macro. To a place inside a channel it runs to the channel's mouth
-# and then along the channel.
-proc row_from_trunk {end count name {master sg13g2_buf_16}} {
+# over a macro. To a channel's mouth or a place inside the channel it runs
+# to the mouth and then along the channel. It starts at the trunk's end or
+# on a net that the trunk's end feeds.
+#
+# Every wire that leaves a channel runs past the ends of its macros, so a
+# row that reaches the mouth's height there is detoured by the router. In
+# the release build of release 1.2 the Jones X row's net down the west end
+# of the Jones macros was routed over 680 um for a span of 340 um, and it
+# made the pair's lead at the slow corner 0.04 ns shorter than the estimate.
+# A row to a channel therefore turns north or south halfway between its
+# start and the mouth, where no macro is in the way.
+proc row_from_trunk {end count name {master sg13g2_buf_16} {source ""}} {
   global trunk_net channel_ends
-  set start [xy [$trunk_net getFirstOutput]]
+  if {$source eq ""} { set source $trunk_net }
+  set start [xy [$source getFirstOutput]]
+  lassign $start start_x start_y
   lassign $end x y
   foreach channel $channel_ends {
     lassign $channel x0 y0 x1 y1 mouth
-    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
-      set points [lrange [clear_corners $start [list $mouth $y]] 0 end-1]
-      return [buffer_row $trunk_net [list {*}$points [list $mouth $y] $end] $count $name $master]
+    if {$x >= min($x0, $mouth) && $x <= max($x1, $mouth) && $y >= $y0 && $y <= $y1} {
+      set middle [expr {($start_x + $mouth) / 2.0}]
+      if {![crosses [list $middle $start_y] [list $middle $y] vertical]} {
+        set points [list $start [list $middle $start_y] [list $middle $y]]
+      } else {
+        set points [lrange [clear_corners $start [list $mouth $y]] 0 end-1]
+      }
+      return [buffer_row $source [list {*}$points [list $mouth $y] $end] $count $name $master]
     }
   }
-  return [buffer_row $trunk_net [clear_corners $start $end] $count $name $master]
+  return [buffer_row $source [clear_corners $start $end] $count $name $master]
 }
 
 proc clear_corners {start end} {
@@ -674,10 +690,6 @@ dict for {branch pins} $branch_pins {
 }
 dict set branch_pins main [lmap iterm $register_pins { if {[dict exists $in_branch $iterm]} continue; set iterm }]
 
-proc early {iterm} {
-  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_min_rise]
-}
-
 proc late {iterm} {
   return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
 }
@@ -747,31 +759,25 @@ foreach net $gated_nets { lappend trees [tree_nets $net] }
 # Each macro pair gets a branch of its own from the end of the trunk, a row
 # of buffers to the middle of the pair's channel between the two macros'
 # clock pins. The tree nets near the macros are either too late or too far
-# away for the schedule. The clock report wants the macros 0.2 to 0.3 ns
+# away for the schedule. The clock report wants every macro 0.2 to 0.3 ns
 # ahead of the mean register arrival at the fast corner, where the SRAM
 # inputs need their hold margin, and at most 0.6 ns ahead at the slow
-# corner, where the lead is 2.4 to 2.7 times larger. That leaves a window
-# of about 30 ps at the fast corner, and a whole buffer moves the lead by
-# 35 ps there, so the last buffer of a row may be a weaker one. Each bound
-# is judged on this stage's estimate moved by the pair's drift, which is
-# the routed clock report's lead less the estimate of the row that the
-# first build of release 1.2 chose (so-7a, whose placement the later builds
-# repeat). The Jones X row came out 0.019 ns short of its estimate at the
-# fast corner there and failed the window, and the others from 0.002 to
-# 0.031 ns long. Rows are tried from the fastest, a buffer every 400 um,
-# and each pair keeps the row with the widest margin to the three bounds.
+# corner. The lead grows about 2.3 times from the fast to the slow corner,
+# as the register tree's insertion delay does, so the three bounds leave
+# fast leads of 0.2 to about 0.26 ns, and each pair takes the row whose
+# smallest margin to the three bounds is largest. A whole buffer moves the
+# lead by 35 ps at the fast corner, so the last buffer of a row may be a
+# weaker or a stronger one. Rows are tried from the fastest.
 set branch_step 400.0
 set macro_fast_window {0.2 0.3}
 set macro_slow_limit 0.6
-set macro_fast_drift {JONES_X -0.019 JONES_Y 0.002 FIR_D 0.031 FFT_D 0.021 COR_C 0.020}
-set macro_slow_drift {JONES_X -0.099 JONES_Y -0.033 FIR_D 0.038 FFT_D 0.024 COR_C -0.012}
 
 # The clock report holds every clock pin to 150 ps at every corner. A buf_4
 # at the end of the FIR row gave the macros 202 ps at the slow corner on
 # this stage's estimate and 150.4 ps once routed, so a weaker last buffer
 # is taken only where the estimate keeps within that limit.
 set macro_slew_limit 0.150
-set last_buffers {sg13g2_buf_8 sg13g2_buf_4}
+set last_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 
 # The rows are of buf_8. With the register tree sized for its loads, rows of
 # buf_16, whose delay is mostly wire, grew 2.25 times from the fast to the
@@ -779,17 +785,75 @@ set last_buffers {sg13g2_buf_8 sg13g2_buf_4}
 # corner became 0.55 ns at the slow one and left no room between the bounds.
 set macro_row_master sg13g2_buf_8
 
+# A row hangs on the net that feeds its first buffer, once the trunk's end
+# has been split. Its buffers along the path are set by the distance alone,
+# one every 400 um, and a row with more buffers takes the others beside its
+# last one in the channel. The rows of a pair then share their long wires,
+# and what the route does to those wires holds for every row of the pair.
+set path_buffers [dict create]
+
 proc build_branch {pair count pins {last sg13g2_buf_8}} {
-  global trunk_net macro_row_master
+  global trunk_net macro_row_master path_buffers
   set block [ord::get_db_block]
+  set first [$block findInst clkbuf_macro_${pair}_0]
+  set source [expr {$first eq "NULL" ? $trunk_net : [[$first findITerm A] getNet]}]
   foreach iterm $pins { $iterm disconnect }
   remove_row macro_$pair
   set channel [list [expr {[tcl::mathop::+ {*}[lmap iterm $pins { lindex [xy $iterm] 0 }]] / [llength $pins]}] \
     [expr {[tcl::mathop::+ {*}[lmap iterm $pins { lindex [xy $iterm] 1 }]] / [llength $pins]}]]
-  set net [row_from_trunk $channel $count macro_$pair $macro_row_master]
+  set along $count
+  if {[dict exists $path_buffers $pair]} { set along [expr {min($count, [dict get $path_buffers $pair])}] }
+  set net [row_from_trunk $channel $along macro_$pair $macro_row_master $source]
+  if {$count > $along} { set net [buffer_row $net [list $channel $channel] [expr {$count - $along}] macro_${pair}_end $macro_row_master] }
   if {$last ne $macro_row_master} { [[$net getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster $last] }
   foreach iterm $pins { $iterm connect $net }
-  return [distance [xy [$trunk_net getFirstOutput]] $channel]
+  return [distance [xy [$source getFirstOutput]] $channel]
+}
+
+# The leads are read as the clock report reads them: at each corner on its
+# own, each clock pin's arrival midway between early and late, against the
+# mean of the registers' arrivals. The early arrival at the fast corner and
+# the late one at the slow corner, which this stage read before, carry the
+# constraints' derates of 0.95 and 1.05, so the lead at the slow corner read
+# about 10% larger against the one at the fast corner than in the report.
+proc arrival_at {iterm scene} {
+  set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  sta::redirect_string_begin
+  report_arrival -scene $scene -digits 6 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no rising edge of clk at [get_full_name $pin]" }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# The smallest and largest lead of each pair's clock pins at each corner
+proc pair_leads {} {
+  global pairs register_pins
+  set leads [dict create]
+  foreach scene {fast slow} {
+    set mean [expr {[tcl::mathop::+ {*}[lmap iterm $register_pins { arrival_at $iterm $scene }]] / [llength $register_pins]}]
+    dict for {pair pins} $pairs {
+      set times [lmap iterm $pins { expr {$mean - [arrival_at $iterm $scene]} }]
+      dict set leads $pair $scene [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+  }
+  return $leads
+}
+
+proc lead_margin {leads} {
+  global macro_fast_window macro_slow_limit
+  lassign $macro_fast_window lowest highest
+  lassign [dict get $leads fast] fast_early fast_late
+  lassign [dict get $leads slow] slow_early slow_late
+  return [tcl::mathfunc::min [expr {$fast_early - $lowest}] [expr {$highest - $fast_late}] \
+    [expr {$macro_slow_limit - $slow_late}] $slow_early]
+}
+
+proc format_leads {leads} {
+  return [format "fast %.3f to %.3f ns, slow %.3f to %.3f ns" {*}[dict get $leads fast] {*}[dict get $leads slow]]
+}
+
+proc macro_slew {pins} {
+  return [tcl::mathfunc::max {*}[lmap iterm $pins { get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max }]]
 }
 
 set pairs [dict create]
@@ -802,6 +866,7 @@ foreach iterm $macro_pins {
 set candidates [dict create]
 dict for {pair pins} $pairs {
   set fewest [expr {int(ceil([build_branch $pair 1 $pins] / $branch_step)) + 1}]
+  dict set path_buffers $pair $fewest
   set rows {}
   for {set count $fewest} {$count < 20} {incr count} {
     foreach master $last_buffers { lappend rows [list $count $master] }
@@ -809,35 +874,41 @@ dict for {pair pins} $pairs {
   dict set candidates $pair $rows
 }
 
+# TRUNK END
+# The feeds, the main tree's delay row and the macro branches all start at
+# the trunk's end, more loads than the kit's fanout limit allows. Splitting
+# them adds the same buffer to every branch. The split comes before the
+# rows are judged, so that they are judged on the tree as it stays, and
+# after each row has its first buffer at the trunk's end, where the split
+# buffers are placed among their loads.
+dict for {pair pins} $pairs {
+  lassign [lindex [dict get $candidates $pair] 0] count master
+  build_branch $pair $count $pins $master
+}
+split_loads $trunk_net
+
+# Each pair's rows with the leads that the estimate gives them
 set tried [dict create]
 set next [dict create]
 dict for {pair pins} $pairs { dict set next $pair 0 }
 set open [dict keys $pairs]
+lassign $macro_fast_window lowest highest
 while {[llength $open]} {
   foreach pair $open {
     lassign [lindex [dict get $candidates $pair] [dict get $next $pair]] count master
     build_branch $pair $count [dict get $pairs $pair] $master
   }
   estimate_parasitics -placement
-  set mean [expr {[tcl::mathop::+ {*}[lmap iterm $register_pins { early $iterm }]] / [llength $register_pins]}]
-  set mean_late [expr {[tcl::mathop::+ {*}[lmap iterm $register_pins { late $iterm }]] / [llength $register_pins]}]
+  set leads [pair_leads]
   set still_open {}
   foreach pair $open {
-    set pins [dict get $pairs $pair]
     set row [lindex [dict get $candidates $pair] [dict get $next $pair]]
-    set fast [expr {$mean - [tcl::mathop::+ {*}[lmap iterm $pins { early $iterm }]] / [llength $pins]}]
-    set slow [expr {$mean_late - [tcl::mathfunc::min {*}[lmap iterm $pins { late $iterm }]]}]
-    lassign $macro_fast_window lowest highest
-    set fast_drift [dict get $macro_fast_drift $pair]
-    set slow_drift [dict get $macro_slow_drift $pair]
-    set margin [tcl::mathfunc::min [expr {$fast + $fast_drift - $lowest}] [expr {$highest - $fast - $fast_drift}] \
-      [expr {$macro_slow_limit - $slow - $slow_drift}]]
-    set slew [tcl::mathfunc::max {*}[lmap iterm $pins { get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max }]]
-    if {$slew > $macro_slew_limit} { set margin -1.0 }
-    puts [format "%-8s %2d buffers, last %-13s %.3f ns ahead at the fast corner (early), earliest pin %.3f ns at the slow corner (late), slew %.0f ps, margin %6.3f ns" \
-      $pair {*}$row $fast $slow [expr {1000 * $slew}] $margin]
-    dict lappend tried $pair [list [expr {round(1000 * $margin) / 1000.0}] $slew $row]
-    if {$fast + $fast_drift >= $lowest - 0.05} {
+    set slew [macro_slew [dict get $pairs $pair]]
+    set margin [expr {$slew > $macro_slew_limit ? -1.0 : [lead_margin [dict get $leads $pair]]}]
+    puts [format "%-8s %2d buffers, last %-13s %s, slew %.0f ps, margin %6.3f ns" \
+      $pair {*}$row [format_leads [dict get $leads $pair]] [expr {1000 * $slew}] $margin]
+    dict lappend tried $pair [list $row [dict get $leads $pair] $slew]
+    if {[lindex [dict get $leads $pair fast] 0] >= $lowest - 0.05} {
       if {[dict get $next $pair] + 1 == [llength [dict get $candidates $pair]]} { error "the clock branch to $pair is still early with 20 buffers" }
       dict incr next $pair
       lappend still_open $pair
@@ -845,21 +916,93 @@ while {[llength $open]} {
   }
   set open $still_open
 }
+
+# The row with the widest margin among rows with their leads. Of rows with
+# the same margin to the picosecond, the sharper edge wins.
+proc best_row {entries} {
+  global macro_slew_limit
+  set scored {}
+  foreach entry $entries {
+    lassign $entry row leads slew
+    set margin [expr {$slew > $macro_slew_limit ? -1.0 : [lead_margin $leads]}]
+    lappend scored [list [expr {round(1000 * $margin) / 1000.0}] $slew $row]
+  }
+  return [lindex [lsort -real -decreasing -index 0 [lsort -real -increasing -index 1 $scored]] 0]
+}
+
+set chosen [dict create]
 dict for {pair pins} $pairs {
-  # Of rows with the same margin to the picosecond, the sharper edge wins.
-  set best [lindex [lsort -real -decreasing -index 0 [lsort -real -increasing -index 1 [dict get $tried $pair]]] 0]
-  if {[lindex $best 0] < 0} { puts [format "Warning: the clock branch to %s misses a bound by %.3f ns at this stage" $pair [expr {-[lindex $best 0]}]] }
+  set best [best_row [dict get $tried $pair]]
   lassign [lindex $best 2] count master
   build_branch $pair $count $pins $master
   dict set chosen $pair [lindex $best 2]
 }
-puts "macro clock branches: [join [lmap {pair row} $chosen { string cat "$pair [lindex $row 0] ([lindex $row 1] last)" }] ", "]"
 
-# TRUNK END
-# The feeds, the main tree's delay row and the macro branches all start at
-# the trunk's end, more loads than the kit's fanout limit allows. Splitting
-# them adds the same buffer to every branch.
-split_loads $trunk_net
+# MACRO LEADS ON THE GLOBAL ROUTE
+# The placement estimate cannot see the router's detours. In the release
+# build of release 1.2 the Jones X pair's lead at the slow corner read
+# 0.641 ns on this stage's estimate and 0.600 ns once routed, and the other
+# pairs read 0.017 to 0.055 ns more once routed. The design is therefore
+# routed globally with the global-route stage's settings, and each pair's
+# leads are read again on those routes. Every other row of the pair is
+# moved by the difference between the route and the estimate of the chosen
+# row, which holds because the rows share their long wires. A row that
+# changes is routed again, and a row once routed keeps its routed leads.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -allow_congestion -congestion_iterations 100
+estimate_parasitics -global_routing
+set routed_leads [dict create]
+
+# Routing a row again moves the other rows' leads by a few picoseconds, so a
+# row changes only for a wider margin than that.
+set reroute_gain 0.005
+for {set round 1} {$round <= 5} {incr round} {
+  set leads [pair_leads]
+  set changed {}
+  dict for {pair row} $chosen {
+    dict set routed_leads $pair $row [dict get $leads $pair]
+    set estimate [lindex [lsearch -exact -inline -index 0 [dict get $tried $pair] $row] 1]
+    set shift [dict create]
+    foreach scene {fast slow} {
+      dict set shift $scene [lmap routed [dict get $leads $pair $scene] value [dict get $estimate $scene] { expr {$routed - $value} }]
+    }
+    puts [format "%-8s %2d buffers, last %-13s on the global route: %s, margin %6.3f ns" $pair {*}$row \
+      [format_leads [dict get $leads $pair]] [lead_margin [dict get $leads $pair]]]
+    set entries {}
+    foreach entry [dict get $tried $pair] {
+      lassign $entry candidate candidate_leads slew
+      if {[dict exists $routed_leads $pair $candidate]} {
+        set candidate_leads [dict get $routed_leads $pair $candidate]
+      } else {
+        foreach scene {fast slow} {
+          dict set candidate_leads $scene [lmap value [dict get $candidate_leads $scene] step [dict get $shift $scene] { expr {$value + $step} }]
+        }
+      }
+      lappend entries [list $candidate $candidate_leads $slew]
+    }
+    set best [best_row $entries]
+    if {[lindex $best 2] ne $row && [lindex $best 0] > [lead_margin [dict get $leads $pair]] + $reroute_gain} {
+      lappend changed $pair [lindex $best 2]
+    }
+  }
+  if {![llength $changed] || $round == 5} break
+  global_route -start_incremental -allow_congestion
+  foreach {pair row} $changed {
+    lassign $row count master
+    build_branch $pair $count [dict get $pairs $pair] $master
+    dict set chosen $pair $row
+  }
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+dict for {pair row} $chosen {
+  set margin [lead_margin [dict get $routed_leads $pair $row]]
+  if {$margin < 0} { puts [format "Warning: the clock branch to %s misses a bound by %.3f ns on the global route" $pair [expr {-$margin}]] }
+}
+puts "macro clock branches: [join [lmap {pair row} $chosen { string cat "$pair [lindex $row 0] ([lindex $row 1] last)" }] ", "]"
 set trees [list [tree_nets $clock_net] [tree_nets $register_clock_net]]
 foreach net $gated_nets { lappend trees [tree_nets $net] }
 
