@@ -5,6 +5,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include eco/metal.mk
 include eco/metal_map.mk
+include flow/metal.mk
 include tests/gating/gating.mk
 
 .DEFAULT_GOAL := place

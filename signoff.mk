@@ -10,7 +10,7 @@ LOOP_TABLE    ?= $(FLOW_OUT)/reports/loop_slack.tsv
 SIGNOFF_STEPS ?= signoff-run scan-shift-final four-state-rtl four-state-final clock-report-final \
                  check-floorplan-final check-topmetal2 loop-slack-final gate-check
 SELF_TESTS    := clock-report-bad scan-shift-bad check-topmetal2-bad check-floorplan-bad four-state-bad eco-count-bad \
-                 loop-slack-bad gate-check-bad check-ties-bad eco-electrical-bad
+                 loop-slack-bad gate-check-bad check-ties-bad eco-electrical-bad metal-map-bad metal-self-tests
 
 .PHONY: signoff signoff-level signoff-self-tests signoff-run scan-shift-final four-state-rtl four-state-synth \
         four-state-final four-state-bad clock-report-final check-floorplan-final loop-slack-final loop-slack-bad \
@@ -163,10 +163,10 @@ loop-slack-bad: $(FLOW_OUT)/8_final.odb $(CHECKS_OUT)/8_final_slow.spef
 	@echo "loop_slack fails a loop with a hundred times the wire capacitance: $$(grep '^FAIL cordic_loop' $(CHECKS_OUT)/tests/loop_slack_bad.log)"
 
 # Every build keeps its loop rows in its own reports, so that no build
-# changes the committed table. make loop-table adds the rows of the base and
-# ECO builds that runs/loop_slack.tsv lacks.
+# changes the committed table. make loop-table adds the rows of the three
+# levels' builds that runs/loop_slack.tsv lacks.
 loop-table:
-	@found=0; for table in $(FLOW_OUT)/reports/loop_slack.tsv $(ECO_OUT)/reports/loop_slack.tsv; do \
+	@found=0; for table in $(FLOW_OUT)/reports/loop_slack.tsv $(ECO_OUT)/reports/loop_slack.tsv $(METAL_OUT)/reports/loop_slack.tsv; do \
 	  [ -f $$table ] || { echo "no loop table in $$(dirname $$table)"; continue; }; \
 	  found=$$((found + 1)); \
 	  touch runs/loop_slack.tsv; \

@@ -114,3 +114,17 @@ from = ["reg_rst_n"]
 to = ["u_reg_reset.rst_stage1_reg", "u_reg_reset.rst_stage2_reg"]
 modes = ["func"]
 reason = "reg_clk domain reset, asserted asynchronously and released through two flops"
+
+# FROZEN LAYOUT
+# The metal-only revision is made on the ECO revision's routed database.
+# Every cell and fill cell keeps its master, place and orientation, and
+# only Metal1 to Metal3 with Via1 and Via2 may change, so every layer above
+# them is listed as held. The spare flops that become the new registers
+# take the registers' names, so the checks that match cells by name
+# (placement, clock_tree) are left to base_layers, which matches them by
+# master and place.
+[frozen]
+start = "$eco/8_final.odb"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline"]
+layers = ["Metal4", "Metal5", "TopMetal1", "TopMetal2", "Via3", "Via4", "TopVia1", "TopVia2"]
+reason = "a metal-only revision on the ECO revision's routed layout: cells, fill, ports, pins, outline and every layer above Metal3 stay"
