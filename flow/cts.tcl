@@ -550,18 +550,29 @@ foreach net $gated_nets { lappend trees [tree_nets $net] }
 # The tree builder gave the root of the gated FFT delay tree sixteen
 # buffers on run-7, against the kit's fanout limit of eight, which holds on
 # clocks too. Such a net's loads are split by position into groups of eight
-# or fewer, each behind a buffer of its own.
+# or fewer, each behind a buffer of its own. Loads in different channels,
+# or in a channel and outside it, never share a group: in the first build
+# with spares a group's buffer stood above a FIR macro with one load below
+# it, and its net crossed the macro.
 set split_nets 0
 proc split_loads {net} {
   global split_nets
   set block [ord::get_db_block]
   set sinks [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
   if {[llength $sinks] <= 8} return
-  set groups [expr {int(ceil([llength $sinks] / 8.0))}]
-  set size [expr {int(ceil([llength $sinks] / double($groups)))}]
-  set sinks [lsort -real -index 0 [lmap iterm $sinks { list [lindex [xy $iterm] 0] $iterm }]]
-  for {set group 0} {$group < $groups} {incr group} {
-    set members [lmap entry [lrange $sinks [expr {$group * $size}] [expr {($group + 1) * $size - 1}]] { lindex $entry 1 }]
+  set by_region [dict create]
+  foreach iterm $sinks { dict lappend by_region [region [xy $iterm]] [list [lindex [xy $iterm] 0] $iterm] }
+  set parts {}
+  dict for {where entries} $by_region {
+    set count [expr {int(ceil([llength $entries] / 8.0))}]
+    set size [expr {int(ceil([llength $entries] / double($count)))}]
+    set entries [lsort -real -index 0 $entries]
+    for {set part 0} {$part < $count} {incr part} {
+      lappend parts [lmap entry [lrange $entries [expr {$part * $size}] [expr {($part + 1) * $size - 1}]] { lindex $entry 1 }]
+    }
+  }
+  set groups [llength $parts]
+  foreach members $parts {
     set centre [list [expr {[tcl::mathop::+ {*}[lmap iterm $members { lindex [xy $iterm] 0 }]] / [llength $members]}] \
       [expr {[tcl::mathop::+ {*}[lmap iterm $members { lindex [xy $iterm] 1 }]] / [llength $members]}]]
     set buffer [new_cell sg13g2_buf_16 clkbuf_split_[incr split_nets] $centre]
