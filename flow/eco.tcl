@@ -427,11 +427,27 @@ foreach corner {slow fast} {
 note "base nets estimated again for the repair: $dropped of [dict size $touched] touched"
 set sizes [dict create]
 foreach inst [$block getInsts] { dict set sizes [$inst getName] [[$inst getMaster] getName] }
+
+# A spare flop is a load of its domain's reset tree and of its scan chain,
+# and the resizer refuses to buffer a net with a dont_touch load (RSZ-3006,
+# on a reset leaf to which the patch had added a register). The spare flops
+# are free while the repairs run and must come out of them unchanged.
+set spare_flops [lmap inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set inst
+}]
+foreach inst $spare_flops { $inst setDoNotTouch 0 }
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_pin_swap -skip_buffer_removal
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 0.02
 set_case_analysis 0 [get_ports scan_en]
+foreach inst $spare_flops {
+  if {[[$inst getMaster] getName] ne [dict get $sizes [$inst getName]]} {
+    error "the ECO's repair resized spare flop [$inst getName] to [[$inst getMaster] getName]"
+  }
+  $inst setDoNotTouch 1
+}
 set repaired {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
