@@ -8,10 +8,13 @@ corrected by a 2x2 complex Jones matrix before it leaves for the beamformer.
 A correlator integrates the corrected noise-diode signal, and a CORDIC solver
 updates the Jones coefficients once per diode period. The block is flat, in
 IHP SG13G2, with about 60,000 standard cells and ten SRAM macros, at 140 MHz
-at the slow corner. It comes in two revisions: the base, `rangpur_pfb`, and
+at the slow corner. It comes in three revisions: the base, `rangpur_pfb`;
 the ECO revision, `rangpur_pfb_eco`, which uses the `in_flag` input to veto
 accumulation of frames with flagged samples and is made on the base's routed
-layout.
+layout; and, from release 1.3, the metal-only revision `rangpur_pfb_metal`,
+which lets software switch the veto off (`CONTROL` bit 4, `FLAG_IGNORE`)
+and is made on the ECO revision's layout in Metal1 to Metal3 only, on spare
+cells placed in the base.
 
 ![Final layout](runs/rangpur_pfb_final.png)
 
@@ -160,9 +163,9 @@ Open:
 | `tests/` | generated bench cases, a bad floorplan case, unit tests, mutant proofs |
 | `constraints/` | SDC of the `func` and `shift` modes |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
-| `eco/` | the ECO revision: RTL, model and bench patches, netlist patch tool, make rules |
+| `eco/` | the ECO revision's RTL, model and bench patches and netlist patch tool; `eco/metal/` the metal-only revision's patches, and the mapping onto spare cells |
 | `scripts/` | the project's own checks and the wire fit |
-| `signoff/` | sign-off configurations of both levels, feed points and the locked limits |
+| `signoff/` | sign-off configurations of the three levels, feed points and the locked limits |
 | `runs/` | run table, run records and the layout picture |
 
 ## Tools
@@ -179,9 +182,12 @@ signed off.
     make sim             # the bench's eleven runs on the RTL
     make place           # synthesis, floorplan, grid and placement
     make gds             # the whole base flow to the GDS
-    make signoff         # both levels: flow, ECO, signoff run and the own checks
-    make handoff         # GDS, LEF, netlist, SPEF, Liberty and SDC of both levels
+    make signoff         # all three levels: flow, ECO, metal-only stage, signoff run and the own checks
+    make handoff         # GDS, LEF, netlist, SPEF, Liberty and SDC of all three levels
     make eco-src eco-sim # the patched ECO copy and its twelve bench runs
+    make metal-src metal-sim  # the patched metal-only copy and its bench runs
+    make metal-map       # the metal-only change mapped onto the spare cells
+    make metal-layout    # the ECO level's final database, then the metal-only layout stage
     make eco-compare     # both revisions on one unflagged workload, cycle by cycle
     make formal-mutants  # proofs about the surviving mutants
     make gate-check      # every gated register group against release 1.1's registers, in every bench run
@@ -191,7 +197,8 @@ signed off.
 base, the gate check and its bad case, the tie check's bad case, the flow
 through placement, the early sign-off and the floorplan check, then
 `--only lock,design,bench,mutants` on the ECO level's patched copy and the
-early sign-off on its synthesized netlist, and ends with a line of passed
-and failed steps (10 steps, about 15 minutes). `make
-signoff-self-tests` shows each own check failing on a bad input, the ECO
-cell count included.
+early sign-off on its synthesized netlist, then the same four groups on the
+metal-only level's patched copy, and ends with a line of passed and failed
+steps (11 steps). `make signoff-self-tests` shows each own check failing on
+a bad input, the ECO cell count, the ECO stage's electrical check, the
+mapping's and the metal-only layout stage's checks included.
