@@ -16,7 +16,17 @@ opt -full
 techmap
 opt -fast
 
-abc -liberty $liberty {*}$dont_use {*}$script
+copy metal_logic metal_logic_gold
+abc -liberty $liberty {*}$dont_use {*}$script metal_logic
 opt_clean -purge
-stat
+stat metal_logic
 write_json $::env(METAL_MAPPED)
+
+# CHECK OF THE MAPPING
+# ABC maps without an error onto kinds that include no inverter, and then
+# leaves the inversions out. Every mapping is therefore proved equal to the
+# changed logic before it is used. The cells' own modules went with the
+# flattening, so the Liberty is read again.
+read_liberty -ignore_miss_func -overwrite $liberty
+miter -equiv -flatten -make_assert metal_logic_gold metal_logic metal_logic_miter
+sat -verify -prove-asserts metal_logic_miter
