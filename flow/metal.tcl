@@ -169,6 +169,28 @@ if {$step eq "patch"} {
     odb::dbNet_create $block $name
   }
 
+  # The base holds the spares and their tie nets dont_touch. The patch's
+  # cells and nets are freed for the moves and held again afterwards.
+  set freed {}
+  foreach entry [dict get $patch connections] {
+    set inst [find_inst $block [dict get $entry inst]]
+    if {$inst eq "NULL" || ![$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 0
+    lappend freed $inst
+  }
+  foreach entry [dict get $patch connections] {
+    set inst [find_inst $block [dict get $entry inst]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [dict get $entry pin]]
+    if {$iterm eq "NULL"} continue
+    foreach net [list [$iterm getNet] [expr {[dict get $entry net] ni {"" null} ? [find_net $block [dict get $entry net]] : "NULL"}]] {
+      if {$net ne "NULL" && [$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend freed $net
+      }
+    }
+  }
+
   # Every pin that the patch moves changes the pin set of its old and new net.
   set changed [dict create]
   set added [dict create]
@@ -201,6 +223,11 @@ if {$step eq "patch"} {
       dict lappend added $target $iterm
       dict set changed $target 1
     }
+  }
+
+  foreach object $freed {
+    if {[string match *dbNet* $object] && ![llength [$object getITerms]]} continue
+    $object setDoNotTouch 1
   }
 
   if {[dict exists $patch renames]} {
