@@ -273,9 +273,12 @@ are named by their ``+test`` argument.
        net past 0.63 ns, the tap goes through a spare ``sg13g2_buf_2`` or an
        inverter pair of the group (``inv_1`` and a ``nand2_1`` with one input
        tied high) placed at the tap. The stage stops on a pin over the limit
-       instead of listing it.
-     - sign-off slew at the metal level; a report of the tapped nets from the
-       metal stage, to be added
+       instead of listing it. Adopted in part: the metal-only stage stops on
+       any changed net over the slew, capacitance or fanout limit on its own
+       extraction, and the mapping gives a tap at the fanout limit to a
+       spare ``buf_2``; taps are not yet chosen by their slew.
+     - the metal-only stage's electrical check (``make metal-self-tests``
+       fails it on a bad input) and sign-off slew at the metal level
    * - S2
      - Three of the four new flops need a reset (``FLAG_IGNORE`` from
        ``reg_rst_n``, the copy and the in-effect register from ``rst_n``),
@@ -330,12 +333,15 @@ are named by their ``+test`` argument.
        inserts fill and repairs antennas with diodes. Each of these passes
        DRC, LVS and timing and leaves a revision that needs new base masks.
      - serious
-     - Proposed: a ``[frozen]`` table that starts from the ECO revision's
-       final database and keeps ``base_layers`` (the same cells in the same
-       places, fill included), pins, pin order, outline and the clock tree,
-       with Metal4, Metal5, TopMetal1, Via3, Via4 and TopVia1 held. The
-       requirements ask for such a table at every ECO level.
-     - the metal level's frozen check, to be added
+     - Adopted: the metal level's ``[frozen]`` table starts from the ECO
+       revision's final database and keeps ``base_layers`` (master, place and
+       orientation of every cell, fill included), ports, pins, pin order and
+       outline, with Metal4, Metal5, TopMetal1, TopMetal2 and their vias held.
+       The clock tree is not kept by name, because the used spare flops take
+       their registers' names; the layout stage fails on any held wire that
+       changes.
+     - the metal level's frozen check; the layout stage's cells, layers and
+       held-wire checks (``make metal-self-tests``)
    * - M2
      - ``FLAGGED`` is gated by the in-effect register, which follows the copy
        only at frame starts at the correlator, about 153 edges behind the
@@ -370,11 +376,12 @@ are named by their ``+test`` argument.
        about 0.96 ns after its port and ``reg_clk`` its latest sink after
        0.26 ns.
      - moderate
-     - Proposed: the plan states that used spares keep their names, and the
-       metal stage records the spare that it takes for bit 67. The crossing
-       list and the held-data exceptions of the SDC name that instance beside
-       ``config_word*``, with the same reason.
-     - sign-off crossings and hold at the metal level, to be added
+     - Adopted otherwise: a used spare flop is renamed in place to its
+       register's name, so the crossing list and the SDC's exceptions find
+       it as they find the other bits of the held word. On a development
+       database the crossings check failed with the spare names and passed
+       with the renames.
+     - sign-off crossings and hold at the metal level
    * - M4
      - The named masks leave no antenna repair. The flag ECO needed two
        antenna rounds on its 131 rerouted nets (eco-1), and the routed
@@ -388,7 +395,10 @@ are named by their ``+test`` argument.
        470 um2 for 86 groups, within the budget of S3) with its pin open, so
        that a new branch can take a diode in Metal1. The metal stage starts
        each new branch where the net reaches its driver on Metal3 or below.
-     - sign-off antenna at the metal level
+       Not adopted yet: the layout stage fails on a changed net over the
+       antenna ratio instead, so a change that needs a diode stops there.
+     - the layout stage's antenna check and sign-off antenna at the metal
+       level
    * - M5
      - The plan ends at sign-off. Neither the integration notes nor the
        hand-off views cover the metal revision, and CI, ``make signoff`` and
@@ -403,8 +413,10 @@ are named by their ``+test`` argument.
        views from ``make handoff``, and the level in CI (early sign-off on its
        synthesized netlist, bench, mutants) and in ``make signoff``, as the
        requirements ask for every level.
-     - the view check of ``make handoff`` and CI's early sign-off of the
-       metal level, to be added
+       Adopted: the integration notes' metal-only sections, ``make handoff``
+       and ``make signoff`` over three levels, and CI's lock, design, bench and
+       mutant groups on the metal level's copy.
+     - the view check of ``make handoff`` and CI's ``metal-ci-signoff``
    * - M6
      - Some outcomes are not stated exactly enough to verify from. The
        interface says that the first frame starting after the bit reaches
