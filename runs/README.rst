@@ -284,6 +284,28 @@ area of the stage without the macros (0.741 mm2).
      - 0 (drc)
      - 0.942
      - `eco-3.rst`
+   * - 10b
+     - af8113a
+     - base with spares and release 1.2's tree, routed and signed off but for
+       ``record``; own clock report fails the Jones X lead at slow (0.619 ns)
+     - +0.159 (sign-off)
+     - 0
+     - +0.021
+     - 0
+     - 0 (drc)
+     - 0.950
+     - `run-10.rst`
+   * - 10d
+     - 4a37a85
+     - base with spares, macro rows judged on a global route, Metal2 clear
+       above spare outputs; global route
+     - +0.008 (flow, after repair)
+     - 0
+     - +0.037
+     - 0
+     -
+     -
+     - `run-10.rst`
 
 The CORDIC loop's worst slack at every stage of every run is in
 ``loop_slack.tsv``, into which ``make loop-table`` copies the rows that

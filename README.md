@@ -25,6 +25,93 @@ grey.
 
 ## Status
 
+Release 1.3 is in development on main and is **not released**: no level of
+it has been signed off yet, and its release run (one `make signoff` from a
+fresh clone with the locked files beside it) has not been made. It adds 86
+groups of spare cells to the base (specification, Spare cells), makes the
+flag ECO again on that base, and adds the metal-only revision
+`rangpur_pfb_metal` (`CONTROL` bit 4 `FLAG_IGNORE`, `VERSION` 0x00010002),
+which maps its change onto the spares and routes only the changed nets on
+Metal1 to Metal3. Its figures so far come from development builds in clean
+clones of main (`runs/run-10.rst`):
+
+| Figure | 10b base (7c88005) | 10b ECO | 10b metal-only | 10d base (4a37a85) |
+|---|---|---|---|---|
+| Sign-off | 28 checks pass; `record` fails on the excepted endpoints (1,928 against release 1.2's recorded 1,858, the spare flops' scan paths) | ECO stage's own electrical check passes; not signed off | not made: the layout stage's route left 6 shorts where base wires ran over spare outputs on Metal2 | routing when this was written |
+| Setup at slow, hold at fast | +0.159 ns, +0.021 ns | | | +0.008 ns and +0.037 ns after the global-route repair |
+| Power on the workload | 92.36 mW | | | |
+| Utilization (own floorplan check, at most 52.5%) | 52.4% | 52.5% | | |
+| Macro clock lead at slow (at most 0.6 ns) | Jones X 0.619 ns, fails; the others 0.528 to 0.588 ns | | | tree stage margins 0.022 to 0.039 ns on its global route |
+| Spares | 86 groups, 851 cells, 9,094 um2, 32 flops; every register within 145 um of a group | | mapping: 20 logic cells and 4 flops (`inv_1` 6, `nand2_1` 5, `o21ai_1` 4, `mux2_1` 3, `nor2_1` 2, `buf_2` 1, `sdfrbpq_1` 4), 0 cells added | |
+
+10b has release 1.2's clock tree, whose Jones X row fails its bound once
+routed, and no Metal2 keep-out above the spare outputs; 10d has both fixes
+and was still in detailed routing at the end of the session, so neither
+fix is yet seen after routing.
+
+Done in release 1.3 so far:
+
+* Spare cells: the plan (mix, spread, reach of 145 um from the slew limit,
+  count and area, clock and scan, masks) with its review (S and M cases in
+  the review table); `flow/spares.tcl` places them by query after global
+  placement; spare flops sit on clock leaves, in the chains and on their
+  domain's reset tree; the floorplan check holds their count, spread and
+  reach, and its bad case fails.
+* Metal-only revision: RTL, model and bench patches in `eco/metal/` (the
+  bench's new trials fail on the ECO RTL and on 16 of 18 hand-made mutants);
+  the mapping onto spares (`make metal-map`), which proves every trial
+  mapping and the patched netlist against the metal synthesis; the layout
+  stage (`make metal-layout`), which routes only the changed nets with every
+  other wire held and fails on router markers, changed cells or layers,
+  changed held wires, electrical limits and antennas; its `[frozen]` table;
+  `make signoff` and `make handoff` over three levels; CI on the metal
+  level's copy (`--only lock,design,bench,mutants` passes: bench 16 of 16,
+  mutants 29 of 30 and 17 of 20).
+* The ECO stage stops on its own electrical report (`make
+  eco-electrical-bad`); it found two scan-enable nets at 14 and 9 loads in
+  release 1.2's ECO, which the sign-off's held modes never count, and new
+  ECO registers now take a scan-enable net with room.
+* Clock tree: macro rows chosen on leads read as the clock report reads them
+  and judged on a global route in the tree stage; no drift tables. On
+  release 1.2's placement the routed leads all pass (Jones X 0.562 ns at
+  slow, margin 0.038 ns; the FFT pair is now the thinnest at 0.209 ns at
+  fast).
+* ECO survivor 109 is proved to reach no port (`make formal-mutants`: 28
+  passed, 1 failed, the listed ECO mutant 13).
+* Loop-slack rows go to each build's folder; `make loop-table` copies them
+  into `runs/loop_slack.tsv`, so a build no longer changes a committed file.
+* The four-state RTL simulation of the ECO and metal levels reads their own
+  patched copies.
+
+Open in release 1.3:
+
+* No level is signed off, and the release run and its recorded figures are
+  still to be made. 10b's base fails only the sign-off's `record` check,
+  whose recorded figures are release 1.2's.
+* The tree change and the Metal2 keep-outs above spare outputs are not yet
+  seen after routing on a base with spares; the metal-only layout stage has
+  not yet routed cleanly on a real base.
+* Utilization at the ECO level is 52.5%, at the floorplan check's bound.
+* The mapping does not yet choose taps by their slew (review S1); nets that
+  gain more than the 145 um reach are reported, not stopped on; no spare
+  antenna diode (review M4).
+* Two hand-made mutants of the metal RTL survive the bench (the copy not
+  cleared by `rst_n`, and the copy loaded without its capture condition);
+  neither can show at a port within the specified times, and neither has a
+  proof.
+* FLAGGED is gated by the in-effect register, so after `FLAG_IGNORE` is set
+  a flagged sample can still set it until the next frame start at the
+  correlator, and frames vetoed after a clear by flags taken while the bit
+  was set leave FLAGGED clear (review M2; kept as specified).
+* The ECO cell count: `scripts/eco_count.py` counted 71 cells added in
+  eco-3 and the sign-off's frozen figures read `cells_added` 70 for the same
+  layout. The 71 include the one antenna diode (`sg13g2_antennanp`) that the
+  ECO's antenna repair added; the sign-off's own cell list was not printed,
+  so we take the diode to be the cell it leaves out. The README quotes our
+  count, which holds every cell that the change adds.
+
+### Release 1.2
+
 Release 1.2 is the state of main at commit 7a32dc1 (RTL, flow, ECO, checks
 and records); the commits after it change only documents and records. The
 base revision's figures come from one `make signoff SIGNOFF_FLAGS=--record`
