@@ -846,8 +846,10 @@ The outline is frozen, and the floorplan check holds utilization to 52.5%
 of the 3,225,180 um2 core. Release 1.2 ended at 52.1% in the base and
 52.2% in the ECO revision, which leaves about 9,700 um2 at the ECO level. We
 therefore hold the spares under 1% of the 0.94 mm2 of cells: 86 groups
-with 842 cells and 8,852 um2 on the first placement with spares (29 scan
-flops, 10 buffers), about 0.3% of the core.
+with 851 cells and 9,094 um2 in the first build with four ``reg_clk`` flop
+groups (32 scan flops, 13 buffers), about 0.3% of the core. That build
+ended at 52.4% in the base and 52.5% in the ECO revision, at the check's
+bound.
 
 *Clock and scan.* A spare flop sits on a clock leaf of its domain's root
 clock (``clk`` or ``reg_clk``, never behind a clock gate) and in a scan
@@ -859,8 +861,8 @@ joins to a leaf and a chain in metal, costs nothing in clock power but
 changes the clock tree and the scan chains, which the metal-only revision
 must leave as the ECO revision's frozen checks see them. A used spare flop
 must also shift through its chain like every other register. The price is
-about 5 uW of clock power a flop at 140 MHz, about 0.15 mW for the 29, and
-29 more sinks for the tree to balance. Because the flops are in the base,
+about 5 uW of clock power a flop at 140 MHz, about 0.15 mW for the 28
+``clk`` flops, and 32 more sinks for the trees to balance. Because the flops are in the base,
 the frozen clock-tree and scan checks of later revisions see them as base
 sinks.
 
@@ -869,9 +871,14 @@ tie nets, so that no repair sizes, buffers or removes them. The flops are
 ``dont_touch`` only once the tree is built, because the tree builder
 cannot connect a ``dont_touch`` sink and the scan stage's repair must still
 buffer scan enable to them. That repair may upsize a spare flop whose chain
-step is long. Two of the 29 became ``sg13g2_sdfrbpq_2`` on the first build,
+step is long. Two of 29 became ``sg13g2_sdfrbpq_2`` on the first build,
 which has the same function, so the floorplan check counts flops of either
 size.
+The flag ECO's repairs free the spare flops for their run, because the
+resizer cannot buffer a reset leaf that holds a ``dont_touch`` load, and
+the stage fails if a spare flop comes out of them resized. Global routing
+holds Metal2 clear above every open spare output, so that the base's wires
+leave a metal-only change a way into each spare.
 The flag ECO adds cells of its own and treats the spares as base cells that
 stay: its patch may neither remove nor reconnect them nor put a new
 register after one, apart from moving a spare flop's scan input onto a new
