@@ -83,6 +83,9 @@ Done in release 1.3 so far:
 * The four-state RTL simulation of the ECO and metal levels reads their own
   patched copies.
 
+`make ci` in a clean clone with an empty HOME passed at 2c45de7: 11 steps
+passed, 0 failed, in about 16 minutes.
+
 Open in release 1.3:
 
 * No level is signed off, and the release run and its recorded figures are
