@@ -876,9 +876,7 @@ which has the same function, so the floorplan check counts flops of either
 size.
 The flag ECO's repairs free the spare flops for their run, because the
 resizer cannot buffer a reset leaf that holds a ``dont_touch`` load, and
-the stage fails if a spare flop comes out of them resized. Global routing
-holds Metal2 clear above every open spare output, so that the base's wires
-leave a metal-only change a way into each spare.
+the stage fails if a spare flop comes out of them resized.
 The flag ECO adds cells of its own and treats the spares as base cells that
 stay: its patch may neither remove nor reconnect them nor put a new
 register after one, apart from moving a spare flop's scan input onto a new

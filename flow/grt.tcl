@@ -28,26 +28,6 @@ proc report_markers {file} {
   return $count
 }
 
-# SPARE OUTPUTS
-# A spare's output has no net, so the router would run Metal2 straight over
-# its pin, and a metal-only change could then not reach it. Metal2 is held
-# clear above every open spare output until the metal-only stage routes.
-set block [ord::get_db_block]
-set spare_keep [[ord::get_db_tech] findLayer Metal2]
-set spare_margin [expr {round(0.1 * [$block getDbUnitsPerMicron])}]
-set spare_outputs 0
-foreach inst [$block getInsts] {
-  if {![string match spare_* [$inst getName]]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
-    set box [$iterm getBBox]
-    odb::dbObstruction_create $block $spare_keep [expr {[$box xMin] - $spare_margin}] [expr {[$box yMin] - $spare_margin}] \
-      [expr {[$box xMax] + $spare_margin}] [expr {[$box yMax] + $spare_margin}]
-    incr spare_outputs
-  }
-}
-puts "spare outputs kept clear on Metal2: $spare_outputs"
-
 # GLOBAL ROUTE
 # Routing goes on through congestion, so that the map and the report show
 # where it overflows. Overflow then stops the stage.
