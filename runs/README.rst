@@ -298,7 +298,8 @@ area of the stage without the macros (0.741 mm2).
    * - 10d
      - 4a37a85
      - base with spares, macro rows judged on a global route, Metal2 clear
-       above spare outputs; global route
+       above spare outputs; global route, then a detailed route that did not
+       converge (2,197 markers after iteration 4), stopped
      - +0.008 (flow, after repair)
      - 0
      - +0.037

@@ -45,7 +45,16 @@ Builds
      - 10c with split groups kept within a channel or the open core
      - tree stage margins 0.022 to 0.039 ns on its global route; global
        route without overflow, setup +0.008 ns and hold +0.037 ns after
-       the stage's repair
+       the stage's repair; with the 615 Metal2 keep-outs above spare outputs
+       (f44b899) detailed routing converged slowly: 21,178, 6,673, 6,422,
+       2,363 and 2,197 markers after iterations 0 to 4, 50 minutes in;
+       stopped
+   * - 10e
+     - 4a37a85, keep-outs removed
+     - 10d's global-route database with the keep-outs deleted, detailed
+       route only
+     - 18,673, 4,500, 3,965, 36 and 0 markers after iterations 0 to 4; the
+       keep-outs were taken out of the flow again
    * - 10b ECO
      - 4a37a85 and later
      - the flag ECO on 10b
@@ -87,5 +96,9 @@ This is the case that the tree change of ad13b81 addresses: on release
 1.2's placement, with the change, Jones X routed at 0.562 ns at slow and
 0.244 ns at fast (margin 0.038 ns), and every pair passed.
 
-Not run: the sign-off of 10b's ECO, the routed clock report of 10d, and any
-level of 10d past detailed routing.
+Not run: the sign-off of 10b's ECO, and any level of 10d or 10e past
+detailed routing. A metal-only change still has no way into a spare output
+that the base's Metal2 runs over (10b metal); the next step is to choose
+spares whose output can be reached, or to route into them with the base's
+Metal2 and Metal3 wires on that pin's track freed, in the mapping or the
+layout stage.
