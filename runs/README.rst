@@ -307,6 +307,17 @@ area of the stage without the macros (0.741 mm2).
      -
      -
      - `run-10.rst`
+   * - 10e
+     - 4a37a85
+     - 10d's global route without the keep-outs, detailed route; every item
+       of the own clock report passes at slow and fast
+     - +0.138 (flow, routed)
+     - 0
+     - -0.053 (before the post-route rounds)
+     - 0
+     - 0 (router)
+     -
+     - `run-10.rst`
 
 The CORDIC loop's worst slack at every stage of every run is in
 ``loop_slack.tsv``, into which ``make loop-table`` copies the rows that

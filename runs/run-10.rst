@@ -54,7 +54,10 @@ Builds
      - 10d's global-route database with the keep-outs deleted, detailed
        route only
      - 18,673, 4,500, 3,965, 36 and 0 markers after iterations 0 to 4; the
-       keep-outs were taken out of the flow again
+       keep-outs were taken out of the flow again. Routed and extracted,
+       before the post-route rounds: router 0, setup +0.138 ns, hold
+       -0.053 ns (the rounds repair hold); the own clock report on this
+       database passes every item at slow and fast
    * - 10b ECO
      - 4a37a85 and later
      - the flag ECO on 10b
@@ -91,6 +94,41 @@ on the same database fails only the Jones X lead at slow:
 ::
 
     FAIL macro offset JONES_X0                 -0.619 ns   limit -0.6 to -0.0 ns from the mean
+
+On 10e's routed database, with the tree change and the split fix, every
+pair passes at slow and fast before the post-route rounds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pair
+     - Slow lead (ns)
+     - Fast lead (ns)
+     - Margin (ns)
+   * - COR_C
+     - 0.531
+     - 0.231
+     - 0.031
+   * - FFT_D
+     - 0.520
+     - 0.213
+     - 0.013
+   * - FIR_D
+     - 0.592
+     - 0.245
+     - 0.008
+   * - JONES_X
+     - 0.508
+     - 0.218
+     - 0.018
+   * - JONES_Y
+     - 0.547
+     - 0.237
+     - 0.037
+
+Skew 0.310 ns at slow and 0.140 ns at fast, insertion 2.395 and 1.047 ns,
+clock pins 121 and 46 ps. The FIR pair at slow and the FFT pair at fast
+are thin and not yet centred.
 
 This is the case that the tree change of ad13b81 addresses: on release
 1.2's placement, with the change, Jones X routed at 0.562 ns at slow and

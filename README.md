@@ -37,17 +37,17 @@ clones of main (`runs/run-10.rst`):
 
 | Figure | 10b base (7c88005) | 10b ECO | 10b metal-only | 10d base (4a37a85) |
 |---|---|---|---|---|
-| Sign-off | 28 checks pass; `record` fails on the excepted endpoints (1,928 against release 1.2's recorded 1,858, the spare flops' scan paths) | ECO stage's own electrical check passes; not signed off | not made: the layout stage's route left 6 shorts where base wires ran over spare outputs on Metal2 | routing when this was written |
+| Sign-off | 28 checks pass; `record` fails on the excepted endpoints (1,928 against release 1.2's recorded 1,858, the spare flops' scan paths) | ECO stage's own electrical check passes; not signed off | not made: the layout stage's route left 6 shorts where base wires ran over spare outputs on Metal2 | detailed route did not converge with Metal2 keep-outs above spare outputs (taken out again); 10e, the same global route without them, routed clean |
 | Setup at slow, hold at fast | +0.159 ns, +0.021 ns | | | +0.008 ns and +0.037 ns after the global-route repair |
 | Power on the workload | 92.36 mW | | | |
 | Utilization (own floorplan check, at most 52.5%) | 52.4% | 52.5% | | |
-| Macro clock lead at slow (at most 0.6 ns) | Jones X 0.619 ns, fails; the others 0.528 to 0.588 ns | | | tree stage margins 0.022 to 0.039 ns on its global route |
+| Macro clock leads (own clock report) | Jones X 0.619 ns at slow, fails; the others 0.528 to 0.588 ns | | | 10e routed, before the post-route rounds: every pair passes, slow 0.508 to 0.592 ns, fast 0.213 to 0.245 ns |
 | Spares | 86 groups, 851 cells, 9,094 um2, 32 flops; every register within 145 um of a group | | mapping: 20 logic cells and 4 flops (`inv_1` 6, `nand2_1` 5, `o21ai_1` 4, `mux2_1` 3, `nor2_1` 2, `buf_2` 1, `sdfrbpq_1` 4), 0 cells added | |
 
 10b has release 1.2's clock tree, whose Jones X row fails its bound once
-routed, and no Metal2 keep-out above the spare outputs; 10d has both fixes
-and was still in detailed routing at the end of the session, so neither
-fix is yet seen after routing.
+routed. 10d and 10e have the new macro rows; 10e's routed database passes
+every clock item before the post-route rounds, with thin margins on the FIR
+pair at slow (0.008 ns) and the FFT pair at fast (0.013 ns).
 
 Done in release 1.3 so far:
 
@@ -91,9 +91,13 @@ Open in release 1.3:
 * No level is signed off, and the release run and its recorded figures are
   still to be made. 10b's base fails only the sign-off's `record` check,
   whose recorded figures are release 1.2's.
-* The tree change and the Metal2 keep-outs above spare outputs are not yet
-  seen after routing on a base with spares; the metal-only layout stage has
-  not yet routed cleanly on a real base.
+* No base with the new tree has been through the post-route rounds and
+  the sign-off; the FIR and FFT leads are thin on 10e.
+* The metal-only layout stage has not routed cleanly on a real base: base
+  wires on Metal2 run over spare outputs, which held wires make unreachable
+  (6 shorts on 10b). Metal2 keep-outs above the outputs stopped the base's
+  detailed route from converging and were taken out again; the mapping or
+  the layout stage must choose reachable spares or free that track.
 * Utilization at the ECO level is 52.5%, at the floorplan check's bound.
 * The mapping does not yet choose taps by their slew (review S1); nets that
   gain more than the 145 um reach are reported, not stopped on; no spare
