@@ -603,15 +603,6 @@ if {$step eq "route"} {
   read_def $patched_def
   set block [ord::get_db_block]
 
-  # The base holds Metal2 clear above every open spare output until now.
-  set cleared 0
-  foreach obstruction [$block getObstructions] {
-    if {[[[$obstruction getBBox] getTechLayer] getName] ne "Metal2"} continue
-    odb::dbObstruction_destroy $obstruction
-    incr cleared
-  }
-  note "Metal2 keep-outs above spare outputs removed: $cleared"
-
   set routed [dict create]
   set branches {}
   foreach line [read_lines $nets_file] {
