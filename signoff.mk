@@ -39,12 +39,31 @@ endef
 
 # SIGN-OFF
 # All three revisions are built and judged: the base, the ECO on the base's
-# final database, and the metal-only revision on the ECO's.
+# final database, and the metal-only revision on the ECO's. A level's checks
+# start as soon as its layout is built, beside the next level's layout
+# stage, each level with its own log under build/; every tool's thread count
+# is fixed, so the figures are those of a run one level at a time. The three
+# summaries follow in order at the end.
+SIGNOFF_LEVEL_LOGS := build/make-signoff-base.log build/make-signoff-eco.log build/make-signoff-metal.log
+
 signoff:
+	@mkdir -p build; rm -f $(SIGNOFF_LEVEL_LOGS)
+	@if ! $(MAKE) --no-print-directory gds; then echo "make signoff FAIL: the base flow stopped before the GDS"; exit 1; fi
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-level || status=1; \
-	$(MAKE) --no-print-directory eco-signoff || status=1; \
-	$(MAKE) --no-print-directory metal-signoff || status=1; \
+	$(MAKE) --no-print-directory signoff-level > build/make-signoff-base.log 2>&1 & base=$$!; \
+	if $(MAKE) --no-print-directory final FLOW_OUT=$(ECO_OUT) FINAL_FROM=7_eco > build/make-signoff-eco.log 2>&1; then \
+	  $(MAKE) --no-print-directory eco-signoff >> build/make-signoff-eco.log 2>&1 & eco=$$!; \
+	  $(MAKE) --no-print-directory metal-signoff > build/make-signoff-metal.log 2>&1 || status=1; \
+	  wait $$eco || status=1; \
+	else \
+	  echo "make signoff FAIL: the ECO layout stopped" >> build/make-signoff-eco.log; status=1; \
+	fi; \
+	wait $$base || status=1; \
+	for log in $(SIGNOFF_LEVEL_LOGS); do \
+	  echo "=== $$log"; \
+	  if grep -q '^=== summary' $$log 2>/dev/null; then sed -n '/^=== summary/,$$p' $$log; else tail -n 20 $$log 2>/dev/null; fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "make signoff: every level passed" || echo "make signoff FAIL: see the level logs above"; \
 	exit $$status
 
 # A flow that stops before the GDS leaves nothing to judge, and the older

@@ -331,10 +331,18 @@ follow the same steps:
    the new registers and those whose input logic changed, maps the changed
    logic onto the cell kinds that the spares offer, and gives each cell and
    each new register the nearest free spare of its kind, a flop in the
-   register's own clock domain. A new register with a reset takes it from
-   a nearby net of its domain's reset tree, and constants go on ties. The
-   patch lists every pin whose net changes, the new nets and the spare
-   cells used by kind.
+   register's own clock domain. A run beyond a spare's reach of 178 um
+   weighs four times in that choice. A spare is left out when one of the
+   pins that a change joins (its open output and its tied inputs) has no
+   crossing with a Metal2 track or half track that a via can reach past
+   the ECO revision's other wires, since those wires are held. A new
+   register with a reset takes it from a nearby net of its domain's reset
+   tree, and constants go on ties. A new load that still lies beyond that
+   reach of its net's other pins is given a free spare buffer, or a
+   multiplexer whose select stays tied, as a repeater, and a weak gate
+   hands such a run to one beside it. The patch lists every pin whose net
+   changes, the new nets and the spare cells used by kind, repeaters
+   included.
 5. ``make metal-layout`` applies the patch to the ECO revision's final
    database and routes only the nets whose pin set changed, on Metal1 to
    Metal3, with every other wire and the fill held. It writes

@@ -10,7 +10,7 @@ metal-map: $(METAL_OUT)/metal_patch.json
 # The mapping reads the spares and the cells' places from the ECO
 # revision's final database, whose netlist must match them.
 $(METAL_OUT)/hash/metal_spares: $(METAL_START) FORCE
-	$(call content_hash,eco/metal_spares.tcl $(METAL_START),$(METAL_START))
+	$(call content_hash,eco/metal_spares.tcl flow/shapes.tcl $(METAL_START),$(METAL_START))
 
 $(METAL_OUT)/metal_spares.txt: $(METAL_OUT)/hash/metal_spares
 	@mkdir -p $(METAL_OUT)/logs
@@ -35,22 +35,30 @@ $(METAL_OUT)/metal_patch.json: $(METAL_OUT)/hash/metal_patch
 # BAD INPUTS
 # The mapping must stop on a start without spare flops, on one with a single
 # spare of each gate kind, on one without spare inverters (where ABC leaves
-# the inversions out and the proof of the mapping fails), and on a new
-# register that is a latch.
+# the inversions out and the proof of the mapping fails), on a new register
+# that is a latch, on a listing without the spares' pin access and on one
+# where no via reaches any spare's pin.
 METAL_BAD := $(METAL_OUT)/tests
 
 metal-map-bad: $(METAL_OUT)/metal_spares.txt $(METAL_OUT)/1_synth.v $(ECO_OUT)/8_final.v
 	@mkdir -p $(METAL_BAD)
-	awk '$$1 == "spare" && $$3 ~ /sdf/ { next } { print }' $(METAL_OUT)/metal_spares.txt > $(METAL_BAD)/no_flops.txt
-	awk '$$1 == "spare" && $$3 !~ /sdf|tie/ && seen[$$3]++ { next } { print }' $(METAL_OUT)/metal_spares.txt > $(METAL_BAD)/one_each.txt
-	awk '$$1 == "spare" && $$3 ~ /_inv_/ { next } { print }' $(METAL_OUT)/metal_spares.txt > $(METAL_BAD)/no_inverters.txt
+	awk '$$1 == "spare" && $$3 ~ /sdf/ { drop[$$2] = 1; next } $$1 == "access" && drop[$$2] { next } { print }' \
+	  $(METAL_OUT)/metal_spares.txt > $(METAL_BAD)/no_flops.txt
+	awk '$$1 == "spare" && $$3 !~ /sdf|tie/ && seen[$$3]++ { drop[$$2] = 1; next } $$1 == "access" && drop[$$2] { next } { print }' \
+	  $(METAL_OUT)/metal_spares.txt > $(METAL_BAD)/one_each.txt
+	awk '$$1 == "spare" && $$3 ~ /_inv_/ { drop[$$2] = 1; next } $$1 == "access" && drop[$$2] { next } { print }' \
+	  $(METAL_OUT)/metal_spares.txt > $(METAL_BAD)/no_inverters.txt
+	awk '$$1 != "access"' $(METAL_OUT)/metal_spares.txt > $(METAL_BAD)/no_access.txt
+	awk '$$1 == "access" { $$4 = 0 } { print }' $(METAL_OUT)/metal_spares.txt > $(METAL_BAD)/all_blocked.txt
 	awk '/sg13g2_dfrbpq_1 .u_csr.u_reg_side.flag_ignore_reg / { sub(/dfrbpq_1/, "dlhrq_1"); latch = 1 } \
 	  latch && /[.]CLK[(]/ { sub(/[.]CLK[(]/, ".GATE("); latch = 0 } { print }' $(METAL_OUT)/1_synth.v > $(METAL_BAD)/latch.v
 	grep -q 'sg13g2_dlhrq_1 .u_csr.u_reg_side.flag_ignore_reg' $(METAL_BAD)/latch.v
 	@for case in "$(METAL_BAD)/no_flops.txt $(METAL_OUT)/1_synth.v no free spare flop" \
 	    "$(METAL_BAD)/one_each.txt $(METAL_OUT)/1_synth.v runs out" \
 	    "$(METAL_BAD)/no_inverters.txt $(METAL_OUT)/1_synth.v differs from the changed logic" \
-	    "$(METAL_OUT)/metal_spares.txt $(METAL_BAD)/latch.v would add a cell"; do \
+	    "$(METAL_OUT)/metal_spares.txt $(METAL_BAD)/latch.v would add a cell" \
+	    "$(METAL_BAD)/no_access.txt $(METAL_OUT)/1_synth.v lists no pin access" \
+	    "$(METAL_BAD)/all_blocked.txt $(METAL_OUT)/1_synth.v no free spare flop"; do \
 	  set -- $$case; spares=$$1; metal=$$2; shift 2; \
 	  if python3 eco/metal_map.py --base $(ECO_OUT)/8_final.v --metal $$metal --spares $$spares \
 	      --liberty $(ECO_LIBERTY) --work $(METAL_BAD)/work --out $(METAL_BAD)/patch.json > $(METAL_BAD)/log.txt 2>&1; then \

@@ -28,8 +28,8 @@ place: $(FLOW_OUT)/4_place.odb
 # Only the contents count, not the paths, so a build folder can be moved.
 define content_hash
 	@mkdir -p $(@D)
-	@{ sha256sum $(1) | cut -d ' ' -f 1 && echo '$(2)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(1) | cut -d ' ' -f 1 && echo '$(2)'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$(@F): inputs changed"; fi
 endef
 
 # Elapsed seconds of each stage

@@ -28,7 +28,7 @@ done
 endef
 
 $(METAL_OUT)/hash/metal: $(METAL_PATCH) $(METAL_START) FORCE
-	$(call content_hash,$(STAGE_TCL) flow/metal.tcl constraints/rangpur_pfb.func.sdc $(METAL_PATCH) $(METAL_START),$(METAL_THREADS))
+	$(call content_hash,$(STAGE_TCL) flow/metal.tcl flow/shapes.tcl constraints/rangpur_pfb.func.sdc $(METAL_PATCH) $(METAL_START),$(METAL_THREADS))
 
 $(METAL_OUT)/8_final.odb $(METAL_OUT)/8_final.def $(METAL_OUT)/8_final.v &: $(METAL_OUT)/hash/metal
 	@start=$$(date +%s); ( $(call metal_steps,patch route finish,$(METAL_START),$(METAL_PATCH),$(METAL_OUT),) ) || exit 1; \

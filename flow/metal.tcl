@@ -63,84 +63,7 @@ proc find_inst {block name} {
   return NULL
 }
 
-# Wire, via and special shapes of a net by layer, as sorted text
-proc net_shapes {net} {
-  set shapes [dict create]
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set item [odb::dbWirePathShape]
-    $paths begin $wire
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $item]} {
-        set shape [$item cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} { set via [$shape getVia] }
-          lassign [$shape getViaXY] x y
-          foreach box [via_boxes $via $x $y] {
-            dict lappend shapes [lindex $box 0] [lrange $box 1 end]
-          }
-        } else {
-          dict lappend shapes [[$shape getTechLayer] getName] [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-      }
-    }
-  }
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        set via [$box getTechVia]
-        if {$via eq "NULL"} { set via [$box getBlockVia] }
-        lassign [$box getViaXY] x y
-        foreach via_box [via_boxes $via $x $y] {
-          dict lappend shapes [lindex $via_box 0] [lrange $via_box 1 end]
-        }
-      } else {
-        dict lappend shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  dict for {layer boxes} $shapes { dict set shapes $layer [lsort $boxes] }
-  return $shapes
-}
-
-# Boxes of a via placed at x y, by layer
-proc via_boxes {via x y} {
-  set boxes {}
-  foreach box [$via getBoxes] {
-    lappend boxes [list [[$box getTechLayer] getName] [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-      [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
-  }
-  return $boxes
-}
-
-# Pin shapes of an instance pin, placed
-proc pin_boxes {iterm} {
-  set inst [$iterm getInst]
-  set master [$inst getMaster]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  lassign [$inst getLocation] x y
-  set orient [$inst getOrient]
-  set boxes {}
-  foreach mpin [[$iterm getMTerm] getMPins] {
-    foreach box [$mpin getGeometry] {
-      set layer [$box getTechLayer]
-      if {$layer eq "NULL"} continue
-      set x0 [$box xMin]
-      set x1 [$box xMax]
-      set y0 [$box yMin]
-      set y1 [$box yMax]
-      if {$orient in {MY R180}} { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
-      if {$orient in {MX R180}} { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
-      if {$orient ni {R0 MX MY R180}} { error "[$inst getName] has orientation $orient" }
-      lappend boxes [list [$layer getName] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
-    }
-  }
-  return $boxes
-}
+source flow/shapes.tcl
 
 proc root_of {array_name i} {
   upvar $array_name parent
@@ -660,6 +583,11 @@ if {$step eq "route"} {
   global_route -congestion_iterations 100 -congestion_report_file $flow_out/reports/metal_congestion.rpt
   set route_options [list -verbose 1 -output_drc $flow_out/reports/metal_drc.rpt -drc_report_iter_step 10]
   if {[info exists ::env(METAL_ROUTE_ITERATIONS)]} { lappend route_options -droute_end_iter $::env(METAL_ROUTE_ITERATIONS) }
+  # The router takes its pin access points per cell master, blind to the
+  # held wires, and with its default few of them a spare's pin can offer only
+  # points under another net's Metal2 (run-10: six shorts on 10b's ECO).
+  # Twelve points a pin let it reach the crossings left free.
+  lappend route_options -min_access_points 12
   detailed_route {*}$route_options
 
   set violations 0
