@@ -338,9 +338,11 @@ follow the same steps:
    the ECO revision's other wires, since those wires are held. A new
    register with a reset takes it from a nearby net of its domain's reset
    tree, and constants go on ties. A new load that still lies beyond that
-   reach of its net's other pins is given a free spare buffer, or a
-   multiplexer whose select stays tied, as a repeater, and a weak gate
-   hands such a run to one beside it. The patch lists every pin whose net
+   reach of its net's other pins is given a repeater: a free spare buffer,
+   a multiplexer whose select stays tied, or two inverting spares of one
+   group in series. A repeater must stand within a fifth of the run off
+   the way, and a gate with series transistors hands such a run to one
+   beside it. The patch lists every pin whose net
    changes, the new nets and the spare cells used by kind, repeaters
    included.
 5. ``make metal-layout`` applies the patch to the ECO revision's final
