@@ -276,7 +276,12 @@ are named by their ``+test`` argument.
        instead of listing it. Adopted in part: the metal-only stage stops on
        any changed net over the slew, capacitance or fanout limit on its own
        extraction, and the mapping gives a tap at the fanout limit to a
-       spare ``buf_2``; taps are not yet chosen by their slew.
+       spare ``buf_2``. A new load beyond the 178 um reach of its net's
+       other pins now gets a repeater (a spare buffer, a multiplexer with a
+       tied select, or an inverting pair of one group) within a fifth of the
+       run off the way (run-11). Taps are still not chosen by the tapped
+       net's own slew before the branch; the stage's check after the route
+       is what stops such a case.
      - the metal-only stage's electrical check (``make metal-self-tests``
        fails it on a bad input) and sign-off slew at the metal level
    * - S2
