@@ -167,6 +167,9 @@ $(FLOW_OUT)/7_2_repair.odb: $(FLOW_OUT)/hash/7_2_repair
 	$(call timed,REPAIR_FROM=7_1_repair REPAIR_TO=7_2_repair REPAIR_ROUND=2 $(OPENROAD) flow/repair.tcl > $(FLOW_OUT)/logs/7_2_repair.log 2>&1,7_2_repair)
 	@grep -E 'Number of violations|Elapsed time' $(FLOW_OUT)/logs/7_2_repair.log >> $(FLOW_OUT)/reports/7_2_repair.txt || true
 
+# The metal-only level makes its final database and GDS by its own rules
+# (flow/metal.mk).
+ifneq ($(FINAL_FROM),metal)
 $(FLOW_OUT)/hash/8_final: $(FLOW_OUT)/$(FINAL_FROM).odb FORCE
 	$(call content_hash,$(STAGE_TCL) flow/finish.tcl $(FLOW_OUT)/$(FINAL_FROM).odb,$(THREADS))
 
@@ -180,6 +183,7 @@ $(FLOW_OUT)/8_final.gds: $(FLOW_OUT)/hash/8_gds
 	$(call timed,klayout -zz -r flow/gds.py -rd def_file=$(FLOW_OUT)/8_final.def -rd gds_file=$@ \
 	  -rd top=$(DESIGN) > $(FLOW_OUT)/logs/8_gds.log 2>&1,8_gds)
 	python3 scripts/check_topmetal2.py $@ --top $(DESIGN)
+endif
 
 # CHECKS
 # A netlist in which tie cells drive an inverter and a buffer must fail the

@@ -318,6 +318,18 @@ area of the stage without the macros (0.741 mm2).
      - 0 (router)
      -
      - `run-10.rst`
+   * - 11e
+     - 722a6fc
+     - metal-only layout stage on 10b's ECO database: spares with reachable
+       pins, repeaters on the long new loads; every own check of the stage
+       passes (worst slew on changed nets 0.649 ns)
+     - +0.159 (flow)
+     - 0
+     - +0.021
+     - 0
+     - 0 (router)
+     -
+     - `run-11.rst`
 
 The CORDIC loop's worst slack at every stage of every run is in
 ``loop_slack.tsv``, into which ``make loop-table`` copies the rows that
