@@ -407,7 +407,8 @@ if {$step eq "patch"} {
 #
 # A special wire of shape type NONE gets half its width added at both ends
 # in the router, so the wires' exact rectangles go in as core wires, whose
-# ends are taken as they stand. A rectangle in the window is left out.
+# ends are taken as they stand. A rectangle in the window is left out, and
+# so is the via that a window of kind via names.
 proc hold_net {net {window {}}} {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -421,6 +422,7 @@ proc hold_net {net {window {}}} {
         set shape [$item cget -shape]
         if {[$shape isVia]} {
           lassign [$shape getViaXY] x y
+          if {[lindex $window 1] eq "via" && $x == [lindex $window 2] && $y == [lindex $window 3]} continue
           set via [$shape getTechVia]
           if {$via ne "NULL"} {
             odb::dbSBox_create $swire $via $x $y COREWIRE
@@ -431,7 +433,7 @@ proc hold_net {net {window {}}} {
         }
         set layer [$shape getTechLayer]
         set pieces [list [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
-        if {[llength $window] && [$layer getName] eq [lindex $window 0]} {
+        if {[llength $window] && [lindex $window 1] ne "via" && [$layer getName] eq [lindex $window 0]} {
           lassign [lrange $window 1 end] wx0 wy0 wx1 wy1
           set pieces {}
           foreach {x0 y0 x1 y1} [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] break
@@ -477,6 +479,7 @@ proc branch_anchor {net pins margin} {
   set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
   set vias {}
+  set ends {}
   set segments {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -485,7 +488,12 @@ proc branch_anchor {net pins margin} {
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $item]} {
       set shape [$item cget -shape]
-      if {[$shape isVia]} { lappend vias [$shape getViaXY]; continue }
+      if {[$shape isVia]} {
+        lappend vias [$shape getViaXY]
+        set via [$shape getTechVia]
+        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "Metal3"} { lappend ends [$shape getViaXY] }
+        continue
+      }
       set layer [[$shape getTechLayer] getName]
       if {$layer in {Metal2 Metal3}} { lappend segments [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
     }
@@ -516,7 +524,23 @@ proc branch_anchor {net pins margin} {
       }
     }
   }
-  if {![llength $best]} { error "[$net getName] has no Metal2 or Metal3 segment for a branch" }
+  # A Via3 whose Metal3 side the pruning left bare is where a cut stub
+  # ended: the branch may start on its pad, which the router then takes as
+  # the branch's pin in place of the held via.
+  foreach end $ends {
+    lassign $end x y
+    set bare 1
+    foreach segment $segments {
+      lassign $segment layer x0 y0 x1 y1
+      if {$layer eq "Metal3" && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set bare 0; break }
+    }
+    if {!$bare} continue
+    set reach [expr {abs($x - $cx) + abs($y - $cy)}]
+    if {![llength $best] || $reach < [lindex $best 0]} {
+      set best [list $reach Metal3 $x $y 200 [list via $x $y]]
+    }
+  }
+  if {![llength $best]} { error "[$net getName] has no Metal2 or Metal3 segment or bare Via3 for a branch" }
   return [lrange $best 1 end]
 }
 
