@@ -239,13 +239,17 @@ if {$step eq "patch"} {
     return $objects
   }
 
-  # A segment that runs through one of the net's vias is split there, so
-  # that the part toward a cut pin can go alone.
+  # A segment that runs through one of the net's vias on its own layer is
+  # split there, so that the part toward a cut pin can go alone. Segments
+  # above the plan are never pruned, and stay whole so that their layers
+  # compare equal.
   proc split_at_vias {lines} {
+    global plan_layers
+    set above {Metal1 Metal2 Metal2 Metal3 Metal3 Metal4 Metal4 Metal5 Metal5 TopMetal1 TopMetal1 TopMetal2}
     set vias {}
     foreach line $lines {
       if {[regexp {^\s+(?:NEW|\+ ROUTED) (\S+) \( (-?\d+) (-?\d+) \) (Via\S+)( ;)?$} $line -> layer x y via]} {
-        lappend vias [list $x $y]
+        lappend vias [list $x $y $layer [dict get $above $layer]]
       }
     }
     set result {}
@@ -258,7 +262,8 @@ if {$step eq "patch"} {
       if {$y1 eq "*"} { set y1 $y0 }
       set cuts {}
       foreach via $vias {
-        lassign $via x y
+        lassign $via x y bottom top
+        if {$layer ni $plan_layers || $layer ni [list $bottom $top]} continue
         if {$x0 == $x1 && $x == $x0 && $y > min($y0, $y1) && $y < max($y0, $y1)} { lappend cuts $y }
         if {$y0 == $y1 && $y == $y0 && $x > min($x0, $x1) && $x < max($x0, $x1)} { lappend cuts $x }
       }
