@@ -38,15 +38,15 @@ foreach inst [$block getInsts] {
 # nets. The route holds every other wire, so a pin whose Metal1 shape lies
 # under another net's Metal2 or Metal3 at every track crossing cannot be
 # reached without a short (run-10, 10b: six such shorts). A crossing of a
-# Metal2 track with the pin is free when no other net's Metal2 lies within a
-# via's landing and spacing of it, and its way out is free when either Metal3
-# is clear there (a via up) or Metal2 is clear along the track for two rows.
-# The router's access points stand on tracks, half tracks and the pin's
-# centre line, and so do the crossings counted here. The wires of the
-# spare's own ties do not count: once a pin of the spare leaves a tie, the
-# stage prunes that tie's wire back to the pins that stay.
-# Each such pin is listed with its count of free crossings, and the mapping
-# takes only spares whose changeable pins all have one.
+# Metal2 track with the pin is free when no other net's Metal2, patches
+# included, lies within a via's landing and spacing of it, and its way out
+# is free when either Metal3 is clear there (a via up) or Metal2 is clear
+# along the track for two rows. The router's access points stand on tracks,
+# half tracks and the pin's centre line, and so do the crossings counted
+# here. The wires of the spare's own ties do not count, because once a pin
+# of the spare leaves a tie, the stage prunes that tie's wire back to the
+# pins that stay. Each such pin is listed with its count of free crossings,
+# and the mapping takes only spares whose changeable pins all have one.
 set tech [ord::get_db_tech]
 set m1 [$tech findLayer Metal1]
 set m2 [$tech findLayer Metal2]
@@ -137,9 +137,17 @@ proc overlaps {box x0 y0 x1 y1} {
   expr {$a0 < $x1 && $a1 > $x0 && $b0 < $y1 && $b1 > $y0}
 }
 
+set def_file [file rootname $listing].def
+write_def $def_file
+set patches [def_patches $def_file]
+file delete $def_file
+
 foreach net [$block getNets] {
   set name [$net getName]
   set shapes [net_shapes $net]
+  if {[dict exists $patches $name]} {
+    foreach patch [dict get $patches $name] { dict lappend shapes [lindex $patch 0] [lrange $patch 1 end] }
+  }
   foreach layer {Metal2 Metal3} {
     if {![dict exists $shapes $layer]} continue
     foreach box [dict get $shapes $layer] {

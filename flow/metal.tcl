@@ -385,9 +385,47 @@ if {$step eq "patch"} {
     lassign [dict get $kept $name] cuts anchors
     set entry [split_at_vias $entry]
     set gone [prune $entry $cuts $anchors $plan_layers]
+
+    # A Via3 that stays keeps a stub of the Metal3 segment that the pruning
+    # took from it, since its bare pad would break the Metal3 minimum area.
+    set via3s {}
+    set index 0
+    foreach entry_line $entry {
+      if {$index ni $gone && [regexp {^\s+(?:NEW|\+ ROUTED) Metal3 \( (-?\d+) (-?\d+) \) Via3\S*( ;)?$} $entry_line -> x y]} {
+        lappend via3s [list $x $y]
+      }
+      incr index
+    }
+    set stubs [dict create]
+    set index 0
+    foreach entry_line $entry {
+      if {$index in $gone && [regexp {^(\s+(?:NEW|\+ ROUTED)) Metal3 \( (-?\d+) (-?\d+) \) \( (-?\d+|\*) (-?\d+|\*) \)( ;)?$} $entry_line -> lead x0 y0 x1 y1 end]} {
+        if {$x1 eq "*"} { set x1 $x0 }
+        if {$y1 eq "*"} { set y1 $y0 }
+        foreach point [list [list $x0 $y0 $x1 $y1] [list $x1 $y1 $x0 $y0]] {
+          lassign $point ax ay bx by
+          if {[list $ax $ay] ni $via3s} continue
+          set length [expr {min(620, abs($bx - $ax) + abs($by - $ay))}]
+          set ex [expr {$ax + ($bx > $ax ? $length : ($bx < $ax ? -$length : 0))}]
+          set ey [expr {$ay + ($by > $ay ? $length : ($by < $ay ? -$length : 0))}]
+          set text [expr {$ax == $ex ? "( $ax $ay ) ( * $ey )" : "( $ax $ay ) ( $ex * )"}]
+          dict set stubs $index "$lead Metal3 $text$end"
+          break
+        }
+      }
+      incr index
+    }
+
     set promote 0
     set index 0
     foreach entry_line $entry {
+      if {[dict exists $stubs $index]} {
+        set stub [dict get $stubs $index]
+        if {$promote && [regsub {^      NEW } $stub {      + ROUTED } stub]} { set promote 0 }
+        puts $file $stub
+        incr index
+        continue
+      }
       if {$index in $gone} {
         if {[string match "*+ ROUTED*" $entry_line]} { set promote 1 }
         if {[string match "*;" [string trimright $entry_line]]} { puts $file "      ;" }
@@ -412,12 +450,25 @@ if {$step eq "patch"} {
 #
 # A special wire of shape type NONE gets half its width added at both ends
 # in the router, so the wires' exact rectangles go in as core wires, whose
-# ends are taken as they stand. A rectangle in the window is left out, and
-# so is the via that a window of kind via names.
+# ends are taken as they stand. The wire's RECT patches, which the path
+# iterator skips, come from the DEF. A rectangle in the window is left out,
+# and so is the Via3 that a window of kind via names.
 proc hold_net {net {window {}}} {
+  global patches
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     set swire [odb::dbSWire_create $net ROUTED]
+    set name [$net getName]
+    if {[dict exists $patches $name]} {
+      foreach patch [dict get $patches $name] {
+        lassign $patch layer x0 y0 x1 y1
+        if {[llength $window] && [lindex $window 1] ne "via" && $layer eq [lindex $window 0]} {
+          lassign [lrange $window 1 end] wx0 wy0 wx1 wy1
+          if {$x0 < $wx1 && $wx0 < $x1 && $y0 < $wy1 && $wy0 < $y1} continue
+        }
+        odb::dbSBox_create $swire [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1 COREWIRE
+      }
+    }
     set paths [odb::dbWirePathItr]
     set path [odb::dbWirePath]
     set item [odb::dbWirePathShape]
@@ -427,8 +478,9 @@ proc hold_net {net {window {}}} {
         set shape [$item cget -shape]
         if {[$shape isVia]} {
           lassign [$shape getViaXY] x y
-          if {[lindex $window 1] eq "via" && $x == [lindex $window 2] && $y == [lindex $window 3]} continue
           set via [$shape getTechVia]
+          if {[lindex $window 1] eq "via" && $x == [lindex $window 2] && $y == [lindex $window 3] &&
+              $via ne "NULL" && [[$via getBottomLayer] getName] eq "Metal3"} continue
           if {$via ne "NULL"} {
             odb::dbSBox_create $swire $via $x $y COREWIRE
           } else {
@@ -472,6 +524,7 @@ proc hold_net {net {window {}}} {
 # and from the net's vias, and on a track of the crossing layer. It returns
 # the layer, the point and the window around it.
 proc branch_anchor {net pins margin} {
+  global patches
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set xs {}
@@ -494,9 +547,10 @@ proc branch_anchor {net pins margin} {
     while {[$paths getNextShape $item]} {
       set shape [$item cget -shape]
       if {[$shape isVia]} {
-        lappend vias [$shape getViaXY]
         set via [$shape getTechVia]
-        if {$via ne "NULL" && [[$via getBottomLayer] getName] eq "Metal3"} { lappend ends [$shape getViaXY] }
+        set bottom [expr {$via eq "NULL" ? "" : [[$via getBottomLayer] getName]}]
+        lappend vias [list {*}[$shape getViaXY] $bottom]
+        if {$bottom eq "Metal3"} { lappend ends [$shape getViaXY] }
         continue
       }
       set layer [[$shape getTechLayer] getName]
@@ -535,7 +589,13 @@ proc branch_anchor {net pins margin} {
   foreach end $ends {
     lassign $end x y
     set bare 1
-    foreach segment $segments {
+    set others $segments
+    if {[dict exists $patches [$net getName]]} { lappend others {*}[dict get $patches [$net getName]] }
+    foreach via $vias {
+      lassign $via vx vy
+      if {$vx == $x && $vy == $y && [llength $via] > 2 && [lindex $via 2] ne "Metal3"} { set bare 0 }
+    }
+    foreach segment $others {
       lassign $segment layer x0 y0 x1 y1
       if {$layer eq "Metal3" && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set bare 0; break }
     }
@@ -553,6 +613,7 @@ if {$step eq "route"} {
   set_thread_count $threads
   read_kit_views
   read_def $patched_def
+  set patches [def_patches $patched_def]
   set block [ord::get_db_block]
 
   set routed [dict create]

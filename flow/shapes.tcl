@@ -79,3 +79,27 @@ proc pin_boxes {iterm} {
   }
   return $boxes
 }
+
+# The RECT patches of every net in a DEF file, which the wire path iterator
+# leaves out, by unescaped net name
+proc def_patches {path} {
+  set patches [dict create]
+  set file [open $path]
+  set in_nets 0
+  set name ""
+  while {[gets $file line] >= 0} {
+    if {!$in_nets} {
+      if {[string match "NETS *" $line]} { set in_nets 1 }
+      continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {[string match "    - *" $line]} {
+      set name [string map {\\ {}} [lindex [split [string range $line 6 end]] 0]]
+    }
+    if {[regexp {(?:NEW|\+ ROUTED) (\S+) \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} $line -> layer x y dx0 dy0 dx1 dy1]} {
+      dict lappend patches $name [list $layer [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    }
+  }
+  close $file
+  return $patches
+}
