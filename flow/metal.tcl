@@ -451,8 +451,7 @@ if {$step eq "patch"} {
 # A special wire of shape type NONE gets half its width added at both ends
 # in the router, so the wires' exact rectangles go in as core wires, whose
 # ends are taken as they stand. The wire's RECT patches, which the path
-# iterator skips, come from the DEF. A rectangle in the window is left out,
-# and so is the Via3 that a window of kind via names.
+# iterator skips, come from the DEF. A rectangle in the window is left out.
 proc hold_net {net {window {}}} {
   global patches
   set wire [$net getWire]
@@ -462,7 +461,7 @@ proc hold_net {net {window {}}} {
     if {[dict exists $patches $name]} {
       foreach patch [dict get $patches $name] {
         lassign $patch layer x0 y0 x1 y1
-        if {[llength $window] && [lindex $window 1] ne "via" && $layer eq [lindex $window 0]} {
+        if {[llength $window] && $layer eq [lindex $window 0]} {
           lassign [lrange $window 1 end] wx0 wy0 wx1 wy1
           if {$x0 < $wx1 && $wx0 < $x1 && $y0 < $wy1 && $wy0 < $y1} continue
         }
@@ -479,8 +478,6 @@ proc hold_net {net {window {}}} {
         if {[$shape isVia]} {
           lassign [$shape getViaXY] x y
           set via [$shape getTechVia]
-          if {[lindex $window 1] eq "via" && $x == [lindex $window 2] && $y == [lindex $window 3] &&
-              $via ne "NULL" && [[$via getBottomLayer] getName] eq "Metal3"} continue
           if {$via ne "NULL"} {
             odb::dbSBox_create $swire $via $x $y COREWIRE
           } else {
@@ -490,7 +487,7 @@ proc hold_net {net {window {}}} {
         }
         set layer [$shape getTechLayer]
         set pieces [list [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]
-        if {[llength $window] && [lindex $window 1] ne "via" && [$layer getName] eq [lindex $window 0]} {
+        if {[llength $window] && [$layer getName] eq [lindex $window 0]} {
           lassign [lrange $window 1 end] wx0 wy0 wx1 wy1
           set pieces {}
           foreach {x0 y0 x1 y1} [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] break
@@ -524,7 +521,7 @@ proc hold_net {net {window {}}} {
 # and from the net's vias, and on a track of the crossing layer. It returns
 # the layer, the point and the window around it.
 proc branch_anchor {net pins margin} {
-  global patches
+  global patches plan_layers
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set xs {}
@@ -536,9 +533,10 @@ proc branch_anchor {net pins margin} {
   }
   set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
   set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+  # Shapes of the kept wire, each via as one object over its layers
+  set objects {}
   set vias {}
-  set ends {}
-  set segments {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
   set item [odb::dbWirePathShape]
@@ -548,65 +546,101 @@ proc branch_anchor {net pins margin} {
       set shape [$item cget -shape]
       if {[$shape isVia]} {
         set via [$shape getTechVia]
-        set bottom [expr {$via eq "NULL" ? "" : [[$via getBottomLayer] getName]}]
-        lappend vias [list {*}[$shape getViaXY] $bottom]
-        if {$bottom eq "Metal3"} { lappend ends [$shape getViaXY] }
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lassign [$shape getViaXY] x y
+        lappend vias [list $x $y]
+        lappend objects [list via [via_boxes $via $x $y]]
         continue
       }
-      set layer [[$shape getTechLayer] getName]
-      if {$layer in {Metal2 Metal3}} { lappend segments [list $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] }
+      lappend objects [list segment [list [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]]]
     }
   }
+  if {[dict exists $patches [$net getName]]} {
+    foreach patch [dict get $patches [$net getName]] { lappend objects [list patch [list $patch]] }
+  }
+
+  # A branch starts where the wire reaches the driver on the planned layers
+  # if it can, so that no Metal2 or Metal3 etch leaves it on a gate alone
+  # (review M4), with a narrower window if need be. The search floods from
+  # the driver's pin over shapes whose layers are all planned. A wire that
+  # reaches its driver only through Metal4 takes the branch anywhere, and
+  # the stage's antenna check judges it.
+  set reached {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { lappend reached {*}[pin_boxes $iterm] }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend reached [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set joined [dict create]
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set index 0
+    foreach object $objects {
+      if {![dict exists $joined $index]} {
+        set boxes [lindex $object 1]
+        set planned 1
+        foreach box $boxes { if {[lindex $box 0] ni $plan_layers} { set planned 0 } }
+        if {$planned && [touches_any $boxes $reached]} {
+          dict set joined $index 1
+          lappend reached {*}$boxes
+          set grown 1
+        }
+      }
+      incr index
+    }
+  }
+
   set tracks [dict create Metal2 [[$block findTrackGrid [$tech findLayer Metal3]] getGridY] \
     Metal3 [[$block findTrackGrid [$tech findLayer Metal2]] getGridX]]
-  set best {}
-  foreach segment $segments {
-    lassign $segment layer x0 y0 x1 y1
-    set horizontal [expr {$x1 - $x0 > $y1 - $y0}]
-    set low [expr {$horizontal ? $x0 : $y0}]
-    set high [expr {$horizontal ? $x1 : $y1}]
-    set target [expr {$horizontal ? $cx : $cy}]
-    foreach position [dict get $tracks $layer] {
-      if {$position < $low + $margin || $position > $high - $margin} continue
-      set x [expr {$horizontal ? $position : ($x0 + $x1) / 2}]
-      set y [expr {$horizontal ? ($y0 + $y1) / 2 : $position}]
-      set clear 1
-      foreach via $vias {
-        lassign $via vx vy
-        if {abs($vx - $x) < $margin && abs($vy - $y) < $margin} { set clear 0; break }
+  foreach {only_joined try} [list 1 $margin 1 [expr {$margin * 5 / 8}] 1 [expr {$margin * 9 / 20}] 0 $margin] {
+    set best {}
+    set index -1
+    foreach object $objects {
+      incr index
+      if {[lindex $object 0] ne "segment" || ($only_joined && ![dict exists $joined $index])} continue
+      lassign [lindex $object 1 0] layer x0 y0 x1 y1
+      if {$layer ni {Metal2 Metal3}} continue
+      set horizontal [expr {$x1 - $x0 > $y1 - $y0}]
+      set low [expr {$horizontal ? $x0 : $y0}]
+      set high [expr {$horizontal ? $x1 : $y1}]
+      foreach position [dict get $tracks $layer] {
+        if {$position < $low + $try || $position > $high - $try} continue
+        set x [expr {$horizontal ? $position : ($x0 + $x1) / 2}]
+        set y [expr {$horizontal ? ($y0 + $y1) / 2 : $position}]
+        set clear 1
+        foreach via $vias {
+          lassign $via vx vy
+          if {abs($vx - $x) < $try && abs($vy - $y) < $try} { set clear 0; break }
+        }
+        if {!$clear} continue
+        set reach [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {![llength $best] || $reach < [lindex $best 0]} {
+          set window [expr {$horizontal ? [list [expr {$x - $try}] $y0 [expr {$x + $try}] $y1] : [list $x0 [expr {$y - $try}] $x1 [expr {$y + $try}]]}]
+          set best [list $reach $layer $x $y [expr {min($x1 - $x0, $y1 - $y0)}] $window]
+        }
       }
-      if {!$clear} continue
-      set reach [expr {abs($x - $cx) + abs($y - $cy)}]
-      if {![llength $best] || $reach < [lindex $best 0]} {
-        set window [expr {$horizontal ? [list [expr {$x - $margin}] $y0 [expr {$x + $margin}] $y1] : [list $x0 [expr {$y - $margin}] $x1 [expr {$y + $margin}]]}]
-        set best [list $reach $layer $x $y [expr {min($x1 - $x0, $y1 - $y0)}] $window]
-      }
+    }
+    if {[llength $best]} { return [lrange $best 1 end] }
+  }
+  error "[$net getName] has no Metal2 or Metal3 segment with room for a branch"
+}
+
+proc touches_any {boxes others} {
+  foreach box $boxes {
+    lassign $box layer ax0 ay0 ax1 ay1
+    foreach other $others {
+      lassign $other layer_b bx0 by0 bx1 by1
+      if {$layer eq $layer_b && $ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1} { return 1 }
     }
   }
-  # A Via3 whose Metal3 side the pruning left bare is where a cut stub
-  # ended: the branch may start on its pad, which the router then takes as
-  # the branch's pin in place of the held via.
-  foreach end $ends {
-    lassign $end x y
-    set bare 1
-    set others $segments
-    if {[dict exists $patches [$net getName]]} { lappend others {*}[dict get $patches [$net getName]] }
-    foreach via $vias {
-      lassign $via vx vy
-      if {$vx == $x && $vy == $y && [llength $via] > 2 && [lindex $via 2] ne "Metal3"} { set bare 0 }
-    }
-    foreach segment $others {
-      lassign $segment layer x0 y0 x1 y1
-      if {$layer eq "Metal3" && $x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set bare 0; break }
-    }
-    if {!$bare} continue
-    set reach [expr {abs($x - $cx) + abs($y - $cy)}]
-    if {![llength $best] || $reach < [lindex $best 0]} {
-      set best [list $reach Metal3 $x $y 200 [list via $x $y]]
-    }
-  }
-  if {![llength $best]} { error "[$net getName] has no Metal2 or Metal3 segment or bare Via3 for a branch" }
-  return [lrange $best 1 end]
+  return 0
 }
 
 if {$step eq "route"} {
@@ -680,13 +714,36 @@ if {$step eq "route"} {
   lappend route_options -min_access_points 12
   detailed_route {*}$route_options
 
+  # A marker between a kept net and its own branch lies inside the window
+  # that the kept wire left out for the router. The splice puts the whole
+  # kept wire back under the branch, so both are one net there, and the
+  # sign-off's routing check judges the result.
+  set branch_of [dict create]
+  set file [open $flow_out/metal_branches.txt]
+  while {[gets $file line] >= 0} { dict set branch_of [lindex $line 0] [string map {\\ {}} [lindex $line 1]] }
+  close $file
   set violations 0
+  set merged 0
   set channel [open $flow_out/reports/metal_drc.rpt]
+  set type ""
   while {[gets $channel line] >= 0} {
-    if {[string match "violation type:*" $line]} { incr violations }
+    if {[string match "violation type:*" $line]} { set type $line; continue }
+    if {$type ne "" && [regexp {srcs: net:(\S+) net:(\S+)$} [string trim $line] -> first second]} {
+      set first [string map {\\ {}} $first]
+      set second [string map {\\ {}} $second]
+      if {([dict exists $branch_of $first] && [dict get $branch_of $first] eq $second) ||
+          ([dict exists $branch_of $second] && [dict get $branch_of $second] eq $first)} {
+        incr merged
+      } else {
+        incr violations
+      }
+      set type ""
+      continue
+    }
+    if {$type ne "" && [string match "srcs:*" [string trim $line]]} { incr violations; set type "" }
   }
   close $channel
-  note "router violations: $violations"
+  note "router violations: $violations, and $merged between a kept net and its own branch"
   write_def $routed_def
 }
 
