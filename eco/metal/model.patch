@@ -1,5 +1,5 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 4db8f10..77bbffe 100644
+index 4db8f10..7b20629 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
 @@ -51,6 +51,7 @@ OUT_EN = 1
@@ -64,7 +64,7 @@ index 4db8f10..77bbffe 100644
          self.set(P_BLANK, cfg['blank'])
          self.set(P_ACCUM, cfg['accum'])
          self.set(P_REQ_SHIFT, cfg['req_shift'])
-@@ -1132,8 +1137,171 @@ def flags():
+@@ -1132,8 +1137,187 @@ def flags():
      return case
  
  
@@ -100,6 +100,21 @@ index 4db8f10..77bbffe 100644
 +    if kind in ('reg', 'both'):
 +        model.reg_reset()
 +    model.capture()
++    return m.edge_trial(model, offset)
++
++
++def reset_trial_held(offset):
++    """FLAGGED after both resets with reg_rst_n held past the next start edge.
++
++    rst_n clears the copy, and the register side sends nothing while it is in
++    reset, so the start edge finds the copy at 0.
++    """
++    model = m.FlagIgnore()
++    model.write(1)
++    model.capture()
++    model.edge(start=True)
++    model.clk_reset()
++    model.reg_reset()
 +    return m.edge_trial(model, offset)
 +
 +
@@ -218,6 +233,7 @@ index 4db8f10..77bbffe 100644
 +        case.set(P_EVENT + 16 + i, (kinds[kind] << 8) | (long_reset << 5) | (offset << 4) | value)
 +    case.set(P_EVENT + 25, every_clock)    # FLAGGED after the W1C in effect
 +    case.set(P_EVENT + 26, len(resets))
++    case.set(P_EVENT + 27, (3 << 8) | (1 << 4) | reset_trial_held(1))
 +    case.set(P_EVENT + 30, len(case.samples))
 +    case.set(P_EVENT + 31, len(table))
 +    case.samples += table

@@ -87,10 +87,10 @@ index fe656c4..9eb6133 100644
    // EDGE RECORDS
 diff --git a/tb/tb_ignore.svh b/tb/tb_ignore.svh
 new file mode 100644
-index 0000000..65ccd89
+index 0000000..211cb67
 --- /dev/null
 +++ b/tb/tb_ignore.svh
-@@ -0,0 +1,456 @@
+@@ -0,0 +1,460 @@
 +  // FLAG_IGNORE
 +  localparam int  P_IGNORE_SUMS    = P_EVENT + 0;
 +  localparam int  P_IGNORE_WRITES  = P_EVENT + 1;    // five writes: first frame with the value, and the value
@@ -101,6 +101,7 @@ index 0000000..65ccd89
 +  localparam int  P_IGNORE_RESETS  = P_EVENT + 16;
 +  localparam int  P_IGNORE_EVERY   = P_EVENT + 25;
 +  localparam int  P_IGNORE_COUNT   = P_EVENT + 26;
++  localparam int  P_IGNORE_HELD    = P_EVENT + 27;
 +  localparam int  CAPTURE_CYCLES   = 16;             // reg_clk cycles from a write's acknowledge to its capture, at most
 +  localparam int  CLK_RESET_LONG   = 1000;           // clk cycles of the long rst_n
 +  localparam int  REG_RESET_LONG   = 100;            // reg_clk cycles of the long reg_rst_n
@@ -422,12 +423,12 @@ index 0000000..65ccd89
 +      reset_name = "rst_n alone";
 +    else if (kind == 1)
 +      reset_name = "reg_rst_n alone";
-+    else
++    else if (kind == 2)
 +      reset_name = "both resets";
-+    if (long_reset)
-+      reset_name = {reset_name, " held long"};
 +    else
-+      reset_name = {reset_name, " at the minimum length"};
++      reset_name = "rst_n at the minimum length within a reg_rst_n held past the next start edge";
++    if (kind < 3)
++      reset_name = {reset_name, long_reset ? " held long" : " at the minimum length"};
 +    what = $sformatf("%s, flag event %0d edges after the next start edge", reset_name, offset);
 +
 +    // FLAG_IGNORE in effect and FLAGGED clear
@@ -465,7 +466,7 @@ index 0000000..65ccd89
 +      flag_junk = 1;
 +      @(negedge clk);
 +      rst_n = 1'b0;
-+      if (kind == 2)
++      if (kind >= 2)
 +        reg_rst_n = 1'b0;
 +      first_start_edge = -1;
 +      first_armed = 1;
@@ -479,9 +480,11 @@ index 0000000..65ccd89
 +          trial_after_edge = rst_rise_cycle + FIRST_TAKEN - 1;
 +        end
 +        begin
-+          if (kind == 2) begin
-+            #(4.0 * reg_period_ns());
++          if (kind >= 2) begin
++            #(real'(kind == 3 ? REG_RESET_LONG : 4) * reg_period_ns());
 +            reg_rst_n = 1'b1;
++            if (trace_on)
++              $display("trace: %s: reg_rst_n rises at edge %0d", what, cycle);
 +          end
 +        end
 +      join
@@ -544,6 +547,7 @@ index 0000000..65ccd89
 +
 +    for (int i = 0; i < param(P_IGNORE_COUNT); i++)
 +      reset_trial(P_IGNORE_RESETS + i);
++    reset_trial(P_IGNORE_HELD);
 +    junk_on = 0;
 +    junk_framed = 0;
 +  endtask
