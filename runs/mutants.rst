@@ -531,3 +531,196 @@ mutants`` of the ECO level after this change gave 29 of 30 and 17 of 20
 again, with survivors 13, 99, 103 and 109, in 160 s. The target ends with
 28 passed and 1 failed, the ECO input's every-cycle check as listed, after
 12 min 44 s.
+
+Metal-only revision
+-------------------
+
+The metal-only bench's own mutant trials left two hand-made survivors in
+the clk side's copy of ``FLAG_IGNORE`` (``cfg_flag_ignore`` in
+``pfb_csr_clk_side.sv``). They were listed without a proof, on the
+argument that the copy is captured again on edge 69 after ``rst_n``, long
+before the first frame reaches the correlator at edge 221, and that a
+capture without its enable only comes a few edges early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Patch in ``tests/formal``
+     - Outcome
+   * - m10
+     - the copy is not cleared by ``rst_n``
+     - ``metal_copy_unreset``
+     - shows at ``STATUS`` after an overlap of the two resets, caught by
+       the reset trial below, which is not yet in the bench
+   * - m11
+     - the copy loads bit 67 of the held word on every edge of ``clk``
+     - ``metal_copy_every_edge``
+     - shows after the same overlap, and mixes ``FLAG_IGNORE`` with the
+       other ``CONTROL`` bits of a write
+
+The argument holds only while ``reg_rst_n`` stays high. The copy feeds only
+the correlator, which reads it only at a frame start, both for the veto and
+for the in-effect register. So a mutant shows exactly when a frame starts
+while its copy differs from the RTL's.
+
+Copy kept through rst_n
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant's copy differs from the RTL's only from the fall of ``rst_n`` to
+the first capture after its release. With the register side running, that
+capture comes on edge 67 after the synchronized reset rises, and the first
+pair reaches the correlator on edge 219 (edges 69 and 221 at the port).
+With ``reg_rst_n`` low across the release of ``rst_n``, no word is sent
+until 5 edges of ``reg_clk`` after ``reg_rst_n`` rises. If that is past the first start edge, the RTL's copy
+is 0, since ``rst_n`` cleared it, while the mutant still holds a 1 from
+before the resets. The in-effect register then loads 1 at the start edge,
+and a flagged sample taken after it does not set ``FLAGGED``, which
+survives ``reg_rst_n`` and reads 0 instead of 1. The specification gives
+this outcome through its rows for each reset: ``rst_n`` clears the copy and
+the in-effect register, and nothing is captured while ``reg_rst_n`` is low.
+The bench's only trial with both resets holds each for its minimum, so
+``reg_rst_n`` rises about 18 edges of ``clk`` after ``rst_n``, long before
+the first start edge.
+
+Copy loaded on every edge
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The held word has no reset, so after the same overlap the mutant's copy
+takes the 1 that the word kept through both resets, and ``FLAGGED`` reads 0
+as above.
+
+In normal operation the held word is loaded on the ``reg_clk`` edge that
+raises ``config_req``. The mutant takes it on the next edge of ``clk``. The
+RTL takes it two edges later, once ``config_req`` has passed the two
+synchronizer flops, so the frames that start on those two edges are decided
+with the new value by the mutant and with the old one by the RTL. The held
+word is loaded one ``reg_clk`` edge after the write's acknowledge at the
+earliest. For a write of ``FLAG_IGNORE`` alone the mutant therefore behaves
+like a block whose capture comes two edges earlier, which the interface
+specification allows, because it only bounds the capture to 16 cycles of
+``reg_clk`` after the acknowledge. The specification does not allow it for
+a write that changes ``OUT_EN`` too. It takes ``FLAG_IGNORE`` like every
+other configuration bit, on the edge that captures the word, and never
+captures a mixture of old and new values. ``OUT_EN`` is read on the same
+start edge as the copy, so with a start edge in the window the mutant
+accumulates a flagged frame as with the new ``CONTROL`` value but delivers
+or drops it at ``out_*`` as with the old one. A bench trial for that case
+would have to place a start edge on one of two edges of ``clk``. It has
+not been written, and the reset trial below already catches the mutant.
+
+Proofs
+~~~~~~
+
+``make formal-mutants`` builds the metal-only copy of the RTL from the ECO
+copy and ``eco/metal/rtl.patch``, and adds the checks below. The correlator
+is proved equal to a copy in which ``flag_ignore`` is free except at
+``jon_valid && jon_first``. The other checks use a harness
+(``tests/formal/flag_ignore_path.sv``) that puts a second, changed clk side
+beside the register file's own, on the same configuration crossing, and
+compares the two copies. Both clocks are flops on a common tick. ``clk``
+runs at two to eight times the rate of ``reg_clk`` (5.6 at the specified
+rates), and each synchronized reset falls at any tick, is held for at
+least four edges of its clock and is released at a falling edge.
+``clk_ready`` rises on edge 66 after the release of ``rst_n``, as in the
+identity load. Without the upper bound on the ratio, ``reg_clk`` could
+stop and no word would ever be captured.
+
+* From the first capture after the release of ``rst_n``, with both resets
+  free, the two copies are equal.
+* From edge 218 after the release, the last before a pair can reach the
+  correlator, the two copies are equal, with ``reg_rst_n`` released once
+  and kept high.
+* With every ``CONTROL`` write giving bit 4 the value of bit 0, ``OUT_EN``
+  and the copy agree at every frame start after the first capture. The
+  harness lets frames start from there on, earlier than the block can.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - correlator reads ``flag_ignore`` only at a frame start
+     - proved, 4 s
+   * - m10, copies from the first capture, both resets free
+     - proved, under 1 s
+   * - m11, copies from the first capture
+     - fails, frame 401
+   * - copy inverted, copies from the first capture
+     - fails, frame 327
+   * - RTL, ``OUT_EN`` and the copy at every frame start
+     - proved, under 1 s
+   * - m10, ``OUT_EN`` and the copy at every frame start
+     - proved, under 1 s
+   * - m11, ``OUT_EN`` and the copy at every frame start
+     - fails, frame 401
+   * - m10, copies from edge 218, ``reg_rst_n`` released once
+     - proved, 121 s, invariant of 1,257 clauses
+   * - copy inverted, copies from edge 218, ``reg_rst_n`` released once
+     - fails, frame 929
+   * - m10, copies from edge 218, both resets free
+     - fails, frame 1175
+
+A frame is one tick, and a ``clk`` cycle takes at least two. The lines
+of ``make formal-mutants`` for these checks::
+
+    correlator, metal, reads flag_ignore only at a frame start: proved (must be proved)
+    metal, metal_copy_unreset, copy after the first capture: proved (must be proved)
+    metal, metal_copy_every_edge, copy after the first capture: failed (must be failed)
+    metal, metal_copy_inverted, copy after the first capture: failed (must be failed)
+    metal, rtl, OUT_EN and the copy at every frame start: proved (must be proved)
+    metal, metal_copy_unreset, OUT_EN and the copy at every frame start: proved (must be proved)
+    metal, metal_copy_every_edge, OUT_EN and the copy at every frame start: failed (must be failed)
+    metal, metal_copy_unreset, copy from edge 218, reg_rst_n released once: proved (must be proved)
+    metal, metal_copy_inverted, copy from edge 218, reg_rst_n released once: failed (must be failed)
+    metal, metal_copy_unreset, copy from edge 218, both resets free: failed (must be failed)
+    38 passed, 1 failed
+
+The failed check is the ECO input's every-cycle check, listed above as a
+miss. The target took 26 min 20 s, and the metal-only checks alone take
+11 min 11 s.
+
+The proofs compare the copies, not the block's ports. The step from the
+copies to the ports rests on the correlator check, on ``rangpur_pfb``
+connecting ``cfg_flag_ignore`` to the correlator alone, and on the first
+pair after ``rst_n`` coming on edge 221 at the port, and it was not proved
+as one miter. A first harness held the register file and the correlator, compared
+every port and the in-effect register, and had no upper bound on the
+ratio. Its miter for m10 was undecided after 9 minutes, with ABC's default
+of 60 s for the reachability search.
+
+Reset trial
+~~~~~~~~~~~
+
+The new trial follows the reset trials of the ignore case. With
+``FLAG_IGNORE`` in effect and ``FLAGGED`` clear, both resets fall together,
+``rst_n`` rises after its minimum of 4 cycles and ``reg_rst_n`` after 100
+cycles of ``reg_clk``. A flagged sample is taken one edge after the first
+start edge, at edge 85,685 against 85,954 for the rise of ``reg_rst_n``,
+and ``FLAGGED`` must then read 1. The model gives the expected value from
+the same reset rows. We ran the trial on a copy made by ``make metal-src``,
+with the change to ``tb/tb_ignore.svh`` and ``model/gen_cases.py`` made in
+that copy, so the committed bench patch does not contain it yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``clk`` period (ns)
+     - RTL
+     - m10
+     - m11
+   * - 6.9, 7.1428, 7.4
+     - ``flags`` passes
+     - ``flags`` fails
+     - ``flags`` fails
+
+The failing line, the same for both mutants::
+
+    BENCH FAIL t=614838.417 ns cycle 86088: rst_n at the minimum length within
+    a reg_rst_n held past the next start edge, flag event 1 edges after the
+    next start edge: FLAGGED: address 03 reads 00000000, expected 00000020
+    under mask 00000020
+
+The other eleven runs of the metal-only bench pass on the RTL with the
+change. ``signoff run --only mutants`` was not run on the metal-only level.

@@ -83,6 +83,35 @@ holds() {
   fi
 }
 
+# One output of a harness, with its clocks driven from tick, must stay 0.
+# The reachability search gets 10 minutes, as in the harness above.
+never() {
+  name=$1 top=$2 files=$3 output=$4
+  if ! yosys -q -l "$build/$name.log" -p "
+    read_slang $files $rtl/pfb_clock_gate.sv $here/clock_gate_cell.sv --top $top --empty-blackboxes
+    proc; flatten
+    delete -port $top/o:*; expose $top/w:$output
+    opt_clean
+    clk2fflogic
+    setundef -undriven -anyseq
+    setundef -zero -init
+    techmap
+    aigmap
+    opt_clean
+    write_aiger -zinit $build/$name.aig" > /dev/null 2>&1; then
+    echo "yosys error"
+    return
+  fi
+  (cd "$build" && timeout 900 yosys-abc -c "read_aiger $name.aig; &get; &scorr; &put; dprove -T 600" > "$name.abc" 2>&1) || true
+  if grep -q -e '^Networks are equivalent' -e '^UNSATISFIABLE' "$build/$name.abc"; then
+    echo proved
+  elif grep -q -i -e 'networks are not equivalent' -e 'was asserted' "$build/$name.abc"; then
+    echo failed
+  else
+    echo undecided
+  fi
+}
+
 # Copy of a unit with its patches applied in order.
 patched() {
   out=$1 unit=$2
@@ -285,6 +314,68 @@ check "crossing, mutant 104, clk at reg_clk" failed \
   "$(holds crossing_unwaited_slow "$build/reg_side_unwaited.sv" 1)"
 check "crossing, word reloaded by every write, clk at twice reg_clk" failed \
   "$(holds crossing_reloaded "$build/reg_side_reloaded.sv" 0)"
+
+# METAL-ONLY FLAG_IGNORE COPY
+# The metal-only copy of the RTL is the ECO copy with its own patch. The
+# mutants keep the clk side's copy of FLAG_IGNORE through rst_n, or load it
+# from the held word on every edge of clk. The copy feeds only the
+# correlator, which reads it only at a frame start.
+metal=$build/metal
+rm -rf "$metal"
+cp -R "$eco" "$metal"
+(cd "$metal" && patch -s -p1 < "$root/eco/metal/rtl.patch")
+
+metal_corr_files="$metal/rtl/pfb_corr_products.sv $metal/rtl/pfb_corr_requant.sv $metal/rtl/pfb_corr_sequencer.sv $here/sram_boxes.sv"
+masked "$build/metal_corr_masked.sv" pfb_corr.sv flag_ignore 'jon_valid \&\& jon_first' "$metal/rtl/pfb_corr.sv"
+check "correlator, metal, reads flag_ignore only at a frame start" proved "$(prove metal_corr_masked \
+  pfb_corr "$metal/rtl/pfb_corr.sv" "$build/metal_corr_masked.sv" "$metal_corr_files" "" gated)"
+
+# The harness puts the changed clk side beside the register file's own, on
+# the same crossing, with both clocks and both resets free.
+metal_files="$metal/rtl/pfb_csr.sv $metal/rtl/pfb_csr_reg_side.sv $metal/rtl/pfb_csr_clk_side.sv \
+  $metal/rtl/pfb_sync.sv"
+for change in rtl metal_copy_unreset metal_copy_every_edge metal_copy_inverted; do
+  cp "$metal/rtl/pfb_csr_clk_side.sv" "$build/clk_side_$change.sv"
+  [ $change = rtl ] || patch -s "$build/clk_side_$change.sv" "$here/$change.patch"
+  sed -i 's/^module pfb_csr_clk_side /module pfb_csr_clk_side_changed /' "$build/clk_side_$change.sv"
+done
+sed -e 's/REG_RESET_ONCE = 1.b0/REG_RESET_ONCE = 1'"'"'b1/' \
+  "$here/flag_ignore_path.sv" > "$build/flag_ignore_once.sv"
+sed -e 's/OUT_EN_IS_IGNORE = 1.b0/OUT_EN_IS_IGNORE = 1'"'"'b1/' \
+  "$here/flag_ignore_path.sv" > "$build/flag_ignore_paired.sv"
+
+# From the first capture after rst_n on, the unreset copy equals the RTL's.
+# The copy loaded on every edge runs ahead of the RTL's while a word is in
+# transit, and the inverted copy differs after every capture.
+for change in metal_copy_unreset metal_copy_every_edge metal_copy_inverted; do
+  want=failed
+  [ $change = metal_copy_unreset ] && want=proved
+  check "metal, $change, copy after the first capture" $want "$(never ${change}_captured \
+    flag_ignore_path "$here/flag_ignore_path.sv $build/clk_side_$change.sv $metal_files" apart_captured)"
+done
+
+# OUT_EN and the copy are taken from one word, so with every CONTROL write
+# giving bit 4 the value of bit 0 they agree at every frame start.
+for change in rtl metal_copy_unreset metal_copy_every_edge; do
+  want=proved
+  [ $change = metal_copy_every_edge ] && want=failed
+  check "metal, $change, OUT_EN and the copy at every frame start" $want "$(never ${change}_paired \
+    flag_ignore_path "$build/flag_ignore_paired.sv $build/clk_side_$change.sv $metal_files" mixed)"
+done
+
+# From edge 218 after rst_n on, when pairs can arrive, the unreset copy
+# equals the RTL's as long as reg_rst_n, once released, stays high. With
+# reg_rst_n free it can be held low past edge 218, so that no word is sent
+# and the unreset copy keeps a 1 that the RTL's has cleared.
+check "metal, metal_copy_unreset, copy from edge 218, reg_rst_n released once" proved \
+  "$(never metal_copy_unreset_late flag_ignore_path \
+  "$build/flag_ignore_once.sv $build/clk_side_metal_copy_unreset.sv $metal_files" apart_late)"
+check "metal, metal_copy_inverted, copy from edge 218, reg_rst_n released once" failed \
+  "$(never metal_copy_inverted_late flag_ignore_path \
+  "$build/flag_ignore_once.sv $build/clk_side_metal_copy_inverted.sv $metal_files" apart_late)"
+check "metal, metal_copy_unreset, copy from edge 218, both resets free" failed \
+  "$(never metal_copy_unreset_late_free flag_ignore_path \
+  "$here/flag_ignore_path.sv $build/clk_side_metal_copy_unreset.sv $metal_files" apart_late)"
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
