@@ -687,7 +687,8 @@ if {$step eq "route"} {
     $bpin setPlacementStatus PLACED
     hold_net $net [list $layer {*}$window]
     dict set routed metal_branch_$index 1
-    puts $file [list metal_branch_$index $name $layer $x $y]
+    lassign $window wx0 wy0 wx1 wy1
+    puts $file [list metal_branch_$index $name $layer $x $y [expr {$wx1 - $wx0}] [expr {$wy1 - $wy0}]]
     incr index
   }
   close $file
@@ -785,10 +786,23 @@ if {$step eq "finish"} {
   }
   lassign [net_entries $routed_def] routed_text - - routed_entries
   set extensions [dict create]
+  # A window narrowed below 1.6 um between the kept wire's vias leaves the
+  # branch's jog and a via's pad a notch apart on the kept layer. A patch as
+  # wide as a via pad over the window joins them.
+  set window_patches [dict create]
+  foreach line [read_lines $flow_out/metal_branches.txt] {
+    lassign $line branch - layer x y width height
+    set along [expr {max($width, $height)}]
+    if {$along >= 1600} continue
+    set half [expr {$along / 2 + 100}]
+    set rect [expr {$width < $height ? "( -145 -$half 145 $half )" : "( -$half -145 $half 145 )"}]
+    dict set window_patches $branch "      NEW $layer ( $x $y ) RECT $rect\n"
+  }
   dict for {branch name} $branches {
     if {![dict exists $routed_entries $branch]} { error "$routed_def has no branch $branch" }
     set wiring [string range [dict get $routed_entries $branch] [string first "+ ROUTED" [dict get $routed_entries $branch]] end]
     if {![string match "+ ROUTED*" $wiring]} { error "branch $branch of $name has no wiring" }
+    if {[dict exists $window_patches $branch]} { dict append extensions $name [dict get $window_patches $branch] }
     dict append extensions $name "      NEW [string range $wiring 9 end]"
   }
   lassign [net_entries $patched_def] patched_text start end patched_entries order

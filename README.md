@@ -25,31 +25,62 @@ grey.
 
 ## Status
 
-Release 1.3 is in development on main and is **not released**: no level of
-it has been signed off yet, and its release run (one `make signoff` from a
-fresh clone with the locked files beside it) has not been made. It adds 86
+Release 1.3 is in development on main and is **not released**. It adds 86
 groups of spare cells to the base (specification, Spare cells), makes the
 flag ECO again on that base, and adds the metal-only revision
 `rangpur_pfb_metal` (`CONTROL` bit 4 `FLAG_IGNORE`, `VERSION` 0x00010002),
 which maps its change onto the spares and routes only the changed nets on
-Metal1 to Metal3. Its figures so far come from development builds in clean
-clones of main (`runs/run-10.rst`):
+Metal1 to Metal3.
 
-| Figure | 10b base (7c88005) | 10b ECO | 10b metal-only | 10d base (4a37a85) |
-|---|---|---|---|---|
-| Sign-off | 28 checks pass; `record` fails on the excepted endpoints (1,928 against release 1.2's recorded 1,858, the spare flops' scan paths) | ECO stage's own electrical check passes; not signed off | not made: the layout stage's route left 6 shorts where base wires ran over spare outputs on Metal2 | detailed route did not converge with Metal2 keep-outs above spare outputs (taken out again); 10e, the same global route without them, routed clean |
-| Setup at slow, hold at fast | +0.159 ns, +0.021 ns | | | +0.008 ns and +0.037 ns after the global-route repair |
-| Power on the workload | 92.36 mW | | | |
-| Utilization (own floorplan check, at most 52.5%) | 52.4% | 52.5% | | |
-| Macro clock leads (own clock report) | Jones X 0.619 ns at slow, fails; the others 0.528 to 0.588 ns | | | 10e routed, before the post-route rounds: every pair passes, slow 0.508 to 0.592 ns, fast 0.213 to 0.245 ns |
-| Spares | 86 groups, 851 cells, 9,094 um2, 32 flops; every register within 145 um of a group | | mapping: 20 logic cells and 4 flops (`inv_1` 6, `nand2_1` 5, `o21ai_1` 4, `mux2_1` 3, `nor2_1` 2, `buf_2` 1, `sdfrbpq_1` 4), 0 cells added | |
+The figures below come from run so-8 (`runs/signoff-8.rst`), the record run
+of release 1.3: one `make signoff SIGNOFF_FLAGS=--record` in a clean clone
+of main with the locked files beside it, whose base and ECO levels ran at
+2fcca2c and whose metal-only level, after four fixes of its layout stage
+and one new bench trial, ran with `make metal-signoff
+SIGNOFF_FLAGS=--record` on the same base and ECO builds at METAL_COMMIT.
+The base and ECO inputs did not change between those commits. Its recorded
+figures are in `runs/signoff.csv`. The release run without `--record`,
+which judges `record` at every level, has not been made yet.
 
-10b has release 1.2's clock tree, whose Jones X row fails its bound once
-routed. 10d and 10e have the new macro rows; 10e's routed database passes
-every clock item before the post-route rounds, with thin margins on the FIR
-pair at slow (0.008 ns) and the FFT pair at fast (0.013 ns).
+* `rangpur_pfb` is signed off in so-8: SIGNOFF PASS, 29 checks, lock
+  included, and every own check passes (scan shift, four-state RTL and
+  final netlist, clock report at every corner, floorplan check with the
+  spares' count, spread and reach, TopMetal2, CORDIC loop, gate check).
+* `rangpur_pfb_eco` is signed off in so-8: SIGNOFF PASS, 30 checks, lock and
+  frozen included, and every own check passes, the cell count included.
+* `rangpur_pfb_metal`: METAL_STATUS
 
-Done in release 1.3 so far:
+| Target | Limit | 1.2 base (so-7) | 1.2 ECO (eco-3) | 1.3 base (so-8) | 1.3 ECO (so-8) | 1.3 metal-only (so-8) |
+|---|---|---|---|---|---|---|
+| Clock `clk`, slow corner, after routing | 7.1428 ns | setup +0.204 ns | setup +0.204 ns | setup +0.164 ns | setup +0.122 ns | METAL_SETUP |
+| Hold, every corner | positive | +0.022 ns (fast) | +0.022 ns (fast) | +0.021 ns (slow, shift), +0.022 ns at fast | +0.019 ns (slow, shift), +0.022 ns at fast | METAL_HOLD |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over | no pin over | no pin over at any corner | no pin over at any corner | METAL_ELEC |
+| Insertion delay (own clock report) | 3.0 ns | 2.37 / 1.55 / 1.05 ns (slow, typ, fast) | 2.37 / 1.55 / 1.05 ns | 2.42 / 1.58 / 1.05 ns | 2.42 / 1.58 / 1.05 ns | METAL_INS |
+| Skew over `clk` registers (own clock report) | 0.6 ns | 0.254 / 0.181 / 0.141 ns | 0.249 / 0.181 / 0.141 ns | 0.332 / 0.222 / 0.138 ns | 0.331 / 0.222 / 0.138 ns | METAL_SKEW |
+| Clock pin slew (own clock report) | 150 ps at every corner | 107 / 71 / 43 ps | 107 / 71 / 43 ps | 123 / 80 / 46 ps | 123 / 80 / 46 ps | METAL_CPS |
+| Port skew (sign-off) | 0.5 ns | 0.102 ns | 0.102 ns | 0.077 ns | 0.077 ns | METAL_PSKEW |
+| Macro clock lead (own clock report) | 0.2 to 0.3 ns at fast, at most 0.6 ns elsewhere | 0.231 to 0.262 ns at fast, at most 0.600 at slow | same | 0.221 to 0.246 ns at fast, at most 0.585 at slow (Jones X 0.517) | 0.221 to 0.246 ns at fast, at most 0.585 at slow | METAL_LEAD |
+| CORDIC loop slack | positive | +0.733 ns | +0.733 ns | +0.639 ns | +0.640 ns | METAL_LOOP |
+| Throughput, swap latency | 2.0 cycles a pair, 2,048 cycles | 2.0, 1,914 | 2.0, 1,914 | 2.0, 1,914 | 2.0, 1,914 | METAL_TPUT |
+| Outline and use | 2574.72 x 1287.36 um; own check at most 52.5% | 52.1% | 52.2% | 52.4% | 52.5% | METAL_UTIL |
+| Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 12 of 12; gatesim 24 of 24 | 15 items; gatesim 22 of 22 | gatesim 24 of 24 | METAL_BENCH |
+| Coverage | 90% lines and branches | 99.19%, 99.12% | 99.20%, 99.13% | 99.19%, 99.12% | 99.20%, 99.13% | METAL_COV |
+| Mutants | 85% of all, 70% of control | 30 of 30, 18 of 20 | 29 of 30, 17 of 20 | 30 of 30, 18 of 20 | 29 of 30, 17 of 20 | METAL_MUT |
+| Equivalence | proved | equiv 6 of 6, rtl 7 of 7 | against the ECO synthesis | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6 against the ECO synthesis, rtl 7 of 7 | METAL_EQ |
+| DRC, LVS | clean | 0; 12 of 12 | 0; 12 of 12 | 0; 12 of 12 | 0; 12 of 12 | METAL_DRC |
+| Power on the workload, typical corner | at most 95.0 mW | 92.07 mW | 92.13 mW | 92.38 mW | 92.44 mW | METAL_POWER |
+| Static IR drop | 2% a rail | 0.26% | 0.26% | 0.27% (3.30 mV) | 0.27% (3.30 mV) | METAL_IR |
+| ECO change | at most 150 cells | | 88 (71 added) | | 87 (70 added, 16 removed, 1 moved, 1 resized) | METAL_CHANGE |
+| Spare cells | plan: 1 to 2% of cell area | | | 86 groups, 851 cells, 9,094 um2, 32 flops; every register within 145 um | same | METAL_SPARES |
+
+The ECO count is the project's own (`scripts/eco_count.py`). The
+sign-off's frozen figures read `cells_added` 69 for the same layout, one
+less than our 70, as in release 1.2 (71 and 70): our count holds the one
+antenna diode (`sg13g2_antennanp`) that the ECO's antenna repair added,
+which we take to be the cell that the sign-off's count leaves out, since
+its own list is not printed.
+
+Done in release 1.3:
 
 * Spare cells: the plan (mix, spread, reach of 145 um from the slew limit,
   count and area, clock and scan, masks) with its review (S and M cases in
@@ -57,65 +88,49 @@ Done in release 1.3 so far:
   placement; spare flops sit on clock leaves, in the chains and on their
   domain's reset tree; the floorplan check holds their count, spread and
   reach, and its bad case fails.
-* Metal-only revision: RTL, model and bench patches in `eco/metal/` (the
-  bench's new trials fail on the ECO RTL and on 16 of 18 hand-made mutants);
-  the mapping onto spares (`make metal-map`), which proves every trial
-  mapping and the patched netlist against the metal synthesis; the layout
-  stage (`make metal-layout`), which routes only the changed nets with every
-  other wire held and fails on router markers, changed cells or layers,
-  changed held wires, electrical limits and antennas; its `[frozen]` table;
-  `make signoff` and `make handoff` over three levels; CI on the metal
-  level's copy (`--only lock,design,bench,mutants` passes: bench 16 of 16,
-  mutants 29 of 30 and 17 of 20).
-* The ECO stage stops on its own electrical report (`make
-  eco-electrical-bad`); it found two scan-enable nets at 14 and 9 loads in
-  release 1.2's ECO, which the sign-off's held modes never count, and new
-  ECO registers now take a scan-enable net with room.
 * Clock tree: macro rows chosen on leads read as the clock report reads them
-  and judged on a global route in the tree stage; no drift tables. On
-  release 1.2's placement the routed leads all pass (Jones X 0.562 ns at
-  slow, margin 0.038 ns; the FFT pair is now the thinnest at 0.209 ns at
-  fast).
-* ECO survivor 109 is proved to reach no port (`make formal-mutants`: 28
-  passed, 1 failed, the listed ECO mutant 13).
-* Loop-slack rows go to each build's folder; `make loop-table` copies them
-  into `runs/loop_slack.tsv`, so a build no longer changes a committed file.
-* The four-state RTL simulation of the ECO and metal levels reads their own
-  patched copies.
-
-`make ci` in a clean clone with an empty HOME passed at 2c45de7: 11 steps
-passed, 0 failed, in about 16 minutes.
+  and judged on a global route in the tree stage. The Jones X lead at slow
+  is 0.517 ns in so-8 (0.600 ns in release 1.2), and hold at fast +0.022 ns
+  as in release 1.2.
+* The flag ECO made again on the new base by its script, 87 cells; the ECO
+  stage stops on its own electrical report (`make eco-electrical-bad`).
+* Metal-only revision: RTL, model and bench patches in `eco/metal/`; the
+  mapping onto spares (`make metal-map`), which leaves out spares whose pins
+  no via can reach past the held wires and gives long new loads spare
+  repeaters (run-11); the layout stage (`make metal-layout`), which routes
+  only the changed nets with every other wire, patch and via held, and
+  fails on router markers, changed cells or layers, changed held wires,
+  electrical limits and antennas; its `[frozen]` table; `make signoff` and
+  `make handoff` over three levels, with each level's checks beside the
+  next level's layout; CI on the metal level's copy.
+* Mutants: ECO survivor 109 proved to reach no port; the metal copy's
+  hand-made survivors m10 and m11 are killed by a new bench trial (both
+  resets with `reg_rst_n` held past the next start edge), and `make
+  formal-mutants` holds the copy's behaviour (38 passed, 1 failed, the listed
+  ECO miss).
+* Loop-slack rows go to each build's folder (`make loop-table`).
 
 Open in release 1.3:
 
-* No level is signed off, and the release run and its recorded figures are
-  still to be made. 10b's base fails only the sign-off's `record` check,
-  whose recorded figures are release 1.2's.
-* No base with the new tree has been through the post-route rounds and
-  the sign-off; the FIR and FFT leads are thin on 10e.
-* The metal-only layout stage has not routed cleanly on a real base: base
-  wires on Metal2 run over spare outputs, which held wires make unreachable
-  (6 shorts on 10b). Metal2 keep-outs above the outputs stopped the base's
-  detailed route from converging and were taken out again; the mapping or
-  the layout stage must choose reachable spares or free that track.
-* Utilization at the ECO level is 52.5%, at the floorplan check's bound.
-* The mapping does not yet choose taps by their slew (review S1); nets that
-  gain more than the 145 um reach are reported, not stopped on; no spare
-  antenna diode (review M4).
-* Two hand-made mutants of the metal RTL survive the bench (the copy not
-  cleared by `rst_n`, and the copy loaded without its capture condition);
-  neither can show at a port within the specified times, and neither has a
-  proof.
+* The release run (one uninterrupted `make signoff` from a fresh clone,
+  without `--record`) is not made yet, so `record` has not been judged at
+  any level of release 1.3.
+* The solver's product path keeps the setup margin at the base
+  (+0.164 ns, release 1.2 +0.204 ns); the sizing of its chain heads
+  proposed for it was not applied.
+* Taps of the metal-only change are not chosen by the tapped net's own slew
+  before the branch (review S1); the stage's check after the route stops
+  such a case. No spare antenna diode (review M4): a branch starts where the
+  kept wire reaches its driver below Metal4 when it can, and the stage's
+  antenna check judges the rest.
+* The step from equal copies of `FLAG_IGNORE` to equal ports is argued in
+  `runs/mutants.rst`, not proved; m11's earlier capture on a write of
+  `FLAG_IGNORE` together with `OUT_EN` has no bench trial (the formal check
+  shows it).
 * FLAGGED is gated by the in-effect register, so after `FLAG_IGNORE` is set
   a flagged sample can still set it until the next frame start at the
-  correlator, and frames vetoed after a clear by flags taken while the bit
-  was set leave FLAGGED clear (review M2; kept as specified).
-* The ECO cell count: `scripts/eco_count.py` counted 71 cells added in
-  eco-3 and the sign-off's frozen figures read `cells_added` 70 for the same
-  layout. The 71 include the one antenna diode (`sg13g2_antennanp`) that the
-  ECO's antenna repair added; the sign-off's own cell list was not printed,
-  so we take the diode to be the cell it leaves out. The README quotes our
-  count, which holds every cell that the change adds.
+  correlator (review M2; kept as specified).
+* Utilization at the ECO level is 52.5%, at the floorplan check's bound.
 
 ### Release 1.2
 
