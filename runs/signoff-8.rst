@@ -71,4 +71,4 @@ final-stage rules added a missing ``metal.odb`` to the stage's targets
 Metal-only level
 ----------------
 
-METAL_SECTION
+The metal-only level's record is in progress at 6a5b112.

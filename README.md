@@ -37,7 +37,7 @@ of release 1.3: one `make signoff SIGNOFF_FLAGS=--record` in a clean clone
 of main with the locked files beside it, whose base and ECO levels ran at
 2fcca2c and whose metal-only level, after four fixes of its layout stage
 and one new bench trial, ran with `make metal-signoff
-SIGNOFF_FLAGS=--record` on the same base and ECO builds at METAL_COMMIT.
+SIGNOFF_FLAGS=--record` on the same base and ECO builds at 6a5b112 (in progress).
 The base and ECO inputs did not change between those commits. Its recorded
 figures are in `runs/signoff.csv`. The release run without `--record`,
 which judges `record` at every level, has not been made yet.
@@ -48,30 +48,30 @@ which judges `record` at every level, has not been made yet.
   spares' count, spread and reach, TopMetal2, CORDIC loop, gate check).
 * `rangpur_pfb_eco` is signed off in so-8: SIGNOFF PASS, 30 checks, lock and
   frozen included, and every own check passes, the cell count included.
-* `rangpur_pfb_metal`: METAL_STATUS
+* `rangpur_pfb_metal` is not signed off yet. In so-8 its layout stage passes every own check (router 0, cells unchanged, 77 changed nets connected, only Metal1 to Metal3 with Via1 and Via2 changed, held wires unchanged, worst slew 0.646 ns, antennas clear), and the sign-off failed on one Metal2 notch within a kept net at a branch (routing); the fix (6a5b112) has not been signed off.
 
 | Target | Limit | 1.2 base (so-7) | 1.2 ECO (eco-3) | 1.3 base (so-8) | 1.3 ECO (so-8) | 1.3 metal-only (so-8) |
 |---|---|---|---|---|---|---|
-| Clock `clk`, slow corner, after routing | 7.1428 ns | setup +0.204 ns | setup +0.204 ns | setup +0.164 ns | setup +0.122 ns | METAL_SETUP |
-| Hold, every corner | positive | +0.022 ns (fast) | +0.022 ns (fast) | +0.021 ns (slow, shift), +0.022 ns at fast | +0.019 ns (slow, shift), +0.022 ns at fast | METAL_HOLD |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over | no pin over | no pin over at any corner | no pin over at any corner | METAL_ELEC |
-| Insertion delay (own clock report) | 3.0 ns | 2.37 / 1.55 / 1.05 ns (slow, typ, fast) | 2.37 / 1.55 / 1.05 ns | 2.42 / 1.58 / 1.05 ns | 2.42 / 1.58 / 1.05 ns | METAL_INS |
-| Skew over `clk` registers (own clock report) | 0.6 ns | 0.254 / 0.181 / 0.141 ns | 0.249 / 0.181 / 0.141 ns | 0.332 / 0.222 / 0.138 ns | 0.331 / 0.222 / 0.138 ns | METAL_SKEW |
-| Clock pin slew (own clock report) | 150 ps at every corner | 107 / 71 / 43 ps | 107 / 71 / 43 ps | 123 / 80 / 46 ps | 123 / 80 / 46 ps | METAL_CPS |
-| Port skew (sign-off) | 0.5 ns | 0.102 ns | 0.102 ns | 0.077 ns | 0.077 ns | METAL_PSKEW |
-| Macro clock lead (own clock report) | 0.2 to 0.3 ns at fast, at most 0.6 ns elsewhere | 0.231 to 0.262 ns at fast, at most 0.600 at slow | same | 0.221 to 0.246 ns at fast, at most 0.585 at slow (Jones X 0.517) | 0.221 to 0.246 ns at fast, at most 0.585 at slow | METAL_LEAD |
-| CORDIC loop slack | positive | +0.733 ns | +0.733 ns | +0.639 ns | +0.640 ns | METAL_LOOP |
-| Throughput, swap latency | 2.0 cycles a pair, 2,048 cycles | 2.0, 1,914 | 2.0, 1,914 | 2.0, 1,914 | 2.0, 1,914 | METAL_TPUT |
-| Outline and use | 2574.72 x 1287.36 um; own check at most 52.5% | 52.1% | 52.2% | 52.4% | 52.5% | METAL_UTIL |
-| Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 12 of 12; gatesim 24 of 24 | 15 items; gatesim 22 of 22 | gatesim 24 of 24 | METAL_BENCH |
-| Coverage | 90% lines and branches | 99.19%, 99.12% | 99.20%, 99.13% | 99.19%, 99.12% | 99.20%, 99.13% | METAL_COV |
-| Mutants | 85% of all, 70% of control | 30 of 30, 18 of 20 | 29 of 30, 17 of 20 | 30 of 30, 18 of 20 | 29 of 30, 17 of 20 | METAL_MUT |
-| Equivalence | proved | equiv 6 of 6, rtl 7 of 7 | against the ECO synthesis | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6 against the ECO synthesis, rtl 7 of 7 | METAL_EQ |
-| DRC, LVS | clean | 0; 12 of 12 | 0; 12 of 12 | 0; 12 of 12 | 0; 12 of 12 | METAL_DRC |
-| Power on the workload, typical corner | at most 95.0 mW | 92.07 mW | 92.13 mW | 92.38 mW | 92.44 mW | METAL_POWER |
-| Static IR drop | 2% a rail | 0.26% | 0.26% | 0.27% (3.30 mV) | 0.27% (3.30 mV) | METAL_IR |
-| ECO change | at most 150 cells | | 88 (71 added) | | 87 (70 added, 16 removed, 1 moved, 1 resized) | METAL_CHANGE |
-| Spare cells | plan: 1 to 2% of cell area | | | 86 groups, 851 cells, 9,094 um2, 32 flops; every register within 145 um | same | METAL_SPARES |
+| Clock `clk`, slow corner, after routing | 7.1428 ns | setup +0.204 ns | setup +0.204 ns | setup +0.164 ns | setup +0.122 ns |  |
+| Hold, every corner | positive | +0.022 ns (fast) | +0.022 ns (fast) | +0.021 ns (slow, shift), +0.022 ns at fast | +0.019 ns (slow, shift), +0.022 ns at fast |  |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over | no pin over | no pin over at any corner | no pin over at any corner |  |
+| Insertion delay (own clock report) | 3.0 ns | 2.37 / 1.55 / 1.05 ns (slow, typ, fast) | 2.37 / 1.55 / 1.05 ns | 2.42 / 1.58 / 1.05 ns | 2.42 / 1.58 / 1.05 ns |  |
+| Skew over `clk` registers (own clock report) | 0.6 ns | 0.254 / 0.181 / 0.141 ns | 0.249 / 0.181 / 0.141 ns | 0.332 / 0.222 / 0.138 ns | 0.331 / 0.222 / 0.138 ns |  |
+| Clock pin slew (own clock report) | 150 ps at every corner | 107 / 71 / 43 ps | 107 / 71 / 43 ps | 123 / 80 / 46 ps | 123 / 80 / 46 ps |  |
+| Port skew (sign-off) | 0.5 ns | 0.102 ns | 0.102 ns | 0.077 ns | 0.077 ns |  |
+| Macro clock lead (own clock report) | 0.2 to 0.3 ns at fast, at most 0.6 ns elsewhere | 0.231 to 0.262 ns at fast, at most 0.600 at slow | same | 0.221 to 0.246 ns at fast, at most 0.585 at slow (Jones X 0.517) | 0.221 to 0.246 ns at fast, at most 0.585 at slow |  |
+| CORDIC loop slack | positive | +0.733 ns | +0.733 ns | +0.639 ns | +0.640 ns |  |
+| Throughput, swap latency | 2.0 cycles a pair, 2,048 cycles | 2.0, 1,914 | 2.0, 1,914 | 2.0, 1,914 | 2.0, 1,914 |  |
+| Outline and use | 2574.72 x 1287.36 um; own check at most 52.5% | 52.1% | 52.2% | 52.4% | 52.5% |  |
+| Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 12 of 12; gatesim 24 of 24 | 15 items; gatesim 22 of 22 | gatesim 24 of 24 |  |
+| Coverage | 90% lines and branches | 99.19%, 99.12% | 99.20%, 99.13% | 99.19%, 99.12% | 99.20%, 99.13% |  |
+| Mutants | 85% of all, 70% of control | 30 of 30, 18 of 20 | 29 of 30, 17 of 20 | 30 of 30, 18 of 20 | 29 of 30, 17 of 20 |  |
+| Equivalence | proved | equiv 6 of 6, rtl 7 of 7 | against the ECO synthesis | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6 against the ECO synthesis, rtl 7 of 7 |  |
+| DRC, LVS | clean | 0; 12 of 12 | 0; 12 of 12 | 0; 12 of 12 | 0; 12 of 12 |  |
+| Power on the workload, typical corner | at most 95.0 mW | 92.07 mW | 92.13 mW | 92.38 mW | 92.44 mW |  |
+| Static IR drop | 2% a rail | 0.26% | 0.26% | 0.27% (3.30 mV) | 0.27% (3.30 mV) |  |
+| ECO change | at most 150 cells | | 88 (71 added) | | 87 (70 added, 16 removed, 1 moved, 1 resized) |  |
+| Spare cells | plan: 1 to 2% of cell area | | | 86 groups, 851 cells, 9,094 um2, 32 flops; every register within 145 um | same |  |
 
 The ECO count is the project's own (`scripts/eco_count.py`). The
 sign-off's frozen figures read `cells_added` 69 for the same layout, one
