@@ -38,10 +38,11 @@ Clocks and resets
   tree should meet the block's clock pin early by the block's insertion delay
   (at most 3.0 ns at every corner). The release build measures the figures
   below at the clock pins, from the final layout with its own extraction
-  (``make signoff``, clock report of release 1.2, run so-7). Release 1.2
-  sized the tree's buffers and added clock gates, so these figures replace
-  release 1.1's (2.29 / 1.54 / 1.05 ns insertion, 2.05 / 1.35 / 0.91 ns
-  mean). The ECO and metal-only revisions keep the base's tree.
+  (``make signoff``, clock report of release 1.3's record run, so-8).
+  Release 1.3's tree is built after the spare cells and chooses its macro
+  rows on a global route, so these figures replace release 1.2's (2.37 /
+  1.55 / 1.05 ns insertion, 2.23 / 1.44 / 0.96 ns mean). The ECO and
+  metal-only revisions keep the base's tree.
 
   .. list-table::
      :header-rows: 1
@@ -50,8 +51,8 @@ Clocks and resets
        - Insertion delay, slow / typical / fast (ns)
        - Mean register arrival, slow / typical / fast (ns)
      * - ``clk``
-       - 2.37 / 1.55 / 1.05 (latest sink)
-       - 2.23 / 1.44 / 0.96
+       - 2.42 / 1.58 / 1.05 (latest sink)
+       - 2.24 / 1.42 / 0.97
      * - ``reg_clk``
        - 0.65 / 0.42 / 0.26 (latest sink)
        -
@@ -211,19 +212,18 @@ tree holds it. The function is the same and the flop keeps its name.
 Count and place
 ~~~~~~~~~~~~~~~
 
-The figures below come from the release 1.3 development build (commit
-9c4d325, through the clock tree), from its placement report
-``reports/4_place_spares.txt`` in the base's build folder and, for the
-flop sizes, from its clock-tree database, and the table headings say so.
-The release run places the groups again by the same rules, and the figures
-of its own placement report replace these.
+The figures below come from release 1.3's record run (so-8): its floorplan
+check, its placement report ``reports/4_place_spares.txt`` in the base's
+build folder and, for the flop sizes, the metal-only stage's listing of the
+ECO revision's final database. They equal those of the first development
+build (commit 9c4d325).
 
 .. list-table::
    :header-rows: 1
 
    * - Unit
-     - Groups (development build)
-     - Flop groups (development build)
+     - Groups
+     - Flop groups
      - Where the groups stand
    * - input stage
      - 2
@@ -271,7 +271,7 @@ of its own placement report replace these.
    :header-rows: 1
 
    * - Cell
-     - Count (development build)
+     - Count (record run so-8)
    * - ``sg13g2_nand2_1``
      - 172
    * - ``sg13g2_nor2_1``, ``sg13g2_inv_1``, ``sg13g2_o21ai_1``,
@@ -287,10 +287,10 @@ of its own placement report replace these.
    * - ``sg13g2_tielo``
      - 86
    * - all spare cells
-     - 851, 9,092 um2
+     - 851, 9,094 um2
 
-The spare cells take 1.0% of the placed standard-cell area (907,062 um2)
-and 0.3% of the core. The placement report gives every group's place and
+The spare cells take 1.0% of the placed standard-cell area (949,906 um2 in
+so-8) and 0.3% of the core. The placement report gives every group's place and
 cells.
 
 Masks

@@ -18,7 +18,7 @@ cells placed in the base.
 
 ![Final layout](runs/rangpur_pfb_final.png)
 
-Final database of the base revision's release build (run so-7), cells by
+Final database of the base revision in release 1.3's record run (so-8), cells by
 unit: FIR red, FFT green, Jones blue, output orange, correlator purple,
 solver cyan, register file magenta, input brown, other cells olive, macros
 grey.
