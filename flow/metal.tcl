@@ -161,6 +161,12 @@ if {$step eq "patch"} {
       $inst rename [dict get $entry name]
     }
   }
+  # DEF carries no dont_touch, so the finish sets it again from this list.
+  set file [open $flow_out/metal_dont_touch.txt w]
+  foreach inst [$block getInsts] { if {[$inst isDoNotTouch]} { puts $file [list inst [$inst getName]] } }
+  foreach net [$block getNets] { if {[$net isDoNotTouch]} { puts $file [list net [$net getName]] } }
+  close $file
+
 
   # A net left without pins goes. A net whose wire reaches a layer above the
   # plan keeps its wire, so that those layers stay as they are, and the
@@ -840,6 +846,16 @@ if {$step eq "finish"} {
   set_kit_rules
   set ::clock_tree_built 1
   read_constraints constraints/rangpur_pfb.func.sdc
+
+  set held 0
+  foreach line [read_lines $flow_out/metal_dont_touch.txt] {
+    lassign $line kind name
+    set object [expr {$kind eq "inst" ? [$block findInst $name] : [$block findNet $name]}]
+    if {$object eq "NULL"} { error "$name, dont_touch in the patch, is not in the spliced layout" }
+    $object setDoNotTouch 1
+    incr held
+  }
+  if {!$held} { error "no cell or net of the patched layout is dont_touch" }
 
   write_db $flow_out/8_final.odb
   write_def $flow_out/8_final.def
