@@ -71,4 +71,76 @@ final-stage rules added a missing ``metal.odb`` to the stage's targets
 Metal-only level
 ----------------
 
-The metal-only level's record is in progress at 6a5b112.
+The metal-only level was then made by ``make metal-signoff
+SIGNOFF_FLAGS=--record`` in the same clone on the same base and ECO builds.
+Each attempt below stopped on a fault of the layout stage, fixed in the
+next commit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Stopped on
+     - Fix
+   * - e7e3363
+     - the route step: the kept wire of ``u_corr.eco_net_39``, whose new
+       load hangs on a net that reaches its old load through Metal4, had no
+       Metal2 or Metal3 segment with room for a 1.6 um window
+     - 52da2f1: a branch may start on a Via3 whose Metal3 stub was pruned
+   * - 52da2f1
+     - the stage's layers check on Metal4: the pruning had split a Metal4
+       segment at a Via1 below it into two rectangles covering the same metal
+     - 0a32f4c: a segment is split only at vias on its own layer, never
+       above the plan
+   * - 0a32f4c
+     - sign-off ``routing`` (13 markers) and ``lvs`` (5 shorts), with the
+       stage's router at 0: the wire path iterator skips RECT patches, so the
+       router never saw the held nets' 116,693 patches; two of the markers
+       were bare Via3 pads under the Metal3 minimum area
+     - 1fdeb8c: patches held from the DEF; a Via3 that the pruning bares
+       keeps 0.62 um of its Metal3 segment
+   * - 1fdeb8c
+     - the route step again (the kept stub left no bare Via3), and, tried in
+       a scratch folder, the stage's antenna check with the branch at the
+       far Via3, where the wire reaches its driver only through Metal4
+     - 1443341: a branch starts where the kept wire reaches its driver below
+       Metal4, with a window narrowed to 0.72 um if need be
+   * - 1443341, with the bench trial of d24c586
+     - sign-off ``routing``, 1 marker: a Metal2 notch within
+       ``u_corr.eco_net_39`` between the branch's jog and a Via2 pad inside
+       the narrowed window
+     - 6a5b112: a patch as wide as a via pad over a narrowed window
+   * - f56d1a7
+     - the own floorplan check (below)
+     - 64cc1e6
+
+::
+
+    PASS router: 0 violations
+    PASS cells: 0 added, 0 removed, 0 moved, 0 resized
+    PASS connected: 77 changed nets, 0 without wire, 0 open
+    PASS layers: layers changed outside Metal1, Metal2, Metal3, Via1, Via2: 0
+    PASS held_wires: other nets with changed wiring: 0
+    PASS electrical: worst on the changed nets: slew 0.646 (limit 0.7), capacitance 0.139 (limit 0.3), fanout 8 (limit 8); 0 over
+    PASS antennas: changed nets over the antenna ratio: 0
+    signoff-run   passed  2305 s  SIGNOFF PASS rangpur_pfb_metal: 30 passed; not applicable: rebuilt, levels, faults, record
+    FAIL spares   spare_corr_0: spare_corr_0_inv_1_0 is not dont_touch; ...
+
+The mapping used 20 logic cells, 4 flops and 6 repeaters (``inv_1`` 7,
+``nand2_1`` 9, ``o21ai_1`` 5, ``mux2_1`` 5, ``nor2_1`` 2, ``buf_2`` 2,
+``sdfrbpq_1`` 4), 93 pins reconnected, 30 new nets, longest new wire 278
+um. The stage rerouted 68 nets and kept 9 with their wires, 6 of them with
+a branch. Setup +0.122 ns and hold +0.019 ns, as at the ECO level; frozen
+13 of 13 (base layers, ports, pins, pin order, outline, Metal4 to
+TopMetal2 and Via3 to TopVia2 with 0 changes).
+
+Every own check passed but the floorplan check, whose ``spares`` item found
+no spare dont_touch: the stage's final database is read from DEF, which
+carries no dont_touch. 64cc1e6 lists the flags in the patch step and sets
+them again in the finish; on this layout the check then passes 13 of 13.
+No recorded figure reads the flag, so the recorded figures of f56d1a7 stand
+for 64cc1e6.
+
+Not run in so-8: ``make handoff`` and the self-tests of the checks, which
+were run afterwards on the same build folder.
+

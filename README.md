@@ -33,14 +33,17 @@ which maps its change onto the spares and routes only the changed nets on
 Metal1 to Metal3.
 
 The figures below come from run so-8 (`runs/signoff-8.rst`), the record run
-of release 1.3: one `make signoff SIGNOFF_FLAGS=--record` in a clean clone
-of main with the locked files beside it, whose base and ECO levels ran at
-2fcca2c and whose metal-only level, after four fixes of its layout stage
-and one new bench trial, ran with `make metal-signoff
-SIGNOFF_FLAGS=--record` on the same base and ECO builds at 6a5b112 (in progress).
-The base and ECO inputs did not change between those commits. Its recorded
-figures are in `runs/signoff.csv`. The release run without `--record`,
-which judges `record` at every level, has not been made yet.
+of release 1.3, in a clean clone of main with the locked files beside it.
+Its base and ECO levels are one `make signoff SIGNOFF_FLAGS=--record` at
+2fcca2c. Its metal-only level stopped there on a make rule and was made
+again with `make metal-signoff SIGNOFF_FLAGS=--record` on the same base and
+ECO builds at f56d1a7, after four fixes of the layout stage and one new
+bench trial. The base and ECO inputs are the same at both commits. The
+recorded figures are in `runs/signoff.csv`. After f56d1a7 the metal-only
+stage changed once more (64cc1e6): its final database holds the ECO
+revision's dont_touch cells again, which the own floorplan check reads and
+no recorded figure does. The release run, one `make signoff` without
+`--record` from a fresh clone at 64cc1e6, is in progress.
 
 * `rangpur_pfb` is signed off in so-8: SIGNOFF PASS, 29 checks, lock
   included, and every own check passes (scan shift, four-state RTL and
@@ -48,30 +51,43 @@ which judges `record` at every level, has not been made yet.
   spares' count, spread and reach, TopMetal2, CORDIC loop, gate check).
 * `rangpur_pfb_eco` is signed off in so-8: SIGNOFF PASS, 30 checks, lock and
   frozen included, and every own check passes, the cell count included.
-* `rangpur_pfb_metal` is not signed off yet. In so-8 its layout stage passes every own check (router 0, cells unchanged, 77 changed nets connected, only Metal1 to Metal3 with Via1 and Via2 changed, held wires unchanged, worst slew 0.646 ns, antennas clear), and the sign-off failed on one Metal2 notch within a kept net at a branch (routing); the fix (6a5b112) has not been signed off.
+* `rangpur_pfb_metal` passes the sign-off in so-8: SIGNOFF PASS, 30 checks,
+  lock and frozen included (base layers, ports, pins, pin order, outline,
+  and Metal4 to TopMetal2 with their vias unchanged). Its own floorplan
+  check failed there, because the stage's final database had lost the
+  spares' dont_touch; with 64cc1e6 the check passes 13 of 13 on the same
+  layout, and every other own check passed in so-8. The level counts as
+  signed off only once the release run passes it.
 
 | Target | Limit | 1.2 base (so-7) | 1.2 ECO (eco-3) | 1.3 base (so-8) | 1.3 ECO (so-8) | 1.3 metal-only (so-8) |
 |---|---|---|---|---|---|---|
-| Clock `clk`, slow corner, after routing | 7.1428 ns | setup +0.204 ns | setup +0.204 ns | setup +0.164 ns | setup +0.122 ns |  |
-| Hold, every corner | positive | +0.022 ns (fast) | +0.022 ns (fast) | +0.021 ns (slow, shift), +0.022 ns at fast | +0.019 ns (slow, shift), +0.022 ns at fast |  |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over | no pin over | no pin over at any corner | no pin over at any corner |  |
-| Insertion delay (own clock report) | 3.0 ns | 2.37 / 1.55 / 1.05 ns (slow, typ, fast) | 2.37 / 1.55 / 1.05 ns | 2.42 / 1.58 / 1.05 ns | 2.42 / 1.58 / 1.05 ns |  |
-| Skew over `clk` registers (own clock report) | 0.6 ns | 0.254 / 0.181 / 0.141 ns | 0.249 / 0.181 / 0.141 ns | 0.332 / 0.222 / 0.138 ns | 0.331 / 0.222 / 0.138 ns |  |
-| Clock pin slew (own clock report) | 150 ps at every corner | 107 / 71 / 43 ps | 107 / 71 / 43 ps | 123 / 80 / 46 ps | 123 / 80 / 46 ps |  |
-| Port skew (sign-off) | 0.5 ns | 0.102 ns | 0.102 ns | 0.077 ns | 0.077 ns |  |
-| Macro clock lead (own clock report) | 0.2 to 0.3 ns at fast, at most 0.6 ns elsewhere | 0.231 to 0.262 ns at fast, at most 0.600 at slow | same | 0.221 to 0.246 ns at fast, at most 0.585 at slow (Jones X 0.517) | 0.221 to 0.246 ns at fast, at most 0.585 at slow |  |
-| CORDIC loop slack | positive | +0.733 ns | +0.733 ns | +0.639 ns | +0.640 ns |  |
-| Throughput, swap latency | 2.0 cycles a pair, 2,048 cycles | 2.0, 1,914 | 2.0, 1,914 | 2.0, 1,914 | 2.0, 1,914 |  |
-| Outline and use | 2574.72 x 1287.36 um; own check at most 52.5% | 52.1% | 52.2% | 52.4% | 52.5% |  |
-| Bench on RTL and netlists | every run passes | 11 of 11; gatesim 22 of 22 | 12 of 12; gatesim 24 of 24 | 15 items; gatesim 22 of 22 | gatesim 24 of 24 |  |
-| Coverage | 90% lines and branches | 99.19%, 99.12% | 99.20%, 99.13% | 99.19%, 99.12% | 99.20%, 99.13% |  |
-| Mutants | 85% of all, 70% of control | 30 of 30, 18 of 20 | 29 of 30, 17 of 20 | 30 of 30, 18 of 20 | 29 of 30, 17 of 20 |  |
-| Equivalence | proved | equiv 6 of 6, rtl 7 of 7 | against the ECO synthesis | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6 against the ECO synthesis, rtl 7 of 7 |  |
-| DRC, LVS | clean | 0; 12 of 12 | 0; 12 of 12 | 0; 12 of 12 | 0; 12 of 12 |  |
-| Power on the workload, typical corner | at most 95.0 mW | 92.07 mW | 92.13 mW | 92.38 mW | 92.44 mW |  |
-| Static IR drop | 2% a rail | 0.26% | 0.26% | 0.27% (3.30 mV) | 0.27% (3.30 mV) |  |
-| ECO change | at most 150 cells | | 88 (71 added) | | 87 (70 added, 16 removed, 1 moved, 1 resized) |  |
-| Spare cells | plan: 1 to 2% of cell area | | | 86 groups, 851 cells, 9,094 um2, 32 flops; every register within 145 um | same |  |
+| Clock `clk`, slow corner, after routing | 7.1428 ns | setup +0.204 ns | setup +0.204 ns | setup +0.164 ns | setup +0.122 ns | setup +0.122 ns |
+| Hold, every corner | positive | +0.022 ns (fast) | +0.022 ns (fast) | +0.021 ns (slow, shift), +0.022 ns at fast | +0.019 ns (slow, shift), +0.022 ns at fast | +0.019 ns (slow, shift), +0.022 ns at fast |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | no pin over | no pin over | no pin over at any corner | no pin over at any corner | no pin over at any corner; changed nets at most 0.646 ns |
+| Insertion delay (own clock report) | 3.0 ns | 2.37 / 1.55 / 1.05 ns (slow, typ, fast) | 2.37 / 1.55 / 1.05 ns | 2.42 / 1.58 / 1.05 ns | 2.42 / 1.58 / 1.05 ns | 2.42 / 1.58 / 1.05 ns |
+| Skew over `clk` registers (own clock report) | 0.6 ns | 0.254 / 0.181 / 0.141 ns | 0.249 / 0.181 / 0.141 ns | 0.332 / 0.222 / 0.138 ns | 0.331 / 0.222 / 0.138 ns | 0.334 / 0.224 / 0.139 ns |
+| Clock pin slew (own clock report) | 150 ps at every corner | 107 / 71 / 43 ps | 107 / 71 / 43 ps | 123 / 80 / 46 ps | 123 / 80 / 46 ps | 123 / 80 / 46 ps |
+| Port skew (sign-off) | 0.5 ns | 0.102 ns | 0.102 ns | 0.077 ns | 0.077 ns | 0.077 ns |
+| Macro clock lead (own clock report) | 0.2 to 0.3 ns at fast, at most 0.6 ns elsewhere | 0.231 to 0.262 ns at fast, at most 0.600 at slow | same | 0.221 to 0.246 ns at fast, 0.507 to 0.585 at slow (Jones X 0.517) | the same | the same |
+| CORDIC loop slack | positive | +0.733 ns | +0.733 ns | +0.639 ns | +0.640 ns | +0.640 ns |
+| Throughput, swap latency | 2.0 cycles a pair, 2,048 cycles | 2.0, 1,914 | 2.0, 1,914 | 2.0, 1,914 | 2.0, 1,914 | 2.0, 1,914 |
+| Outline and use | 2574.72 x 1287.36 um; own check at most 52.5% | 52.1% | 52.2% | 52.4% | 52.5% | 52.5% |
+| Bench, gate-level runs | every run passes | 11 of 11; 22 of 22 | 12 of 12; 24 of 24 | 11 of 11; 22 of 22 | 12 of 12; 24 of 24 | 12 of 12; 24 of 24 |
+| Coverage, lines and branches | 90% | 99.19%, 99.12% | 99.20%, 99.13% | 99.19%, 99.12% | 99.20%, 99.13% | 99.21%, 99.14% |
+| Mutants, all and control | 85%, 70% | 30 of 30, 18 of 20 | 29 of 30, 17 of 20 | 30 of 30, 18 of 20 | 29 of 30, 17 of 20 | 29 of 30, 17 of 20 |
+| Equivalence | proved | equiv 6 of 6, rtl 7 of 7 | against the ECO synthesis | equiv 6 of 6, rtl 7 of 7 | equiv 6 of 6 against the ECO synthesis, rtl 7 of 7 | equiv 6 of 6 against the metal synthesis, rtl 7 of 7 |
+| DRC, LVS | clean | 0; 12 of 12 | 0; 12 of 12 | 0; 12 of 12 | 0; 12 of 12 | 0; 12 of 12 |
+| Power on the workload, typical corner | at most 95.0 mW | 92.07 mW | 92.13 mW | 92.38 mW | 92.44 mW | 92.45 mW |
+| Static IR drop | 2% a rail | 0.26% | 0.26% | 0.27% (3.30 mV) | 0.27% (3.30 mV) | 0.27% (3.30 mV) |
+| Change against the level below | ECO at most 150 cells; metal-only none | | 88 (71 added) | | 87 (70 added, 16 removed, 1 moved, 1 resized) | 0 cells added, removed, moved or resized; 77 nets rerouted, masks Metal1 to Metal3, Via1, Via2 |
+| Spare cells | plan: 1 to 2% of cell area | | | 86 groups, 851 cells, 9,094 um2, 32 flops; every register within 145 um | same | used: 4 flops, 20 logic cells, 6 repeaters (`inv_1` 7, `nand2_1` 9, `o21ai_1` 5, `mux2_1` 5, `nor2_1` 2, `buf_2` 2, `sdfrbpq_1` 4) |
+
+The metal-only level's frozen figures read `cells_added` 4 and
+`cells_removed` 4: the four spare flops that take the new registers are
+renamed to those registers (so that the crossings list and the SDC find
+them), in the same place and of the same cell, and the sign-off counts a
+renamed cell as one removed and one added. The stage's own check, which
+follows the renames, finds no cell added, removed, moved or resized.
 
 The ECO count is the project's own (`scripts/eco_count.py`). The
 sign-off's frozen figures read `cells_added` 69 for the same layout, one
@@ -112,9 +128,11 @@ Done in release 1.3:
 
 Open in release 1.3:
 
-* The release run (one uninterrupted `make signoff` from a fresh clone,
-  without `--record`) is not made yet, so `record` has not been judged at
-  any level of release 1.3.
+* The release run (one uninterrupted `make signoff` from a fresh clone at
+  64cc1e6, without `--record`) is in progress, so `record` has not yet been
+  judged at any level of release 1.3, and the metal-only level's own
+  floorplan check has passed only on the record build's layout with the
+  stage's fix, not in a whole run.
 * The solver's product path keeps the setup margin at the base
   (+0.164 ns, release 1.2 +0.204 ns); the sizing of its chain heads
   proposed for it was not applied.
