@@ -330,6 +330,39 @@ area of the stage without the macros (0.741 mm2).
      - 0 (router)
      -
      - `run-11.rst`
+   * - so-8
+     - 2fcca2c
+     - release 1.3's record run, base: SIGNOFF PASS (29 checks), every own
+       check passes, power 92.38 mW
+     - +0.164 (sign-off)
+     - 0
+     - +0.021
+     - 0
+     - 0 (drc)
+     - 0.950
+     - `signoff-8.rst`
+   * - so-8 ECO
+     - 2fcca2c
+     - flag ECO on so-8's base, 87 cells: SIGNOFF PASS (30 checks), every own
+       check passes
+     - +0.122 (sign-off)
+     - 0
+     - +0.019
+     - 0
+     - 0 (drc)
+     - 0.951
+     - `signoff-8.rst`
+   * - so-8 metal
+     - f56d1a7
+     - metal-only revision on so-8's ECO: SIGNOFF PASS (30 checks), own
+       floorplan check failed on the spares' dont_touch (fixed in 64cc1e6)
+     - +0.122 (sign-off)
+     - 0
+     - +0.019
+     - 0
+     - 0 (drc)
+     - 0.951
+     - `signoff-8.rst`
 
 The CORDIC loop's worst slack at every stage of every run is in
 ``loop_slack.tsv``, into which ``make loop-table`` copies the rows that
