@@ -125,6 +125,9 @@ Done in release 1.3:
   formal-mutants` holds the copy's behaviour (38 passed, 1 failed, the listed
   ECO miss).
 * Loop-slack rows go to each build's folder (`make loop-table`).
+* `make ci` in a clean clone with an empty HOME passed at b4cb3eb: 11 steps
+  passed, 0 failed (the metal-only stage's later commits are not part of
+  CI's steps).
 
 Open in release 1.3:
 
