@@ -400,8 +400,12 @@ are named by their ``+test`` argument.
        470 um2 for 86 groups, within the budget of S3) with its pin open, so
        that a new branch can take a diode in Metal1. The metal stage starts
        each new branch where the net reaches its driver on Metal3 or below.
-       Not adopted yet: the layout stage fails on a changed net over the
-       antenna ratio instead, so a change that needs a diode stops there.
+       Adopted in part: the layout stage starts each new branch where the
+       kept wire reaches its driver below Metal4 whenever such a segment has
+       room for it (in so-8 a branch at the far end of a wire joined to its
+       driver only through Metal4 failed the stage's antenna check), and it
+       fails on a changed net over the antenna ratio. No spare diode is
+       placed, so a change that needs one stops there.
      - the layout stage's antenna check and sign-off antenna at the metal
        level
    * - M5
