@@ -402,7 +402,7 @@ are named by their ``+test`` argument.
        each new branch where the net reaches its driver on Metal3 or below.
        Adopted in part: the layout stage starts each new branch where the
        kept wire reaches its driver below Metal4 whenever such a segment has
-       room for it (in so-8 a branch at the far end of a wire joined to its
+       room for it (on so-8's ECO database a branch at the far end of a wire joined to its
        driver only through Metal4 failed the stage's antenna check), and it
        fails on a changed net over the antenna ratio. No spare diode is
        placed, so a change that needs one stops there.
