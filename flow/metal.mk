@@ -69,7 +69,8 @@ $(METAL_LAYOUT_BAD)/far_patch.json $(METAL_LAYOUT_BAD)/moved_start.odb &: $(META
 define metal_layout_bad
 	@rm -rf $(METAL_LAYOUT_TESTS)/$(1); mkdir -p $(METAL_LAYOUT_TESTS)/$(1)/reports
 	@if [ "$(2)" = finish ]; then \
-	  cp $(METAL_OUT)/metal_patched.def $(METAL_OUT)/metal_routed.def $(METAL_OUT)/metal_nets.txt $(METAL_OUT)/metal_branches.txt $(METAL_LAYOUT_TESTS)/$(1); \
+	  cp $(METAL_OUT)/metal_patched.def $(METAL_OUT)/metal_routed.def $(METAL_OUT)/metal_nets.txt $(METAL_OUT)/metal_branches.txt \
+	    $(METAL_OUT)/metal_dont_touch.txt $(METAL_LAYOUT_TESTS)/$(1); \
 	  cp $(METAL_OUT)/reports/metal.txt $(METAL_LAYOUT_TESTS)/$(1)/reports; \
 	fi
 	@$(6)
