@@ -141,6 +141,14 @@ them again in the finish; on this layout the check then passes 13 of 13.
 No recorded figure reads the flag, so the recorded figures of f56d1a7 stand
 for 64cc1e6.
 
-Not run in so-8: ``make handoff`` and the self-tests of the checks, which
-were run afterwards on the same build folder.
+``make handoff`` and ``make signoff-self-tests`` are not part of ``make
+signoff``; they ran afterwards on the same build folder. The hand-off wrote
+11 views for each level. The self-tests at 64cc1e6 failed the metal-only
+stage's connected and cells cases, whose folders lacked the patch step's
+new dont_touch list, so the finish stopped before it judged the bad
+input; 9fc518e copies the list, and both cases then fail on their bad
+inputs. ``make signoff-self-tests`` at 9fc518e then passed 12 of 12 steps.
+
+The release run without ``--record`` was started at 64cc1e6 and stopped
+in the base's post-route repair, before any level was judged.
 

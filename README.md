@@ -43,7 +43,9 @@ recorded figures are in `runs/signoff.csv`. After f56d1a7 the metal-only
 stage changed once more (64cc1e6): its final database holds the ECO
 revision's dont_touch cells again, which the own floorplan check reads and
 no recorded figure does. The release run, one `make signoff` without
-`--record` from a fresh clone at 64cc1e6, is in progress.
+`--record` from a fresh clone at 64cc1e6, was started and stopped in the
+base's post-route repair, before any level was judged, to land this state;
+it has no result.
 
 * `rangpur_pfb` is signed off in so-8: SIGNOFF PASS, 29 checks, lock
   included, and every own check passes (scan shift, four-state RTL and
@@ -57,7 +59,7 @@ no recorded figure does. The release run, one `make signoff` without
   check failed there, because the stage's final database had lost the
   spares' dont_touch; with 64cc1e6 the check passes 13 of 13 on the same
   layout, and every other own check passed in so-8. The level counts as
-  signed off only once the release run passes it.
+  signed off only once a whole run passes it.
 
 | Target | Limit | 1.2 base (so-7) | 1.2 ECO (eco-3) | 1.3 base (so-8) | 1.3 ECO (so-8) | 1.3 metal-only (so-8) |
 |---|---|---|---|---|---|---|
@@ -128,14 +130,21 @@ Done in release 1.3:
 * `make ci` in a clean clone with an empty HOME passed at b4cb3eb: 11 steps
   passed, 0 failed (the metal-only stage's later commits are not part of
   CI's steps).
+* On so-8's build folder after the record run: `make handoff` wrote 11 views
+  for each of the three levels; `make signoff-self-tests` at 64cc1e6 failed
+  only two metal-only cases, whose folders lacked the new dont_touch list
+  (fixed in 9fc518e, after which both cases fail on their bad inputs as they
+  should). The whole `make signoff-self-tests` then passed at 9fc518e: 12 of
+  12 steps, every own check failing on its bad input.
 
 Open in release 1.3:
 
-* The release run (one uninterrupted `make signoff` from a fresh clone at
-  64cc1e6, without `--record`) is in progress, so `record` has not yet been
-  judged at any level of release 1.3, and the metal-only level's own
-  floorplan check has passed only on the record build's layout with the
-  stage's fix, not in a whole run.
+* The release run (one uninterrupted `make signoff` from a fresh clone of
+  main with the locked files beside it, without `--record`) has not been
+  made, so `record` has not been judged at any level of release 1.3, and
+  the metal-only level's own floorplan check has passed only on the record
+  build's layout with the stage's fix, not in a whole run. Release 1.3 is
+  not released until that run passes at all three levels.
 * The solver's product path keeps the setup margin at the base
   (+0.164 ns, release 1.2 +0.204 ns); the sizing of its chain heads
   proposed for it was not applied.
