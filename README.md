@@ -37,7 +37,7 @@ of release 1.3, in a clean clone of main with the locked files beside it.
 Its base and ECO levels are one `make signoff SIGNOFF_FLAGS=--record` at
 2fcca2c. Its metal-only level stopped there on a make rule and was made
 again with `make metal-signoff SIGNOFF_FLAGS=--record` on the same base and
-ECO builds at f56d1a7, after four fixes of the layout stage and one new
+ECO builds at f56d1a7, after five fixes of the layout stage and one new
 bench trial. The base and ECO inputs are the same at both commits. The
 recorded figures are in `runs/signoff.csv`. After f56d1a7 the metal-only
 stage changed once more (64cc1e6): its final database holds the ECO
