@@ -226,8 +226,9 @@ request while ``reg_rst_n`` is low. A request raised in the first cycle after
 ``reg_rst_n`` rises is held by the host and served as soon as the
 synchronizer has released the domain. An access that needs ``clk`` then waits
 two more cycles while the crossing settles. Writes to the read-only
-counters and reads of ``SWAP`` are served in the ``reg_clk`` domain and never
-wait for ``clk``. The acknowledge of a ``SWAP`` write does not wait for the
+counters and to ``SUM_DATA``, reads of ``SWAP`` and every access to an
+unmapped address are served in the ``reg_clk`` domain and never wait for
+``clk``. The acknowledge of a ``SWAP`` write does not wait for the
 swap itself.
 
 Register map
@@ -293,7 +294,8 @@ Reserved bits read 0.
      - RW
      - ``reg_clk``
      - 6
-     - [3:0] requantization shift
+     - [3:0] requantization shift, within the operating range that the
+       specification gives under Requantization and products
    * - 0x08
      - ``MU_SHIFT``
      - RW
@@ -317,7 +319,9 @@ Reserved bits read 0.
      - RO
      - ``clk``
      - 0
-     - [6:0] skipped and [22:16] saturated channels of the last solve
+     - [6:0] skipped and [22:16] saturated channels of the last solve.
+       During a solve it counts that solve's channels so far, from 0 in a
+       read taken at edge 1 (see Swap)
    * - 0x0C
      - ``SOLVE_LATENCY``
      - RO
@@ -335,7 +339,7 @@ Reserved bits read 0.
      - ``COEF_DATA``
      - RW
      - ``clk``
-     - 0
+     - identity
      - [31:16] real and [15:0] imaginary part of the addressed coefficient
    * - 0x12
      - ``SUM_ADDR``
@@ -347,7 +351,7 @@ Reserved bits read 0.
      - ``SUM_DATA``
      - RO
      - ``clk``
-     - 0
+     - not reset
      - the addressed sum
    * - 0x14
      - ``SWAP``
@@ -399,7 +403,8 @@ STATUS
    * - 16
      - ``SOLVER_BUSY``
      - live
-     - a solve is running
+     - a solve is running. It reads 1 in a read taken at edge 1 to 1814 of
+       a solve (see Swap)
    * - 17
      - ``ACTIVE_BANK``
      - live
@@ -413,8 +418,9 @@ STATUS
      - live
      - a swap waits for a frame boundary
 
-Writing 1 to a sticky bit clears it. A sticky event in the same cycle as the
-clear wins, so the bit stays set.
+Writing 1 to a sticky bit clears it. A ``STATUS`` write taken at edge T
+clears its bits on edge T + 1, and an event that sets a bit on that edge
+wins, so the bit stays set.
 
 Coefficient access
 ~~~~~~~~~~~~~~~~~~
@@ -428,7 +434,11 @@ so the same address reaches the other macro after a swap.
 * A write of ``COEF_DATA`` writes the coefficient into the shadow bank and
   leaves the rest of the row unchanged. A write with the bank bit set is
   refused.
-* While the solver is busy every coefficient access is refused.
+* A coefficient access taken at edge 1 to 1814 of a solve (see Swap) is
+  refused, and one taken at 1815 or later is served.
+* A coefficient access taken in the three edges before the edge of a swap
+  can reach the banks in either role. Earlier ones reach the old roles and
+  later ones the new.
 
 A refused access is acknowledged, has no effect, returns 0 and sets
 ``ACCESS_REFUSED``.
@@ -436,9 +446,12 @@ A refused access is acknowledged, has no effect, returns 0 and sets
 Sum access
 ~~~~~~~~~~
 
-A read of ``SUM_DATA`` returns the addressed 32-bit sum while the sequencer
-is stopped (``CORR_EN`` clear or ``HELD`` set) and the solver is idle. At any
-other time it is refused in the same way.
+A read of ``SUM_DATA`` returns the addressed 32-bit sum while ``HELD`` is
+set, or from the frame boundary at which the sequencer stops after a clear
+of ``CORR_EN``, once the sums of the last accumulated pair are written (a
+read taken at edge 5 after that pair or later), and only while the solver
+is idle. At any other time, including while the sequencer waits for the
+solve and swap that ``HOLD`` asked for, it is refused in the same way.
 
 Swap
 ~~~~
@@ -456,9 +469,10 @@ pair, the same edge that launches that pair's X word at ``out_*``. The
 ``clk`` side takes a register request at the third rising edge of ``clk``
 after the edge of ``reg_clk`` that first samples ``csr_req`` high. A swap
 request taken at edge -3 is still pending at the last pair, so the period is
-dropped and the swap takes the next frame boundary by itself. One taken at
-edge 1 or later during the solve is refused. One taken at edge -2, -1 or 0
-is held through the solve and joins the solver's swap.
+dropped and the swap takes the next frame boundary by itself. A request
+taken at edge 1 to 1814 of the solve is refused, and one taken at 1815 or
+later is served. One taken at edge -2, -1 or 0 is held through the solve
+and joins the solver's swap.
 
 Where requests meet
 -------------------
@@ -482,8 +496,10 @@ Where requests meet
        Swap)
      - held through the solve; one swap together with the solver's, at the
        first frame boundary after the solve, recorded in ``SOLVE_LATENCY``
-   * - sum read during accumulation, or during a solve after ``CORR_EN`` was
-       cleared
+   * - sum read during a period, after a clear of ``CORR_EN`` before the
+       boundary at which the sequencer stops, before the sums of the last
+       accumulated pair are written, while the sequencer waits for the solve
+       and swap that ``HOLD`` asked for, or during a solve
      - refused, returns 0, ``ACCESS_REFUSED``
    * - write of ``BLANK_FRAMES``, ``ACCUM_FRAMES`` or ``REQ_SHIFT`` during a
        period
@@ -501,11 +517,12 @@ Where requests meet
    * - register read of the active bank while the Jones stage reads it
      - the order is free; both are served within the access time
    * - ``rst_n`` during a register access that needs ``clk``
-     - completed once on the reset state when ``clk`` is ready, except an
-       access already acknowledged on the ``clk`` side, whose
-       acknowledge reaches the port within 3 edges of ``reg_clk`` after
-       ``rst_n`` falls; it completed before the reset, which then clears
-       its effect
+     - completed once on the reset state when ``clk`` is ready. An access
+       that the ``clk`` side completed less than one ``reg_clk`` cycle
+       before ``rst_n`` falls is either acknowledged within 3 edges of
+       ``reg_clk``, its effect cleared by the reset, or performed again on
+       the reset state and acknowledged when the ``clk`` domain is ready.
+       The host sees one acknowledge in both cases
    * - ``reg_rst_n`` during any register access
      - not acknowledged; performed at most once
 
@@ -681,10 +698,11 @@ Where a write of FLAG_IGNORE meets
        taken before the first start edge less one set ``FLAGGED``
    * - ``reg_rst_n`` with the bit set
      - the bit returns to 0 and ``CORR_EN`` clears. The ``clk`` domain takes
-       the reset values between edges 5 and 6 of ``reg_clk`` after
-       ``reg_rst_n`` rises, the period is dropped at the next frame
-       boundary, and flagged samples taken from the next start edge less one
-       on set ``FLAGGED`` again
+       the reset configuration on the third rising edge of ``clk`` after
+       edge 5 of ``reg_clk`` (edge 1 the first after ``reg_rst_n`` rises),
+       which is before edge 6 at the rated clocks. The period is dropped at
+       the next frame boundary, and flagged samples taken from the next
+       start edge less one on set ``FLAGGED`` again
    * - either reset at its minimum length or held long
      - the same outcomes
    * - a write of 1 to bit 5 of ``STATUS`` with the bit in effect

@@ -78,6 +78,11 @@ Each reset can be asserted alone.
   programmed enables and parameters apply without a register write. An
   access that needs the ``clk`` domain and is waiting or in flight is
   completed once, on the reset state, after the ``clk`` domain is ready.
+  An access that the ``clk`` side completed less than one ``reg_clk`` cycle
+  before ``rst_n`` falls is either acknowledged within 3 edges of
+  ``reg_clk``, its effect cleared by the reset, or performed again on the
+  reset state and acknowledged when the ``clk`` domain is ready. The host
+  sees one acknowledge in both cases.
 * ``reg_rst_n`` alone: the register file returns to its reset values and the
   ``clk`` domain captures them, exactly as after a write. ``RANGE_ERROR``,
   which is kept in the ``reg_clk`` domain, clears, and the other sticky bits
@@ -229,8 +234,11 @@ row for each channel, laid out as (J11.re, J11.im, J12.re, J12.im) from bit
 One bank is active and is read by the Jones stage. The other, the shadow
 bank, is written by the solver and the register port. A swap exchanges them
 at a frame boundary at the Jones input, so every channel of a frame uses one
-bank. Identity is J11 = J22 = 16384 and J12 = J21 = 0. After ``rst_n`` both
-banks hold identity and bank 0 is active.
+bank. A frame whose first word reached the Jones input before a restart
+dropped its second word still makes a frame boundary there, at which a
+pending swap takes effect, although no pair of it leaves. Identity is
+J11 = J22 = 16384 and J12 = J21 = 0. After ``rst_n`` both banks hold
+identity and bank 0 is active.
 
 Output
 ~~~~~~
@@ -266,6 +274,12 @@ The products of a channel pair are::
 
 that is XX*, YY* and XY*. Each lies within -98 to 98.
 
+``REQ_SHIFT`` must keep the rms of each requantized component with the
+diode on at or below about 3, so that few samples clamp. Heavier clamping
+lowers Syy faster than the magnitude of Sxy once Y' grows past X', so
+Sxy / Syy overstates a/b. The loop then feeds on its own error and can run
+to the coefficient limit, where it stays with ``COEF_SATURATED`` set.
+
 Sums
 ~~~~
 
@@ -295,35 +309,48 @@ write never splits one.
   starts at the following frame boundary.
 * When ``CORR_EN`` is cleared, the sequencer stops at the next frame
   boundary, ``diode_on`` falls and the period is dropped without a solve.
-  The sums keep the frames accumulated before the drop.
+  The sums keep the frames accumulated before the drop. The sequencer reads
+  ``CORR_EN`` at each frame boundary, so a clear that is undone before the
+  next boundary has no effect.
 * When ``HOLD`` is set, the sequencer completes the current period, waits
-  for its solve and swap, and then stops with ``HELD`` set. Clearing
-  ``HOLD`` starts a new period at the next frame boundary.
-* A swap requested through the register port that takes effect after the
-  current period's first accumulated frame drops that period without a
-  solve, and a new period starts with the first frame that uses the new
-  bank. The drop is decided at the period's last pair: a register swap that
-  has taken effect since the first accumulated frame, or that is still
-  pending then, drops the period. Otherwise the solve would apply sums
-  measured with one bank to the rows of the other. A dropped period is not
-  counted in ``PERIOD_COUNT``, leaves ``SOLVE_LATENCY`` and ``SOLVE_COUNTS``
-  as they were, and does not count as completed for ``HOLD``, so the
-  sequencer stops after the next period that closes.
+  for its solve and swap, and then stops with ``HELD`` set. ``HELD`` rises
+  on the second edge after the swap that completes the period, or after the
+  period's last pair when ``SOLVER_EN`` is 0, and stays set while ``HOLD``
+  is set, whatever ``CORR_EN`` does. It falls on the edge after the ``clk``
+  domain captures the clear of ``HOLD``, and a period starts at the next
+  frame boundary even if ``HOLD`` is set again before it.
+* A period that closes before the boundary at which a clear of ``CORR_EN``
+  would drop it is solved and counted, and with ``HOLD`` set the sequencer
+  then waits and holds as usual.
+* A register swap that takes effect after the period's first accumulated
+  frame and before its last drops the period at once, and the new period
+  starts with the first frame that uses the new bank. One still pending at
+  the period's last pair, or taking effect on the frame right after it,
+  drops the period there instead of closing it. Otherwise the solve would
+  apply sums measured with one bank to the rows of the other. A dropped
+  period is not counted in ``PERIOD_COUNT``, leaves ``SOLVE_LATENCY`` and
+  ``SOLVE_COUNTS`` as they were, and does not count as completed for
+  ``HOLD``, so the sequencer stops after the next period that closes.
 * The banks never change while the solver is busy. Edge 0 is the edge of
   ``clk`` at which the correlator takes a period's last pair, the same edge
   that launches that pair's X word at ``out_*``. The ``clk`` side takes a
   register request at the third rising edge of ``clk`` after the edge of
   ``reg_clk`` that first samples ``csr_req`` high. A swap request taken at
   edge -3 is still pending at the last pair, so the period is dropped and
-  the swap takes the next frame boundary by itself. One taken at edge 1 or
-  later during the solve is refused. One taken at edge -2, -1 or 0 is held
-  through the solve and joins the solver's swap.
+  the swap takes the next frame boundary by itself. One taken at edge 1 to
+  1814 of the solve is refused, and one taken at 1815 or later is served.
+  One taken at edge -2, -1 or 0 is held through the solve and joins the
+  solver's swap.
   Such a pending swap takes the first frame boundary at which the solver is
   no longer busy, which can fall in the cycle in which the solve ends
   (S+1808, ``SOLVE_LATENCY`` 1816). The solver's own request is pending
   from the cycle after, so without a register swap the banks change at a
   later boundary.
-* A restart drops the current period without a solve.
+* A restart reaches the sequencer on the second edge after the edge that
+  takes the strobe that restarts the pipeline, and drops the period there
+  without a solve. A frame that it cuts short is not counted, and the new
+  period starts with the first frame whose first pair reaches the
+  correlator after that edge.
 
 Blanking covers the FIR's memory of three frames, the pipeline and the
 diode's settling, so ``BLANK_FRAMES`` is at least 16.
@@ -394,7 +421,9 @@ coarse. Neither matters at the diode powers that the loop is built for.
 Each clock performs two micro-rotations, i and i+1, and the direction of
 i+1 is the sign of the result of i. This recurrence is the block's hardest
 path, and the model is exact to it cycle by cycle. The schedule of a solve
-that starts at cycle S is fixed:
+that starts at cycle S is fixed. Cycle S + n is the cycle that ends at edge
+S + n of ``clk``, and S is edge 8 when edges are counted from the period's
+last pair as in Diode sequencer.
 
 .. list-table::
    :header-rows: 1
@@ -1411,10 +1440,11 @@ Below, the capture edge is the edge of ``clk`` at which the copy changes.
        edge 68 at the full rate
    * - ``reg_rst_n`` alone
      - ``FLAG_IGNORE`` returns to 0. The copy keeps the value of the last word
-       sent before the reset and takes the reset configuration between edges 5 and 6 of
-       ``reg_clk`` after ``reg_rst_n`` rises (edge 1 being the first rising
-       edge after it), with ``CORR_EN`` clear, so the period is dropped at
-       the next frame boundary as in the base revision
+       sent before the reset. The ``clk`` domain takes the reset
+       configuration on the third rising edge of ``clk`` after edge 5 of
+       ``reg_clk`` (edge 1 the first after ``reg_rst_n`` rises), which is
+       before edge 6 at the rated clocks. ``CORR_EN`` is clear in it, so the
+       period is dropped at the next frame boundary as in the base revision
      - ``FLAGGED``: samples taken on S - 1 or later, S being the first start
        edge after that capture
    * - either reset at its minimum length or held long
