@@ -363,11 +363,50 @@ area of the stage without the macros (0.741 mm2).
      - 0 (drc)
      - 0.951
      - `signoff-8.rst`
+   * - so-9
+     - 69fbe3d
+     - release 1.3's release run, base: SIGNOFF PASS (30 checks, record
+       included), every own check passes
+     - +0.164 (sign-off)
+     - 0
+     - +0.021
+     - 0
+     - 0 (drc)
+     - 0.950
+     - `signoff-9.rst`
+   * - so-9 ECO
+     - 69fbe3d
+     - flag ECO on so-9's base, 87 cells: SIGNOFF PASS (31 checks), every own
+       check passes
+     - +0.122 (sign-off)
+     - 0
+     - +0.019
+     - 0
+     - 0 (drc)
+     - 0.951
+     - `signoff-9.rst`
+   * - so-9 metal
+     - 69fbe3d
+     - metal-only revision on so-9's ECO: SIGNOFF PASS (31 checks), every
+       own check passes
+     - +0.122 (sign-off)
+     - 0
+     - +0.019
+     - 0
+     - 0 (drc)
+     - 0.951
+     - `signoff-9.rst`
 
-The CORDIC loop's worst slack at every stage of every run is in
+The CORDIC loop's worst slack at every stage of a run is in
 ``loop_slack.tsv``, into which ``make loop-table`` copies the rows that
 each build writes under its own folder, and ``cordic-loop.rst``
-gives it by run for both revisions. The wire estimates are fitted in
+gives it by run for every revision. The table holds the runs up to
+release 1.2 (so-7 and eco-3) and release 1.3's release run so-9 at all
+three levels. The build folders of release 1.3's development runs (run-10,
+run-11) and of its record run so-8 no longer exist, so their rows were
+never copied. The final loop slack of 10b's ECO and of so-8's three
+levels is in their records (``run-10.rst``, ``signoff-8.rst``), and so-8's
+equals so-9's at every level. run-11 recorded none. The wire estimates are fitted in
 ``wire-estimates.rst``. The mutant runs on the RTL bench
 are in ``mutants.rst``. The flow's timing is compared with the sign-off's
 on one database in ``correlation.rst``.

@@ -7,8 +7,10 @@ can add a register to it. The flow records its worst slack at the slow
 corner after every stage (``scripts/loop_slack.tcl`` writes the rows
 under the build's folder, and ``make loop-table`` copies them into
 ``loop_slack.tsv``), and ``make signoff`` checks it on the final
-database of each level. The table gives every run since route-1, by the
-hash of its synthesis inputs in the file.
+database of each level. The table gives every run since route-1 whose
+build folder was kept, by the hash of its synthesis inputs in the file.
+Release 1.3's development runs and its record run so-8 are not in it
+(``README.rst`` says where their figures are).
 
 .. list-table::
    :header-rows: 1
@@ -130,6 +132,33 @@ hash of its synthesis inputs in the file.
      - +0.733
      -
      - +0.733
+   * - release 1.3, base (so-9)
+     - a34ebb34d638
+     - +0.352
+     - +0.788
+     - +0.542
+     - +0.213
+     - +0.641
+     - +0.639, +0.639
+     - +0.639
+   * - release 1.3, ECO (so-9)
+     - 66be70344a82
+     -
+     -
+     -
+     -
+     - +0.640
+     -
+     - +0.640
+   * - release 1.3, metal-only (so-9)
+     - 3871a8488ee6
+     -
+     -
+     -
+     -
+     -
+     -
+     - +0.640
 
 The floorplan's figure has no wires and no clock tree, and its -0.220 ns
 is the step's cells at the slow corner with ideal clocks; placement's
@@ -148,3 +177,10 @@ because the flow now times with the views that sign-off reads
 (``correlation.rst``).
 The gated solver clock and the sized tree leave the routed loop at +0.733
 ns in so-7, about twice release 1.1's margin.
+
+Release 1.3 keeps the synthesis inputs of release 1.2 at the base and ECO
+levels, because the spare cells are placed after synthesis. The loop reads
+as in so-7 up to the tree stage, and +0.639 ns against +0.733 ns once
+routed. The ECO and the metal-only change leave the solver alone, and both
+final databases read +0.640 ns. The metal-only level writes a row only for
+its final database.

@@ -25,43 +25,35 @@ grey.
 
 ## Status
 
-Release 1.3 is in development on main and is **not released**. It adds 86
-groups of spare cells to the base (specification, Spare cells), makes the
-flag ECO again on that base, and adds the metal-only revision
+Release 1.3 is the state of main at commit 69fbe3d (RTL, flow, ECO, checks
+and records); the commits after it change only documents and records. It
+adds 86 groups of spare cells to the base (specification, Spare cells),
+makes the flag ECO again on that base, and adds the metal-only revision
 `rangpur_pfb_metal` (`CONTROL` bit 4 `FLAG_IGNORE`, `VERSION` 0x00010002),
 which maps its change onto the spares and routes only the changed nets on
 Metal1 to Metal3.
 
-The figures below come from run so-8 (`runs/signoff-8.rst`), the record run
-of release 1.3, in a clean clone of main with the locked files beside it.
-Its base and ECO levels are one `make signoff SIGNOFF_FLAGS=--record` at
-2fcca2c. Its metal-only level stopped there on a make rule and was made
-again with `make metal-signoff SIGNOFF_FLAGS=--record` on the same base and
-ECO builds at f56d1a7, after five fixes of the layout stage and one new
-bench trial. The base and ECO inputs are the same at both commits. The
-recorded figures are in `runs/signoff.csv`. After f56d1a7 the metal-only
-stage changed once more (64cc1e6): its final database holds the ECO
-revision's dont_touch cells again, which the own floorplan check reads and
-no recorded figure does. The release run, one `make signoff` without
-`--record` from a fresh clone at 64cc1e6, was started and stopped in the
-base's post-route repair, before any level was judged, to land this state;
-it has no result.
+Release 1.3 is **signed off** at all three levels in its release run so-9
+(`runs/signoff-9.rst`): one `make signoff`, without `--record`, in a fresh
+clone of main at 69fbe3d with the locked files beside it, which built every
+level from synthesis and ended `make signoff: every level passed`. The
+sign-off's `record` check passed at each level against the figures that the
+record run so-8 (`runs/signoff-8.rst`) committed in `runs/signoff.csv`, and
+so-9 repeats so-8's figures at every level. The figures below are so-9's.
 
-* `rangpur_pfb` is signed off in so-8: SIGNOFF PASS, 29 checks, lock
+* `rangpur_pfb` is **signed off**: SIGNOFF PASS, 30 checks, lock and record
   included, and every own check passes (scan shift, four-state RTL and
   final netlist, clock report at every corner, floorplan check with the
   spares' count, spread and reach, TopMetal2, CORDIC loop, gate check).
-* `rangpur_pfb_eco` is signed off in so-8: SIGNOFF PASS, 30 checks, lock and
-  frozen included, and every own check passes, the cell count included.
-* `rangpur_pfb_metal` passes the sign-off in so-8: SIGNOFF PASS, 30 checks,
-  lock and frozen included (base layers, ports, pins, pin order, outline,
-  and Metal4 to TopMetal2 with their vias unchanged). Its own floorplan
-  check failed there, because the stage's final database had lost the
-  spares' dont_touch; with 64cc1e6 the check passes 13 of 13 on the same
-  layout, and every other own check passed in so-8. The level counts as
-  signed off only once a whole run passes it.
+* `rangpur_pfb_eco` is **signed off**: SIGNOFF PASS, 31 checks, lock, frozen
+  and record included, and every own check passes, the cell count included.
+* `rangpur_pfb_metal` is **signed off**: SIGNOFF PASS, 31 checks, lock,
+  frozen (base layers, ports, pins, pin order, outline, and Metal4 to
+  TopMetal2 with their vias unchanged) and record included, and every own
+  check passes, the seven checks of the metal-only stage and the floorplan
+  check with the spares' `dont_touch` included.
 
-| Target | Limit | 1.2 base (so-7) | 1.2 ECO (eco-3) | 1.3 base (so-8) | 1.3 ECO (so-8) | 1.3 metal-only (so-8) |
+| Target | Limit | 1.2 base (so-7) | 1.2 ECO (eco-3) | 1.3 base (so-9) | 1.3 ECO (so-9) | 1.3 metal-only (so-9) |
 |---|---|---|---|---|---|---|
 | Clock `clk`, slow corner, after routing | 7.1428 ns | setup +0.204 ns | setup +0.204 ns | setup +0.164 ns | setup +0.122 ns | setup +0.122 ns |
 | Hold, every corner | positive | +0.022 ns (fast) | +0.022 ns (fast) | +0.021 ns (slow, shift), +0.022 ns at fast | +0.019 ns (slow, shift), +0.022 ns at fast | +0.019 ns (slow, shift), +0.022 ns at fast |
@@ -108,8 +100,8 @@ Done in release 1.3:
   reach, and its bad case fails.
 * Clock tree: macro rows chosen on leads read as the clock report reads them
   and judged on a global route in the tree stage. The Jones X lead at slow
-  is 0.517 ns in so-8 (0.600 ns in release 1.2), and hold at fast +0.022 ns
-  as in release 1.2.
+  is 0.517 ns in so-8 and so-9 (0.600 ns in release 1.2), and hold at fast
+  +0.022 ns as in release 1.2.
 * The flag ECO made again on the new base by its script, 87 cells; the ECO
   stage stops on its own electrical report (`make eco-electrical-bad`).
 * Metal-only revision: RTL, model and bench patches in `eco/metal/`; the
@@ -126,7 +118,8 @@ Done in release 1.3:
   resets with `reg_rst_n` held past the next start edge), and `make
   formal-mutants` holds the copy's behaviour (38 passed, 1 failed, the listed
   ECO miss).
-* Loop-slack rows go to each build's folder (`make loop-table`).
+* Loop-slack rows go to each build's folder, and `make loop-table` copied
+  so-9's rows at all three levels into `runs/loop_slack.tsv`.
 * `make ci` in a clean clone with an empty HOME passed at b4cb3eb: 11 steps
   passed, 0 failed (the metal-only stage's later commits are not part of
   CI's steps).
@@ -139,12 +132,6 @@ Done in release 1.3:
 
 Open in release 1.3:
 
-* The release run (one uninterrupted `make signoff` from a fresh clone of
-  main with the locked files beside it, without `--record`) has not been
-  made, so `record` has not been judged at any level of release 1.3, and
-  the metal-only level's own floorplan check has passed only on the record
-  build's layout with the stage's fix, not in a whole run. Release 1.3 is
-  not released until that run passes at all three levels.
 * The solver's product path keeps the setup margin at the base
   (+0.164 ns, release 1.2 +0.204 ns); the sizing of its chain heads
   proposed for it was not applied.
