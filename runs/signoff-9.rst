@@ -11,7 +11,7 @@ compared each with the figures that so-8 recorded in ``signoff.csv``.
 The machine was slower than so-8's: the base flow took 129 minutes to the
 GDS (placement 515 s, tree 654 s, global route 844 s, detailed route
 2,790 s, post-route rounds 976 and 1,625 s) against 62 minutes, and the
-whole run about 4 h 20 min. Every stage gave the same result as in so-8.
+whole run 4 h 14 min (20:39 to 00:53). Every stage gave the same result as in so-8.
 
 ::
 
@@ -87,7 +87,8 @@ new wire 278 um), and its own checks read:
 The floorplan check's ``spares`` item, which failed at the metal-only
 level in so-8 before 64cc1e6, passed here in a whole run.
 
-Not run on this build: ``make handoff`` and ``make signoff-self-tests``,
-which are not part of ``make signoff``. Both ran on so-8's build (11 views
-a level; 12 of 12 steps at 9fc518e), whose code for every level equals
-69fbe3d's.
+``make handoff`` and ``make signoff-self-tests``, which are not part of
+``make signoff``, ran afterwards on the same build folder at 69fbe3d. The
+hand-off wrote 11 views for each of the three levels, and the self-tests
+passed 12 of 12 steps, every own check failing on its bad input
+(``signoff-self-tests: 0 of 12 failed``).

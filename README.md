@@ -123,12 +123,11 @@ Done in release 1.3:
 * `make ci` in a clean clone with an empty HOME passed at b4cb3eb: 11 steps
   passed, 0 failed (the metal-only stage's later commits are not part of
   CI's steps).
-* On so-8's build folder after the record run: `make handoff` wrote 11 views
-  for each of the three levels; `make signoff-self-tests` at 64cc1e6 failed
-  only two metal-only cases, whose folders lacked the new dont_touch list
-  (fixed in 9fc518e, after which both cases fail on their bad inputs as they
-  should). The whole `make signoff-self-tests` then passed at 9fc518e: 12 of
-  12 steps, every own check failing on its bad input.
+* On so-9's build folder after the release run, at 69fbe3d: `make handoff`
+  wrote 11 views for each of the three levels, and `make
+  signoff-self-tests` passed 12 of 12 steps, every own check failing on its
+  bad input (on so-8's build the same steps had failed two metal-only
+  cases before 9fc518e gave their folders the dont_touch list).
 
 Open in release 1.3:
 
