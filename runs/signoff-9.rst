@@ -11,7 +11,8 @@ compared each with the figures that so-8 recorded in ``signoff.csv``.
 The machine was slower than so-8's: the base flow took 129 minutes to the
 GDS (placement 515 s, tree 654 s, global route 844 s, detailed route
 2,790 s, post-route rounds 976 and 1,625 s) against 62 minutes, and the
-whole run 4 h 14 min (20:39 to 00:53). Every stage gave the same result as in so-8.
+whole run 4 h 14 min. Each figure in the table below equals so-8's, and
+``record`` found every recorded figure within its bound at each level.
 
 ::
 
