@@ -447,11 +447,13 @@ Sum access
 ~~~~~~~~~~
 
 A read of ``SUM_DATA`` returns the addressed 32-bit sum while ``HELD`` is
-set, or from the frame boundary at which the sequencer stops after a clear
-of ``CORR_EN``, once the sums of the last accumulated pair are written (a
-read taken at edge 5 after that pair or later), and only while the solver
-is idle. At any other time, including while the sequencer waits for the
-solve and swap that ``HOLD`` asked for, it is refused in the same way.
+set, or while ``CORR_EN`` is clear and no period runs (from the frame
+boundary at which a clear of ``CORR_EN`` stops the sequencer, or from the
+close or drop of a period that ends before it), once the sums of the last
+accumulated pair are written (a read taken at edge 5 after that pair or
+later), and only while the solver is idle. At any other time, including
+while the sequencer waits for the solve and swap that ``HOLD`` asked for,
+it is refused in the same way.
 
 Swap
 ~~~~
@@ -496,10 +498,9 @@ Where requests meet
        Swap)
      - held through the solve; one swap together with the solver's, at the
        first frame boundary after the solve, recorded in ``SOLVE_LATENCY``
-   * - sum read during a period, after a clear of ``CORR_EN`` before the
-       boundary at which the sequencer stops, before the sums of the last
-       accumulated pair are written, while the sequencer waits for the solve
-       and swap that ``HOLD`` asked for, or during a solve
+   * - sum read during a period, before the sums of the last accumulated
+       pair are written, while the sequencer waits for the solve and swap
+       that ``HOLD`` asked for, or during a solve
      - refused, returns 0, ``ACCESS_REFUSED``
    * - write of ``BLANK_FRAMES``, ``ACCUM_FRAMES`` or ``REQ_SHIFT`` during a
        period

@@ -320,8 +320,10 @@ write never splits one.
   domain captures the clear of ``HOLD``, and a period starts at the next
   frame boundary even if ``HOLD`` is set again before it.
 * A period that closes before the boundary at which a clear of ``CORR_EN``
-  would drop it is solved and counted, and with ``HOLD`` set the sequencer
-  then waits and holds as usual.
+  would drop it is solved and counted, and the sequencer stops at the close,
+  or with ``HOLD`` set waits and holds as usual. One that a restart, or a
+  swap at its last pair, drops before that boundary stops the sequencer at
+  the drop.
 * A register swap that takes effect after the period's first accumulated
   frame and before its last drops the period at once, and the new period
   starts with the first frame that uses the new bank. One still pending at
